@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0              # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 52% start utilization of the synthesized partition
+# (178,913 um2 at the floorplan / 0.52, plus 371,055 um2 of SRAMs, their
+# 20 um halos and the die margin)
+[[goal]]
+figure = "die_area_um2"
+max = 795000

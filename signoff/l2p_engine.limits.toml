@@ -62,3 +62,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 1.6
+
+# outline at RTL freeze: two partition columns, the 1,092 um spine at 40% of
+# its rows, the 30 um channel and the clock strip; it may shrink, not grow
+[[goal]]
+figure = "die_area_um2"
+max = 5760000
