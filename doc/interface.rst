@@ -171,6 +171,12 @@ answers with one fill, whose ``be_fill_data`` holds entry *k* of the segment
 in the same layout. The engine fetches a segment at most once until its fill
 arrives. It takes a fill that matches no outstanding fetch and drops it.
 
+The engine holds one fill at a time. ``be_fill_ready`` falls at the edge that
+takes a fill and stays low for at least two cycles while the fill is looked up.
+For a fill that is dropped it rises again two edges after the one that took the
+fill. For any other fill it rises at the edge that registers the fill's
+FILL_HIGH command at the pins of its bank.
+
 The back-end must keep to three rules:
 
 1. It handles a fetch after every write-back that it accepted before it, so a

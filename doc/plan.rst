@@ -173,7 +173,7 @@ Top
    * - Router
      - One command a cycle for each bank, with the admission and parking rules below
    * - Miss table
-     - ``MISS_ENTRIES`` entries (16, see "Estimates and what replaces them"), each one missing segment with its state, list ends and count. Each request is compared with every entry at its port, and each miss notice as it enters the notice register
+     - ``MISS_ENTRIES`` entries (16, see "Estimates and what replaces them"), each one missing segment with its state, list ends and count. Each request is compared with every entry at its port, each miss notice as it enters the notice register, and each fill in the cycle after it is taken
    * - Park store
      - 256 slots of 128 bits in the two 256x64 SRAMs, holding a 109-bit request word and an 8-bit link
    * - Fetch and fill
@@ -275,6 +275,39 @@ into one register, searched in the miss table and dropped when no fetched entry
 waits for it. Otherwise it is sent to its bank as FILL_LOW and FILL_HIGH. The
 entry's list closes when FILL_LOW is sent. A fill for a bank waits while the
 replays of that bank's previous fill are still issuing.
+
+The fill is looked up over two cycles so that no fill decision waits on a
+compare. In the cycle after a fill is taken, its segment is compared with
+every entry by a compare of its own, and the fill path registers whether a
+fetched entry matched and that entry's number. In the next cycle the fill is
+dropped or matched from these registers alone, so ``be_fill_ready`` and the
+fill's state never wait on the table. Miss notices have the other compare to
+themselves and are taken in any cycle.
+
+The registered result cannot go stale in the cycle between search and
+decision. A fetched entry leaves that state only through this fill path's own
+FILL_LOW, an entry is freed only after its replays, and no second entry is
+allocated for a segment while one is open. A reset clears the fill register and
+the table at the same edge. A matched fill that waits for replays already
+relies on the same rules.
+
+The two-cycle lookup was added after RTL freeze. The routed top's sign-off
+(run "l2p_engine routing and first sign-off") missed setup at the slow corner by
+1.446 ns on 66 endpoints. Its worst path started at a register of the event
+dispatch logic (unnamed in the netlist), selected the notice segment, went
+through the compare that the fill and the notice then shared and ended at
+``be_fill_ready``. The fill path used that result only in cycles in which the
+mux selected the fill, but timing cannot see that. Twelve of the 66 endpoints
+were fill path registers and notice match bits behind that compare. The others
+lie on the router's and the park store's paths, which this change does not
+touch. With the calibrated wire load, global route had missed by 1.703 ns on
+11 endpoints, seven fill path registers and four notice match bits (run
+"l2p_engine port buffers and calibrated wire load"). The fill's own compare
+takes its registers off the dispatcher's path, and the register stage takes
+the compare out of ``be_fill_ready``'s cycle. The notice match bits (worst
+-0.431 ns) keep their path from the dispatcher, without the mux. Every fill now takes one cycle more,
+which only misses see, and a dropped fill holds ``be_fill_ready`` low for two
+cycles instead of one. The unloaded hit latency stays at 10 cycles.
 
 Events, write-backs and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,11 +15,9 @@ module l2p_fill_path #(
     input  wire [127:0]           be_fill_data,
 
     // search of the held fill
-    output wire                   lookup,
     output wire [29:0]            lookup_seg,
-    input  wire                   search_found,
-    input  wire                   search_sent,
-    input  wire [INDEX_BITS-1:0]  search_index,
+    input  wire                   lookup_sent,
+    input  wire [INDEX_BITS-1:0]  lookup_index,
 
     // beats toward the bank
     input  wire                   replay_busy,
@@ -37,31 +35,49 @@ module l2p_fill_path #(
 );
 
     reg          held;
+    reg          lookup;
+    reg          searched;
     reg          matched;
+    reg          entry_sent;
     reg  [29:0]  seg_q;
     reg  [127:0] data_q;
 
     wire accept = be_fill_valid & be_fill_ready;
     wire start  = held & matched & ~fill_valid & ~replay_busy;
 
-    assign lookup     = held & ~matched;
     assign lookup_seg = seg_q;
     assign low_taken  = fill_valid & fill_ready & ~fill_high;
     assign high_taken = fill_valid & fill_ready & fill_high;
 
+    // Register the search result and decide one cycle later
+    // This keeps the table's compare out of be_fill_ready's cycle. The result
+    // cannot go stale in between, because only this path's own FILL_LOW moves a
+    // sent entry on, an entry is freed only after its replays, and no second
+    // entry is allocated for a segment while one is open.
+    always @(posedge clk) begin
+        if (lookup) begin
+            entry_sent <= lookup_sent;
+            fill_index <= lookup_index;
+        end
+    end
+
     // drop a fill that no fetched entry waits for
-    wire hit     = lookup & search_found & search_sent;
-    wire drop    = lookup & ~hit;
-    wire vacate = drop | high_taken;
+    wire hit       = searched & entry_sent;
+    wire drop      = searched & ~hit;
+    wire vacate    = drop | high_taken;
     wire held_next = accept | (held & ~vacate);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            held    <= 1'b0;
-            matched <= 1'b0;
+            held     <= 1'b0;
+            lookup   <= 1'b0;
+            searched <= 1'b0;
+            matched  <= 1'b0;
         end else begin
-            held    <= held_next;
-            matched <= hit | (matched & ~vacate);
+            held     <= held_next;
+            lookup   <= accept;
+            searched <= lookup;
+            matched  <= hit | (matched & ~vacate);
         end
     end
 
@@ -71,11 +87,6 @@ module l2p_fill_path #(
             be_fill_ready <= 1'b0;
         else
             be_fill_ready <= ~held_next;
-    end
-
-    always @(posedge clk) begin
-        if (hit)
-            fill_index <= search_index;
     end
 
     // capture the fill, then shift the upper half down for FILL_HIGH

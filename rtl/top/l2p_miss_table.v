@@ -24,12 +24,14 @@ module l2p_miss_table #(
     output wire                    rel_closed,
     output reg  [7:0]              rel_tail,
 
-    // shared search for the held fill and the incoming miss notice
+    // search for the incoming miss notice
     input  wire [29:0]             search_seg,
     output wire [MISS_ENTRIES-1:0] search_match,
-    output wire                    search_found,
-    output wire                    search_sent,
-    output reg  [INDEX_BITS-1:0]   search_index,
+
+    // search for the held fill
+    input  wire [29:0]             lookup_seg,
+    output wire                    lookup_sent,
+    output reg  [INDEX_BITS-1:0]   lookup_index,
 
     // held miss notice, from its registered compare
     input  wire [MISS_ENTRIES-1:0] notice_match,
@@ -78,12 +80,13 @@ module l2p_miss_table #(
     wire [MISS_ENTRIES-1:0]    sent_vec;
     wire [MISS_ENTRIES-1:0]    pending_vec;
     wire [MISS_ENTRIES-1:0]    probe_vec;
+    wire [MISS_ENTRIES-1:0]    lookup_match;
     wire [30*MISS_ENTRIES-1:0] seg_flat;
     wire [8*MISS_ENTRIES-1:0]  head_flat;
     wire [8*MISS_ENTRIES-1:0]  tail_flat;
     reg  [MISS_ENTRIES-1:0]    free_first;
     integer                    k_free;
-    integer                    k_search;
+    integer                    k_lookup;
     integer                    k_pick;
     integer                    k_select;
     integer                    k_tail;
@@ -156,6 +159,7 @@ module l2p_miss_table #(
             assign host_port_match[i]   = (seg == host_port_seg);
             assign rel_port_match[i]    = (seg == rel_port_seg);
             assign search_match[i]      = (seg == search_seg);
+            assign lookup_match[i]      = (seg == lookup_seg);
 
             assign valid_vec[i]         = valid;
             assign closed_vec[i]        = valid & state[1];
@@ -195,17 +199,19 @@ module l2p_miss_table #(
         end
     end
 
-    // reduce the shared search for the fill
-    wire [MISS_ENTRIES-1:0] search_hit = search_match & valid_vec;
+    // reduce the fill's search to its fetched entry
+    // The fill has a compare of its own rather than a share of the notice's,
+    // because the notice segment arrives late through the event dispatcher and
+    // the fill's registers would otherwise be timed behind it.
+    wire [MISS_ENTRIES-1:0] lookup_hit = lookup_match & sent_vec;
 
-    assign search_found = |search_hit;
-    assign search_sent  = |(search_match & sent_vec);
+    assign lookup_sent = |lookup_hit;
 
     always @(*) begin
-        search_index = {INDEX_BITS{1'b0}};
-        for (k_search = 0; k_search < MISS_ENTRIES; k_search = k_search + 1)
-            if (search_hit[k_search])
-                search_index = search_index | k_search[INDEX_BITS-1:0];
+        lookup_index = {INDEX_BITS{1'b0}};
+        for (k_lookup = 0; k_lookup < MISS_ENTRIES; k_lookup = k_lookup + 1)
+            if (lookup_hit[k_lookup])
+                lookup_index = lookup_index | k_lookup[INDEX_BITS-1:0];
     end
 
     // pick the lowest pending entry, skipping the one held for the fetch port

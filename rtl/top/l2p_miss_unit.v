@@ -78,9 +78,6 @@ module l2p_miss_unit #(
     localparam INDEX_BITS = $clog2(MISS_ENTRIES);
 
     wire [MISS_ENTRIES-1:0] search_match;
-    wire                    search_found;
-    wire                    search_sent;
-    wire [INDEX_BITS-1:0]   search_index;
     wire                    notice_found;
     wire                    notice_closed;
     wire [7:0]              notice_tail;
@@ -98,8 +95,9 @@ module l2p_miss_unit #(
     wire [7:0]              high_slot;
     wire                    one_free;
     wire                    two_free;
-    wire                    lookup;
     wire [29:0]             lookup_seg;
+    wire                    lookup_sent;
+    wire [INDEX_BITS-1:0]   lookup_index;
     wire                    low_taken;
     wire                    high_taken;
     wire [INDEX_BITS-1:0]   fill_index;
@@ -153,18 +151,17 @@ module l2p_miss_unit #(
     wire [7:0]   write_slot  = append_new ? high_slot : old_tail;
     wire [7:0]   access_slot = append_valid ? write_slot : read_slot;
 
-    // take the next notice while the held one leaves, the fill search comes first
+    // take the next notice while the held one leaves
     // A notice is compared with the table as it is loaded, so its append reads only
     // registers. Its request stays unresolved at the router until the append, which
     // keeps a fill and any park away from that bank while the notice waits here.
     wire notice_free = ~notice_held | notice_grant;
 
-    assign notice_ready = notice_free & ~lookup;
+    assign notice_ready = notice_free;
 
     wire notice_load = notice_valid & notice_ready;
 
     wire [29:0] incoming_seg = notice_req[95:66];
-    wire [29:0] search_seg   = lookup ? lookup_seg : incoming_seg;
 
     // correct the compare for the entry that the held notice allocates at this edge
     wire same_segment = (allocate_seg == incoming_seg);
@@ -205,11 +202,11 @@ module l2p_miss_unit #(
         .rel_found         (rel_found),
         .rel_closed        (rel_closed),
         .rel_tail          (rel_tail),
-        .search_seg        (search_seg),
+        .search_seg        (incoming_seg),
         .search_match      (search_match),
-        .search_found      (search_found),
-        .search_sent       (search_sent),
-        .search_index      (search_index),
+        .lookup_seg        (lookup_seg),
+        .lookup_sent       (lookup_sent),
+        .lookup_index      (lookup_index),
         .notice_match      (notice_match),
         .notice_found      (notice_found),
         .notice_closed     (notice_closed),
@@ -294,11 +291,9 @@ module l2p_miss_unit #(
         .be_fill_ready (be_fill_ready),
         .be_fill_seg   (be_fill_seg),
         .be_fill_data  (be_fill_data),
-        .lookup        (lookup),
         .lookup_seg    (lookup_seg),
-        .search_found  (search_found),
-        .search_sent   (search_sent),
-        .search_index  (search_index),
+        .lookup_sent   (lookup_sent),
+        .lookup_index  (lookup_index),
         .replay_busy   (replay_busy),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
