@@ -3,96 +3,349 @@ Integration of l2p_engine
 
 You place ``l2p_engine`` as one hard block in the SSD controller. It has one
 clock, ``clk`` at 120 MHz, one synchronous active-low reset, ``rst_n``, and
-the request, response and back-end ports of Interface of l2p_engine. This note
-gives what you need to connect, constrain and verify it at the chip level.
+the request, response and back-end ports of Interface of l2p_engine. Inside
+it, four instances of the hardened partition ``l2p_bank`` sit in two columns
+either side of a spine of top-level logic. This note gives what you need to
+connect, constrain and verify the block at the chip level.
+
+The design is not signed off. The views of the top come from a build whose
+setup misses by 1.446 ns at the slow corner, and the other open items are
+listed in the README and in ``signoff/pending``. Figures below name the run
+that made them. Where a figure comes from an older run than the views you
+were given, the run name says so.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both levels into
-``build/views/``. For the top level you get the GDS (with the four partitions
-and all SRAMs merged), the LEF abstract, the final netlist, SPEF at the slow,
-typical and fast corners, and the SDC of both modes. The partition's own
-views (GDS, LEF, Liberty at three corners, netlist, SPEF) are there as well,
-because the top's netlist instantiates ``l2p_bank`` four times.
+``make views`` builds both levels to GDS and collects the hand-off views in
+``build/views/``. To collect existing builds without building, give
+``VIEWS_REBUILD=no`` with ``BANK_BUILD`` and ``ENGINE_BUILD`` set to their
+folders. ``build/views/MANIFEST`` lists every file with its size.
 
-The block routes signals on Metal1 to TopMetal1 and its supply straps on
-TopMetal1 and TopMetal2, so it uses every routing layer. Route chip-level
-signals around it. The die is 2,700.96 x 2,131.92 um, with the host-side ports
-on the south edge of the spine, the back-end ports on its north edge and
-``clk`` at the southwest corner.
+.. list-table::
+   :header-rows: 1
 
-The views of the top come from a run that is not signed off: its setup misses
-by 1.446 ns at the slow corner, and the other open items are listed in the
-README and in ``signoff/pending``.
+   * - File
+     - What it is
+     - Made by
+   * - ``l2p_engine/l2p_engine.gds``
+     - Layout of the top, with the four partitions and all SRAMs merged
+     - run `l2p_engine routing and first sign-off`
+   * - ``l2p_engine/l2p_engine.lef``
+     - Abstract of the top, every layer that the top uses blocked
+     - ``make views`` from the top's final database
+   * - ``l2p_engine/l2p_engine.v``
+     - Final netlist of the top, instantiating ``l2p_bank`` four times
+     - run `l2p_engine routing and first sign-off`
+   * - ``l2p_engine/l2p_engine_{slow,typ,fast}.spef``
+     - Extracted parasitics of the top's own nets
+     - run `l2p_engine routing and first sign-off`
+   * - ``l2p_engine/l2p_engine_{func,shift}.sdc``
+     - Constraints of the function and scan shift modes
+     - the repository
+   * - ``l2p_bank/l2p_bank.gds``
+     - Layout of the partition
+     - run `l2p_bank routing and final views`
+   * - ``l2p_bank/l2p_bank.lef``
+     - Abstract of the partition, written at the slow corner
+     - run `l2p_bank routing and final views`
+   * - ``l2p_bank/l2p_bank_{slow,typ,fast}.lib``
+     - Timing views of the partition, one corner a session, without a driver
+       on ``clk``
+     - run `l2p_bank routing and final views`
+   * - ``l2p_bank/abstract_{slow,typ,fast}.log``
+     - The published insertion delay of each corner
+     - run `l2p_bank routing and final views`
+   * - ``l2p_bank/l2p_bank_budgets.txt``
+     - Pin budgets and published clock latency, written by
+       ``scripts/bank_budgets`` from the sign-off configuration, the logs and
+       the Liberty
+     - ``make views``
+   * - ``l2p_bank/l2p_bank.v``, ``l2p_bank/l2p_bank_{slow,typ,fast}.spef``
+     - Final netlist and extracted parasitics of the partition
+     - run `l2p_bank routing and final views`
+   * - ``l2p_bank/l2p_bank_{func,shift}.sdc``
+     - Constraints the partition was closed to
+     - the repository
+   * - ``flat/{func,shift}_{slow,fast}_{setup,hold}.rpt``
+     - Flat timing of both levels from both netlists and all SPEF: the 100
+       worst endpoints and the 10 worst paths
+     - ``scripts/flat_timing`` in ``make views``
+   * - ``flat/{func,shift}_{slow,fast}_boundary_hold.rpt``
+     - Worst hold path across each partition's boundary, each way
+     - same
+   * - ``flat/clock_{slow,fast}.rpt``
+     - Clock arrival at every flop and SRAM clock pin of both levels, skew,
+       each partition against its published insertion, and the tree by part
+     - same
 
-Clock and reset
----------------
+The top has no timing view of its own. Time it flat, from both netlists and
+the SPEF of both levels, with each partition's SPEF read once for each
+instance (``read_spef -path u_bank0`` and so on), as ``scripts/flat_timing``
+does.
 
-``clk`` enters at the southwest corner of the block. The tree inside the block
-is built and balanced, so you treat the block as one sink with the insertion
-delay that its run record gives. Its timing assumes that ``clk``, like every
-other input, is driven by a ``sg13g2_buf_4``.
+Every timing figure of the top's own sign-off reads the partitions through
+their Liberty views, so it is an estimate for any path that enters a
+partition. The figures of ``scripts/flat_timing`` read both netlists and are
+measured. The SRAMs are timed by the kit's slow and fast views, and no
+figure here rests on a typical-only SRAM view.
+
+Outline and layers
+------------------
+
+The block is 2,700.96 x 2,131.92 um (run `l2p_engine routing and first
+sign-off`). The host and relocation ports are on the south edge of the
+spine, the back-end ports on its north edge, and ``clk`` on the south edge at
+x = 14.68 um, Metal4. The block routes signals on Metal1 to TopMetal1 and its
+supply straps on TopMetal1 and TopMetal2, so it uses every routing layer.
+Route chip-level signals around it.
+
+Each partition is 794.40 x 1,028.16 um, routes signals on Metal1 to Metal5,
+has its grid on Metal5 and TopMetal1 and its pins on the edge that faces the
+spine. The western instances (``u_bank0``, ``u_bank2``) are mirrored.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner. The tree inside the block is built
+and balanced, so you treat the block as one sink whose insertion delay is
+given below. Its timing assumes that ``clk``, like every other input, is
+driven by a ``sg13g2_buf_4``.
+
+The tree has these parts. A trunk of 12 ``sg13g2_buf_16`` runs east along
+the south edge and north up the spine to the branch point. Four branches of
+four ``sg13g2_buf_8`` reach the partition clock pins. The spine's flops hang
+on their own tree, delayed at its root to meet the partitions' sinks, and the
+two park SRAMs take a leaf branch of their own that is set early for their
+input hold. Inside each partition, a free tree clocks the pin registers and
+queue and a second tree behind the clock gate ``u_clock_gate/u_cell`` clocks
+the rest and the three SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival from ``clk`` (ns)
+     - Slow
+     - Fast
+   * - End of the trunk, at the branch point
+     - 1.428
+     - 0.623
+   * - Partition clock pins (skew)
+     - 2.078 to 2.249 (0.171)
+     - 0.883 to 0.963 (0.079)
+   * - Spine flops, 7,758 (skew)
+     - 3.454 to 3.684 (0.230)
+     - 1.492 to 1.605 (0.113)
+   * - Park SRAM clock pins
+     - 3.306, 3.326
+     - 1.405, 1.422
+   * - Every flop of both levels, 15,034
+     - 3.431 to 3.868, mean 3.620
+     - 1.468 to 1.685, mean 1.565
+   * - Skew over every flop of both levels (limit 0.7 at the slow corner)
+     - 0.438
+     - 0.217
+   * - Every SRAM clock pin of both levels, 14
+     - 3.306 to 3.583
+     - 1.405 to 1.543
+
+These are flat figures with the extracted parasitics of both levels, from
+``scripts/flat_timing`` on the views of run `l2p_engine routing and first
+sign-off`. The insertion limit is 5.1 ns at the slow corner.
+
+The partition publishes one insertion delay, from its ``clk`` pin to the mean
+of its 1,819 flops, the same for all four instances because the mirrored
+instances keep the same tree. It is written in the partition's abstract logs,
+and its Liberty gives the earliest and the latest sink as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition insertion (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - Published, mean over the flops
+     - 1.471
+     - 0.948
+     - 0.652
+   * - Flops, earliest to latest (skew)
+     - 1.308 to 1.572 (0.264)
+     - 0.842 to 1.011 (0.169)
+     - 0.574 to 0.711 (0.138)
+   * - SRAM clock pins
+     - 1.269 to 1.289
+     - 0.816 to 0.830
+     - 0.561 to 0.570
+   * - Measured flat, in each of the four instances (tolerance 0.1)
+     - 1.517
+     - not timed
+     - 0.662 to 0.663
+
+The published figures are from run `l2p_bank routing and final views`, and
+the flat ones from run `l2p_engine routing and first sign-off`. The published
+figures are taken without a driver on the partition's ``clk`` pin, and the
+flat figures count from the pin as the top's branch drives it.
+
+Reset
+-----
 
 ``rst_n`` is sampled at every rising edge of ``clk``. Hold it low for at least
 one cycle. The outgoing readies and valids are low from the first edge that
 samples it low, and the request ports are ready again within three cycles
-after it returns high. The back-end must see the same ``rst_n`` and drop what it
-holds, as Interface of l2p_engine, section "Back-end channels", requires.
+after it returns high. ``rst_n`` is registered at the port and again in each
+partition, and it is timed like a host input (4.2 ns outside). The back-end
+must see the same ``rst_n`` and drop what it holds.
 
 Port timing
 -----------
 
 Every input goes straight into a register, every output comes from a register,
 and no path runs through the block from an input to an output. Budgets count
-from the mean clock arrival at the port registers.
+from the mean clock arrival at the port registers, so the insertion delay is
+not charged to them. The minimum input delay is 0, and the block carries its
+own hold delay behind its inputs. The budgets assume a ``sg13g2_buf_4``
+driving each input and 20 fF on each output.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Outside the block (func, 8.333 ns)
+     - Outside the block
      - Inside the block
-   * - ``host_req_``, ``host_rsp_``, ``rel_req_``, ``rel_rsp_``, ``rst_n``
+   * - ``host_req_*``, ``host_rsp_*``, ``rel_req_*``, ``rel_rsp_*``, ``rst_n`` (func, 8.333 ns)
      - 4.2 ns
      - 3.88 ns
-   * - ``be_fetch_``, ``be_fill_``, ``be_wb_``
+   * - ``be_fetch_*``, ``be_fill_*``, ``be_wb_*`` (func)
      - 3.3 ns
      - 4.78 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift, 40 ns)
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (func)
+     - 4.2 ns
+     - 3.88 ns
+   * - Every port (shift, 40 ns)
      - 10 ns
      - 29.75 ns
 
-The budgets assume a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output. The minimum input delay is 0, and the block carries its own hold
-delay behind its inputs.
+The inside figure is the period less the 0.25 ns setup uncertainty and the
+outside budget.
+
+Partition interface
+~~~~~~~~~~~~~~~~~~~
+
+Every partition pin is registered on both sides, so each path across the
+boundary runs from a register of one level to a register of the other. One
+set of budgets holds for all four instances (``l2p_bank_budgets.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Outside, top's share
+     - Inside, partition's share
+   * - Every input and output, func (8.333 ns)
+     - 4.0 ns (minimum 0)
+     - 4.08 ns
+   * - Every input and output, shift (40 ns)
+     - 10 ns (minimum 0)
+     - 29.75 ns
+
+The partition was closed to these budgets with a ``sg13g2_buf_4`` on each
+input and 20 fF on each output. Across the boundary, flat timing measures
+these worst hold slacks, register to register, in the function mode (run
+`l2p_engine routing and first sign-off`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Slow
+     - Fast
+   * - Top to partition
+     - +0.756 ns (``u_bank0``)
+     - +0.221 ns (``u_bank0``)
+   * - Partition to top
+     - +0.716 ns (``u_bank3``)
+     - +0.225 ns (``u_bank3``)
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. It is fed at its
 edge through the TopMetal2 straps where they meet the block boundary, so your
-grid must join every one of them. The static drop inside the block is held to
-2.0% from that edge to the partitions' supply pins, and each partition holds
-1.0% inside itself, which leaves nothing of a 3% per-rail budget to the chip
-grid outside the block. If your grid adds drop, budget it against your own
-limit and tell the block owner.
+grid must join every one of them. A cell inside a partition sees the drop of
+both levels added, so the 3% static drop per rail is shared out as 1.0% inside
+each partition, from its TopMetal1 supply pins, and 2.0% in the top, from the
+block edge to those pins. That leaves nothing of the 3% to the chip grid
+outside the block. If your grid adds drop, budget it against your own limit
+and tell the block owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - Share
+     - VDD
+     - VSS
+   * - ``l2p_bank``, run `l2p_bank routing and final views`
+     - 1.0%
+     - 0.048%
+     - 0.040%
+   * - ``l2p_engine``, run `l2p_engine routing and first sign-off`
+     - 2.0%
+     - 0.194%
+     - 0.162%
+   * - Sum of both levels
+     - 3.0%
+     - 0.242%
+     - 0.202%
+
+Each level's figure is its own sign-off's analysis, with ideal supplies at
+its supply pins (the partition's TopMetal1 pins, the top's TopMetal2 pin
+shapes at the block edge). ``scripts/clock_report`` adds them and judges the
+sum against 3% per rail.
 
 Scan
 ----
 
-The block has full scan in 20 chains, ``scan_in[19:0]`` to ``scan_out[19:0]``,
-shifted at 25 MHz with ``scan_en`` high. Chains 0 to 15 run through the
-partitions (``u_bank0`` takes 0 to 3, ``u_bank1`` 4 to 7, ``u_bank2`` 8 to 11,
-``u_bank3`` 12 to 15) and chains 16 to 19 through the top's own flops. Their
-lengths are in the run record of the scan shift simulation. Hold ``scan_en``
-low in functional mode. It also opens every partition's clock gate, so that
-the gated flops shift.
+The block has full scan in 20 chains, shifted at 25 MHz with ``scan_en`` high.
+Hold ``scan_en`` low in functional mode. In shift it also opens every
+partition's clock gate, so that the gated flops shift.
 
-Verification
-------------
+.. list-table::
+   :header-rows: 1
 
-Use the block's testbench as a model of a compliant host and back-end. A
-back-end must keep the three rules of Interface of l2p_engine, section
-"Back-end channels". The second one matters most: it must take write-backs
-without waiting for the block to take a fill, or both sides hang.
+   * - Chains
+     - Ports
+     - Flops
+   * - 0 to 3, through ``u_bank0``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 455, 455, 455, 454
+   * - 4 to 7, through ``u_bank1``
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - same
+   * - 8 to 11, through ``u_bank2``
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - same
+   * - 12 to 15, through ``u_bank3``
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - same
+   * - 16 to 19, the top's own flops
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 1,940, 1,940, 1,939, 1,939
+
+The lengths are those that ``scripts/scan_shift_sim`` traced and shifted in
+the final netlists of run `l2p_engine routing and first sign-off`. The longest
+chain needs 1,940 shift cycles, 77.6 us at 25 MHz.
+
+Back-end port rules
+-------------------
+
+A back-end must keep the three rules of Interface of l2p_engine, section
+"Back-end channels": it handles a fetch only after every write-back that it
+accepted before it, it takes write-backs without waiting for the block to
+take a fill, and it shares ``rst_n`` and drops what it holds when reset is
+asserted. The second rule matters most, because a back-end that holds
+``be_wb_ready`` low until its fill is taken hangs both sides.
+
+Use the block's testbench as a model of a compliant host and back-end.
