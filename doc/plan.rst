@@ -476,10 +476,25 @@ Partition
 
 The partition is drawn with its pins on its west edge. All three SRAMs face
 their pins into one central logic band that opens onto the pin edge. Data way
-0 lies along the north edge (R0, pins down), data way 1 along the south edge
-(MX, pins up), and the tag array is rotated along the east edge between them
-with its pins to the west. The band is as tall as the rotated tag array plus a
-halo on each side.
+0 lies along the north edge (R0, pins down) and data way 1 along the south edge
+(MX, pins up), both flush with the west edge, so that their shared write data,
+bit masks and address run straight across the band from one way to the other.
+The tag array is rotated (R270) on the east edge with its pins to the west,
+centred on the band. It is longer than the band is tall, so its ends lie beside
+the inner ends of the data ways, 72 um east of them.
+
+The first layout rotated the tag array into the band, which then had to be as
+tall as the tag array (636.5 um) and left the partition at 46.3% start
+utilization. The height now follows from the area. An unrotated tag array in
+the middle of the band was tried first and rejected: every write-data bit of
+the two data ways then crossed the tag array's rows, and global routing after
+placement overflowed 1,939 times with the 168 um column that a data way's width
+leaves beside the tag array, and still 272 times with a 280 um column (run
+``l2p_bank floorplan at 52%`` in runs/).
+
+Start utilization is the standard-cell area at the floorplan over the rows
+that cells may use, after the SRAM halos are cut. The floorplan script computes
+the outline as follows.
 
 .. list-table::
    :header-rows: 1
@@ -487,53 +502,56 @@ halo on each side.
    * - Item
      - Derivation
      - Value
-   * - Height
-     - 191.34 + 20 + 596.48 + 20 + 191.34 = 1,019.16, rounded up to 270 rows of 3.78
-     - 1,020.6 um
-   * - Standard cells (estimate)
-     - 15,000 x 15.7
-     - 235,500 um²
-   * - SRAMs
-     - 2 x 784.48 x 191.34 + 596.48 x 118.78
-     - 371,055 um²
-   * - Halos (estimate)
-     - 20 um on the inner sides, 2 x 19,916 + 20 x 596.48
-     - 51,763 um²
-   * - Free area at 52%
-     - 235,500 / 0.52
-     - 452,885 um²
+   * - Standard cells at the floorplan
+     - 7,429 cells without the synthesis buffers, scan flops swapped in, 278 tie cells
+     - 165,036 um²
+   * - Rows needed at 52%
+     - 165,036 / 0.52
+     - 317,377 um²
    * - Width
-     - (452,885 + 371,055 + 51,763) / 1,020.6 = 858.0, rounded up to 1,788 sites of 0.48 um
-     - 858.2 um
+     - 784.48 + 72 + 118.78 = 975.26, rounded up to 2,032 sites of 0.48 um
+     - 975.36 um
+   * - Row length beside the tag array
+     - 975.36 - 118.78 - 20 in the band, 72 - 2 x 20 beside each data way
+     - 836.58 um, 32.1 um
+   * - Height
+     - the number of rows of 3.78 um whose free length brings the cells nearest 52%
+     - 210 rows, 793.80 um
    * - Core
-     - 858.24 x 1,020.6
-     - 875,920 um² (0.88 mm²)
-   * - Start utilization (estimate)
-     - 235,500 / (875,920 - 371,055 - 51,763)
-     - 52.0%
+     - 975.36 x 793.80
+     - 774,241 um²
+   * - Die
+     - 984.96 x 801.36 with the margins for the track grids
+     - 789,308 um²
+   * - Start utilization
+     - 165,036 / 318,369
+     - 51.8%
 
-Start utilization is standard-cell area at the floorplan over the core area
-less the SRAMs and their halos. The outline is therefore about 860 x 1,020 um.
+The tag array's straps on TopMetal1 cross none of the band's rows, and reach
+the rest of the grid through the rails of the rows beyond the tag array's ends.
+The 72 um between the data ways and the tag array puts one VDD and one VSS strap
+over both those rows and the band's. Cells are kept out of the rows beyond the
+tag array's ends, which reach the band only through that channel: with cells
+in them, global routing overflowed there. They are left out of the free rows
+above.
 
-The first synthesis replaced the estimate. The partition measured 8,147 cells
-and 178,913 um² at the floorplan, scan flops and tie cells included (run
-``l2p_bank floorplan`` in runs/). At 52% that needs a core only 714 um wide,
-which is narrower than a data way (784.48 um). The floorplan script therefore
-raises the width to the data way's, and the core is 784.80 x 1,020.60 um with a
-start utilization of 46.3%. The 52% target cannot be met with this arrangement
-at the synthesized size, because the rotated tag array fixes the height and the
-data ways fix the width, and it is listed as open.
-The logic band is 636.5 um tall and 858.2 - 118.8 - 20 = 719.4 um wide, and a
-53.8 um column west of each data way
-joins it to the corners of the pin edge.
+Each flop without a reset has its ``RESET_B`` tied high, so the partition has
+1,824 tie-high pins and 393 tie-low pins. Both levels tie them by one rule. The
+floorplan gives each pin a tie cell of its own, so that global placement puts
+every cell beside its pin. Global placement then orders each polarity's pins
+along a serpentine of 30 um tiles and lets every eight in that order share one
+cell at the centre of their pins, eight being the kit's fanout limit. The
+outline is derived from the area that this leaves (278 tie cells in place of
+2,221), and the utilization check counts the same.
 
 The west edge carries every pin of the fixed port list, 335 in all (123 inputs
 and 212 outputs). The widest groups are ``evt_data`` (128), ``cmd_data`` (64),
-``cmd_lba`` (32) and ``rsp_ppa`` (32). They sit inside the band on Metal3 and
-Metal5, which run east-west at a pitch of 0.42 um in the kit's technology LEF.
-The 596.5 um beside the tag array hold 1,420 tracks on each layer. With 168 pins
-on each layer that is one pin every 8 tracks (3.5 um), which leaves room for the
-Metal5 straps between them. The clock pin is placed at the middle of the band.
+``cmd_lba`` (32) and ``rsp_ppa`` (32). They sit between the data ways on Metal3
+and Metal5, which run east-west at a pitch of 0.42 um in the kit's technology
+LEF. The 411 um between the data ways hold 978 tracks on each layer. With 168
+pins on each layer that is one pin every 5.8 tracks (2.4 um), which leaves room
+for the Metal5 straps over the data ways' edges. The clock pin is placed at the
+middle of the band.
 
 Top level
 ~~~~~~~~~

@@ -6,7 +6,7 @@ BANK_THREADS ?= 8
 
 BANK_RTL = $(sort $(wildcard rtl/bank/*.v)) rtl/common/l2p_sram_256x48.v rtl/common/l2p_sram_512x64.v rtl/common/l2p_clock_gate.v
 BANK_SDC = constraints/l2p_bank_func.sdc constraints/l2p_bank_shift.sdc
-BANK_COMMON = $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl
+BANK_COMMON = flow/ties.tcl flow/wire_load.tcl $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl
 
 export BANK_BUILD
 
@@ -173,11 +173,13 @@ bank-picture-routed: $(BANK_BUILD)/6_final.odb
 BANK_CHECK_ODB ?= $(BANK_BUILD)/3_gpl.odb
 
 check-floorplan: $(BANK_CHECK_ODB)
-	scripts/check_floorplan --odb $(BANK_CHECK_ODB) --targets $(BANK_FLOW)/targets.toml --settings $(BANK_FLOW)/settings.tcl
+	scripts/check_floorplan --odb $(BANK_CHECK_ODB) --start-odb $(BANK_BUILD)/2_1_floorplan.odb \
+		--targets $(BANK_FLOW)/targets.toml --settings $(BANK_FLOW)/settings.tcl
 
 check-floorplan-bad: $(BANK_CHECK_ODB)
 	@mkdir -p $(BANK_BUILD)/logs
-	@set -o pipefail; if scripts/check_floorplan --odb $(BANK_CHECK_ODB) --targets tests/cases/l2p_bank_targets_bad_orient.toml \
+	@set -o pipefail; if scripts/check_floorplan --odb $(BANK_CHECK_ODB) --start-odb $(BANK_BUILD)/2_1_floorplan.odb \
+		--targets tests/cases/l2p_bank_targets_bad_orient.toml \
 		--settings $(BANK_FLOW)/settings.tcl 2>&1 | tee $(BANK_BUILD)/logs/check_floorplan_bad.log; then \
 		echo "check_floorplan passed a bad input"; exit 1; \
 	fi

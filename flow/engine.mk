@@ -2,13 +2,13 @@
 
 ENGINE_BUILD ?= build/l2p_engine
 ENGINE_FLOW := flow/l2p_engine
-BANK_ABSTRACT ?= build/l2p_bank/abstract
+BANK_ABSTRACT ?= $(BANK_BUILD)/abstract
 ENGINE_THREADS := 4
 
 ENGINE_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/bank/*.v)) $(sort $(wildcard rtl/common/*.v))
 ENGINE_SDC = constraints/l2p_engine_func.sdc constraints/l2p_engine_shift.sdc
 ENGINE_BANK_VIEWS = $(BANK_ABSTRACT)/l2p_bank.lef $(BANK_ABSTRACT)/l2p_bank_slow.lib $(BANK_ABSTRACT)/l2p_bank_fast.lib
-ENGINE_COMMON = $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/checks.tcl $(ENGINE_FLOW)/pins.tcl
+ENGINE_COMMON = flow/ties.tcl flow/wire_load.tcl $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/checks.tcl $(ENGINE_FLOW)/pins.tcl
 
 export ENGINE_BUILD BANK_ABSTRACT
 
@@ -87,11 +87,13 @@ ENGINE_CHECK_ODB ?= $(ENGINE_BUILD)/gpl.odb
 .PHONY: check-floorplan-engine check-floorplan-engine-bad
 
 check-floorplan-engine: $(ENGINE_CHECK_ODB)
-	scripts/check_floorplan --odb $(ENGINE_CHECK_ODB) --targets $(ENGINE_FLOW)/targets.toml --settings $(ENGINE_FLOW)/settings.tcl
+	scripts/check_floorplan --odb $(ENGINE_CHECK_ODB) --start-odb $(ENGINE_BUILD)/floorplan.odb \
+		--targets $(ENGINE_FLOW)/targets.toml --settings $(ENGINE_FLOW)/settings.tcl
 
 check-floorplan-engine-bad: $(ENGINE_CHECK_ODB)
 	@mkdir -p $(ENGINE_BUILD)/logs
-	@set -o pipefail; if scripts/check_floorplan --odb $(ENGINE_CHECK_ODB) --targets tests/cases/l2p_engine_targets_bad_orient.toml \
+	@set -o pipefail; if scripts/check_floorplan --odb $(ENGINE_CHECK_ODB) --start-odb $(ENGINE_BUILD)/floorplan.odb \
+		--targets tests/cases/l2p_engine_targets_bad_orient.toml \
 		--settings $(ENGINE_FLOW)/settings.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/check_floorplan_bad.log; then \
 		echo "check_floorplan passed a bad input"; exit 1; \
 	fi

@@ -1,6 +1,8 @@
 # l2p_bank stage helpers
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../ties.tcl
+source [file dirname [info script]]/../wire_load.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir [expr {[info exists ::env(BANK_BUILD)] ? $::env(BANK_BUILD) : "build/l2p_bank"}]
@@ -13,7 +15,8 @@ set corner_views {
 set failures {}
 
 # The platform's gating cells stay out of repair, the RTL's own gate aside
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# sg13g2_buf_1 stays out of repair, because on long nets it costs far more delay than its area saves.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Copy an SRAM view with its output capacitance limit in picofarads
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library
@@ -72,16 +75,14 @@ proc read_constraints {} {
     set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
-# Place the partition pins on the west edge beside the tag array
-# The tag array spans the logic band, so every signal pin lands on Metal3 or
-# Metal5 inside the band and none faces a data way.
+# Place the partition pins on the west edge of the logic band
+# Every signal pin lands on Metal3 or Metal5 between the data ways, so none faces an SRAM.
 proc place_partition_pins {args} {
     global pin_layers pin_spacing_tracks
     set block [ord::get_db_block]
     set die_y1 [ord::dbu_to_microns [[$block getDieArea] yMax]]
-    set tag [lindex [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist] 0]
-    set band_y0 [expr {[ord::dbu_to_microns [[$tag getBBox] yMin]] + 1.0}]
-    set band_y1 [expr {[ord::dbu_to_microns [[$tag getBBox] yMax]] - 1.0}]
+    set band_y0 [expr {[ord::dbu_to_microns [[[$block findInst u_data1/u_macro] getBBox] yMax]] + 1.0}]
+    set band_y1 [expr {[ord::dbu_to_microns [[[$block findInst u_data0/u_macro] getBBox] yMin]] - 1.0}]
     place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} \
         -exclude top:* -exclude bottom:* -exclude right:* \
         -exclude left:0-$band_y0 -exclude left:$band_y1-$die_y1 \

@@ -6,7 +6,7 @@ read_views {slow fast}
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_parasitics
 set_signal_layers
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -21,12 +21,13 @@ report_corner_slack routed
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 
-# Repair slew and hold on the extracted parasitics
+# Repair slew, setup and hold on the extracted parasitics
 # Hold at the data way inputs reads up to 0.15 ns worse once extracted than
 # at global route, because the routed SRAM clock net has a slower slew.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 global_connect
 detailed_placement

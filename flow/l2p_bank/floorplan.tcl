@@ -41,18 +41,20 @@ foreach inst [$block getInsts] {
     $scan_data connect [[$inst findITerm Q] getNet]
 }
 
-# Spread the tie cells
-# One tie cell for each tied pin keeps the SRAM tie-offs local.
-# The flops without a reset hold theirs high, so most tie cells are tie-highs
-# and count towards the area below.
+# Give every tied pin a tie cell of its own
+# The placer puts each beside its pin, and global placement then shares one cell among up to eight neighbours.
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout $library/$cell/$pin
+    repair_tie_fanout -separation 0 $library/$cell/$pin
 }
 
 # Measure the cell area
-set cell_area [cell_area]
-puts [format "Standard-cell area with scan flops: %.0f um2" $cell_area]
+# The tie cells are counted as global placement will leave them.
+set tie_count [shared_tie_count $block]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_area [expr {[ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
+set cell_area [expr {[cell_area] - [llength [concat [tie_cells $block sg13g2_tiehi L_HI] [tie_cells $block sg13g2_tielo L_LO]]] * $tie_area + $tie_count * $tie_area}]
+puts [format "Standard-cell area with scan flops and %d shared tie cells: %.0f um2" $tie_count $cell_area]
 
 # Find the SRAMs
 set way0 [$block findInst u_data0/u_macro]
@@ -64,31 +66,45 @@ if {$way0 eq "NULL" || $way1 eq "NULL" || $tag eq "NULL"} {
 }
 
 # Derive the outline
-# The height holds both data ways and the rotated tag array between them.
-# The width gives 52% utilization of the core less the SRAMs and their halos,
-# but never less than a data way, which then sets the utilization instead.
+# The data ways lie along the north and south edges, flush west, and share one write-data bus that runs straight
+# across the band between them. The tag array stands on the east edge, turned so that its pins face west, beside the
+# band and the inner ends of both data ways, with a channel between. The height is the number of rows whose free
+# length, after the halos are cut, brings the cells nearest the start utilization.
 set halo $sram_halo
 set data_width [ord::dbu_to_microns [[$way0 getMaster] getWidth]]
 set data_height [ord::dbu_to_microns [[$way0 getMaster] getHeight]]
 set tag_length [ord::dbu_to_microns [[$tag getMaster] getWidth]]
 set tag_depth [ord::dbu_to_microns [[$tag getMaster] getHeight]]
-set core_height [expr {ceil((2 * ($data_height + $halo) + $tag_length) / $row_height) * $row_height}]
-set band_height [expr {$core_height - 2 * ($data_height + $halo)}]
-set tag_keep_out [expr {($tag_depth + $halo) * $band_height}]
-set free_area [expr {$cell_area / $start_utilization}]
-set core_width [expr {($free_area + $tag_keep_out + 2 * ($data_width + $halo) * ($data_height + $halo)) / $core_height}]
-if {$core_width < $data_width + $halo} {
-    set core_width [expr {($free_area + $tag_keep_out) / $band_height}]
+set core_width [expr {ceil(($data_width + $tag_channel + $tag_depth) / $site_width - 1e-6) * $site_width}]
+set best {}
+set first_rows [expr {int(ceil(max(2 * ($data_height + $halo), $tag_length + 2 * $halo) / $row_height))}]
+for {set rows $first_rows} {$rows < 1000} {incr rows} {
+    set height [expr {$rows * $row_height}]
+    set tag_low [expr {$height / 2 - $tag_length / 2 - $halo}]
+    set tag_high [expr {$height / 2 + $tag_length / 2 + $halo}]
+    set free 0.0
+    for {set row 0} {$row < $rows} {incr row} {
+        set low [expr {$row * $row_height}]
+        set high [expr {$low + $row_height}]
+        set beside_tag [expr {$high > $tag_low + 1e-6 && $low < $tag_high - 1e-6}]
+        set start 0.0
+        if {$low < $data_height + $halo - 1e-6 || $high > $height - $data_height - $halo + 1e-6} {
+            if {!$beside_tag} continue
+            set start [expr {$data_width + $halo}]
+        }
+        set end [expr {$beside_tag ? $core_width - $tag_depth - $halo : $core_width}]
+        set free [expr {$free + max(0.0, $end - $start) * $row_height}]
+    }
+    if {$free <= 0.0} continue
+    set utilization [expr {$cell_area / $free}]
+    if {$best eq "" || abs($utilization - $start_utilization) < abs([lindex $best 1] - $start_utilization)} {
+        set best [list $rows $utilization]
+    }
+    if {$utilization < $start_utilization} break
 }
-if {$core_width < $data_width} {
-    puts [format "Core width raised from %.2f um to the data way's %.2f um" $core_width $data_width]
-    set core_width $data_width
-}
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set keep_out [expr {2 * min($core_width, $data_width + $halo) * ($data_height + $halo) + $tag_keep_out}]
-set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $keep_out)}]
-puts [format "Core %.2f x %.2f um, SRAMs and halos %.0f um2, free %.0f um2, start utilization %.1f%%" \
-    $core_width $core_height $keep_out [expr {$core_width * $core_height - $keep_out}] $utilization]
+lassign $best rows utilization
+set core_height [expr {$rows * $row_height}]
+puts [format "Core %.2f x %.2f um, %d rows, start utilization %.1f%%" $core_width $core_height $rows [expr {100 * $utilization}]]
 
 # Create the rows
 # The margins keep the core on the 0.48 um and 0.42 um track grids.
@@ -105,19 +121,18 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Place the SRAMs
-# Way 0 lies along the north edge with its pins down, way 1 along the south
-# edge mirrored with its pins up, both flush with the east edge. The tag array
-# turns its pins west and sits on the east edge, centred in the band between.
+# Way 0 lies along the north edge with its pins down and way 1 along the south edge mirrored with its pins up, both
+# flush with the west edge. The tag array turns its pins west and sits on the east edge, centred on the band.
 set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
-set data_x [expr {$core_x1 - $data_width}]
 set band_middle [expr {($core_y0 + $core_y1) / 2}]
 set tag_y [expr {round(200.0 * ($band_middle - $tag_length / 2)) / 200.0}]
 set placements [list \
-    $way0 R0 $data_x [expr {$core_y1 - $data_height}] \
-    $way1 MX $data_x $core_y0 \
+    $way0 R0 $core_x0 [expr {$core_y1 - $data_height}] \
+    $way1 MX $core_x0 $core_y0 \
     $tag R270 [expr {$core_x1 - $tag_depth}] $tag_y]
 foreach {inst orient x y} $placements {
     $inst setOrient $orient
@@ -133,6 +148,23 @@ foreach {inst orient x y} $placements {
 # Rows end one halo short of every SRAM, which keeps cells out of the SRAM
 # channels and leaves the pin edges free for routing.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep cells out of the rows beyond the tag array's ends
+# Those rows reach the band only through the channel beside the data ways, where cells placed in them overflowed
+# global routing. Their rails stay, because they join the straps over the tag array to the rest of the grid.
+set tag_box [$tag getBBox]
+set pocket_x [expr {[[$way0 getBBox] xMax] + [ord::microns_to_dbu $halo]}]
+set pocket_low [expr {[$tag_box yMin] - [ord::microns_to_dbu $halo]}]
+set pocket_high [expr {[$tag_box yMax] + [ord::microns_to_dbu $halo]}]
+odb::dbBlockage_create $block $pocket_x [$core yMin] [$core xMax] $pocket_low
+odb::dbBlockage_create $block $pocket_x $pocket_high [$core xMax] [$core yMax]
+set free 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $pocket_x && ([$box yMax] <= $pocket_low || [$box yMin] >= $pocket_high)} continue
+    set free [expr {$free + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+puts [format "Free rows: %.0f um2, start utilization %.1f%%" $free [expr {100 * $cell_area / $free}]]
 
 # Block the halos for global placement
 # The placer ignores the cut rows, and these blockages keep most of the SRAM

@@ -119,10 +119,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 place_partition_pins
 
 # Place globally
-# Timing-driven placement keeps the buffers that its repair adds, and those
-# reach the supplies only through global_connect.
-global_placement -timing_driven -routability_driven -density $placement_density
-global_connect
+# Timing-driven placement stops in its repair with RSZ-2008 (no wire step
+# options for tag_wmask[25]) in this floorplan, so placement is driven by
+# routability only and the placement stage repairs timing.
+global_placement -routability_driven -density $placement_density
+
+# Share tie cells among neighbouring pins
+share_tie_cells $block $tie_tile
 
 # Legalize
 # The capture flops are released first. A legal database lets CI hold every

@@ -12,11 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # Metal1 rails join TopMetal1 straps, which also carry the supply pins for the
-# top. The pitch stays below the 38.8 um span of the tag array's periphery
-# pins, so that at least one strap crosses them.
+# top. The straps keep one place against the tag array's west edge, which puts
+# a VSS strap on that edge and a VDD strap 16.9 um inside it, within the 38.8 um
+# of its periphery pins. At other offsets the via stacks to some of those pins
+# were left out.
+set tag_x [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_tag/u_macro] getBBox] xMin]]
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_offset [expr {fmod($tag_x + 0.88 - $core_x, 34.2)}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 34.2 -offset 17.1
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 34.2 -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Reach the data ways

@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 read_views {slow fast}
 read_db $build_dir/3_gpl.odb
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_parasitics
 set_signal_layers
 set block [ord::get_db_block]
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ read_views {slow fast}
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_parasitics
 set_signal_layers
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]

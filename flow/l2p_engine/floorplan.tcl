@@ -4,6 +4,7 @@ source flow/l2p_engine/settings.tcl
 source flow/l2p_engine/views.tcl
 source flow/l2p_engine/checks.tcl
 source flow/l2p_engine/pins.tcl
+source flow/ties.tcl
 
 # Read the netlist
 foreach lef $lef_files { read_lef $lef }
@@ -45,15 +46,20 @@ foreach inst [$block getInsts] {
 puts "floorplan: $scan_flops scan flops"
 
 # Sum the standard-cell area
+# The tie cells are counted as global placement will leave them, one for every eight tied pins.
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     incr cell_count
 }
-puts [format "floorplan: %d standard cells, %.0f um2" $cell_count $cell_area]
+set tie_master [$db findMaster sg13g2_tiehi]
+set tie_count [shared_tie_count $block]
+set cell_area [expr {$cell_area + $tie_count * [$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+incr cell_count $tie_count
+puts [format "floorplan: %d standard cells, %.0f um2, %d of them tie cells" $cell_count $cell_area $tie_count]
 
 # Measure the partition and the park SRAM
 set bank [$db findMaster l2p_bank]
@@ -67,14 +73,18 @@ puts "floorplan: partition outline $bank_width x $bank_height um"
 # Size the core around two partition columns and the spine
 # place_macro moves a partition by up to half a track (0.48 um) to put its pins on the tracks, so the channel is
 # aimed one track short of 30 um and the strip and the top edge each get one track more.
+# The park SRAM column is centred on the channel, and each half of the core holds the taller of a partition and an
+# SRAM with the gap's half. Below the southern partitions lies the clock strip, and below the southern SRAM its
+# halo, which the strip's trunk wires may pass through.
 # The spine is at least 460 um wide for its north-south tracks, and wider where its own cells need the rows: it is
-# sized so that they fill the start utilization of the rows left beside the partitions and the SRAM halos.
+# sized so that they fill the start utilization of its rows beside the SRAM halos.
 set pin_pitch 0.48
 set channel [expr {$channel_max - $pin_pitch}]
-set core_height [expr {ceil(($strip_min + 2 * $bank_height + $channel + 3 * $pin_pitch) / $row_height - 1e-6) * $row_height}]
-set bank_rows [expr {4 * ($bank_width + $partition_halo) * $bank_height}]
+set north_half [expr {max($channel / 2 + $bank_height, $sram_gap / 2 + $sram_height)}]
+set south_half [expr {max($channel / 2 + $bank_height + $strip_min, $sram_gap / 2 + $sram_height + $sram_halo)}]
+set core_height [expr {ceil(($north_half + $south_half + 3 * $pin_pitch) / $row_height - 1e-6) * $row_height}]
 set park_rows [expr {2 * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
-set spine_width [expr {($cell_area / $start_utilization + $bank_rows + $park_rows) / $core_height - 2 * $bank_width}]
+set spine_width [expr {($cell_area / $start_utilization + $park_rows) / $core_height}]
 set spine_width [expr {max($spine_min, $spine_width)}]
 set core_width [expr {ceil((2 * $bank_width + $spine_width) / $site_width - 1e-6) * $site_width}]
 puts [format "floorplan: spine of %.1f um for %.0f um2 of cells at %.0f%%" $spine_width $cell_area [expr {100 * $start_utilization}]]
@@ -108,8 +118,9 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $di
 # The western pair is mirrored so that its pin edge faces east.
 set west_x $core_left
 set east_x [expr {$core_right - $bank_width}]
-set north_y [expr {$core_top - $pin_pitch - $bank_height}]
-set south_y [expr {$north_y - $channel - $bank_height}]
+set spine_middle [expr {$core_top - $pin_pitch - $north_half}]
+set north_y [expr {$spine_middle + $channel / 2}]
+set south_y [expr {$spine_middle - $channel / 2 - $bank_height}]
 set spine_left [expr {$west_x + $bank_width}]
 set spine_right $east_x
 
@@ -127,7 +138,6 @@ set parks [lsort $parks]
 if {[llength $parks] != 2} { error "expected two park SRAMs, found [llength $parks]" }
 set beside [expr {$spine_right - $spine_left - $sram_width - 2 * $sram_halo}]
 set sram_x [expr {$spine_left + round(($sram_halo + (1 - $sram_east_share) * $beside) / $site_width) * $site_width}]
-set spine_middle [expr {$south_y + $bank_height + $channel / 2}]
 set sram_north_y [expr {$spine_middle + $sram_gap / 2}]
 set sram_south_y [expr {$spine_middle - $sram_gap / 2 - $sram_height}]
 place_macro -macro_name [lindex $parks 0] -location [list $sram_x $sram_south_y] -orientation R90
@@ -193,6 +203,16 @@ $trunk setSoft
 # partitions, which leave no track below TopMetal2.
 foreach {left right} [list [$core xMin] [$south_box xMax] [$east_box xMin] [$core xMax]] {
     odb::dbBlockage_create $block $left [$south_box yMax] $right [$north_box yMin]
+}
+
+# Keep cells out of the rows above the northern partitions
+# The park SRAM column reaches higher than the partitions, and rows left above them would draw top logic away from
+# the spine.
+set north_top [[$block findInst u_bank2] getBBox]
+if {[$core yMax] - [$north_top yMax] > $row_height * $dbu} {
+    foreach {left right} [list [$core xMin] [$south_box xMax] [$east_box xMin] [$core xMax]] {
+        odb::dbBlockage_create $block $left [$north_top yMax] $right [$core yMax]
+    }
 }
 
 # Place the clock pin at the southwest corner

@@ -4,6 +4,7 @@ source flow/l2p_engine/settings.tcl
 source flow/l2p_engine/views.tcl
 source flow/l2p_engine/checks.tcl
 source flow/l2p_engine/pins.tcl
+source flow/ties.tcl
 
 read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
@@ -16,6 +17,7 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 read_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use sg13g2_buf_1
 
 # Place once to find the pins' best places on the spine edges
 global_placement -skip_io -density $placement_density
@@ -103,74 +105,8 @@ foreach inst [$block getInsts] {
 check_constraints
 
 # Share tie cells among neighbouring pins
-# The floorplan gives every tied pin its own cell so that the placer puts each beside its flop. Here the core is
-# cut into tiles of 30 um, and the pins of each tile share one cell for every eight of them, moved to the centre of
-# its pins. Eight is the kit's fanout limit.
-set tie_tile 30.0
-foreach {master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
-    set tiles {}
-    set ties {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        set net [[$inst findITerm $output] getNet]
-        if {[llength [$net getBTerms]]} continue
-        lappend ties $inst
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set tile [list [expr {int($x / double($dbu) / $tie_tile)}] [expr {int($y / double($dbu) / $tie_tile)}]]
-            dict lappend tiles $tile [list $iterm $inst $x $y]
-        }
-    }
-
-    set groups {}
-    set pin_count 0
-    dict for {tile pins} $tiles {
-        set pins [lsort -integer -index 2 $pins]
-        set count [llength $pins]
-        incr pin_count $count
-        set parts [expr {($count + 7) / 8}]
-        for {set part 0} {$part < $parts} {incr part} {
-            lappend groups [lrange $pins [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-        }
-    }
-
-    set kept {}
-    foreach group $groups {
-        set tie ""
-        foreach pin $group {
-            if {![dict exists $kept [lindex $pin 1]]} { set tie [lindex $pin 1]; break }
-        }
-        if {$tie eq ""} { error "no free $master cell for a group of [llength $group] pins" }
-        set net [[$tie findITerm $output] getNet]
-        set sum_x 0
-        set sum_y 0
-        foreach pin $group {
-            lassign $pin iterm - x y
-            incr sum_x $x
-            incr sum_y $y
-            if {[$iterm getNet] ne $net} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        dict set kept $tie 1
-    }
-
-    set removed 0
-    foreach tie $ties {
-        if {[dict exists $kept $tie]} continue
-        set net [[$tie findITerm $output] getNet]
-        if {[llength [$net getITerms]] > 1} { error "[$tie getName] still drives a pin" }
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr removed
-    }
-    puts "gpl: $pin_count pins tied by [dict size $kept] $master cells, $removed removed"
-}
+# The floorplan gives every tied pin its own cell so that the placer puts each beside its flop.
+share_tie_cells $block $tie_tile
 
 # Legalize
 # The global placer leaves a few hundred buffers of its timing repair over the SRAMs and in their halos.

@@ -4,7 +4,10 @@ source flow/l2p_engine/settings.tcl
 source flow/l2p_engine/views.tcl
 source flow/l2p_engine/checks.tcl
 
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Keep single-strength buffers out of repair
+# The first routed ECO's fanout buffers were sg13g2_buf_1 cells driving 135 to 279 fF, which took 1.7 ns of the
+# worst path.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set bank_logs [file join [file dirname $bank_abstract] logs]
 file mkdir $build_dir/reports

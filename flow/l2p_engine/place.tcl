@@ -21,6 +21,10 @@ set_multicycle_path -hold 3 -from [get_ports scan_en]
 read_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Keep single-strength buffers out of repair
+# sg13g2_buf_1 on the spine's long nets costs far more delay than its area saves.
+set_dont_use sg13g2_buf_1
+
 # Buffer the ports
 # Every switching port needs a buffer of its own between it and the logic.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4

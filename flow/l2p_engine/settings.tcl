@@ -28,6 +28,7 @@ set signal_layers {Metal2 TopMetal1}
 
 # placement
 set placement_density 0.62
+set tie_tile 30.0
 
 # scan
 set scan_chains 4
