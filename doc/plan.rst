@@ -589,29 +589,62 @@ and the back-end units (fetch, fill, write-back merge) at the north end.
 
 The first synthesis replaced the estimate. The top measured 846,526 um² at the
 floorplan with scan flops, more than three times the 235,500 um² above, so the
-floorplan script widens the spine until the cells fill a set share of the rows
-beside the partitions and SRAM halos. At 52%, the partition's figure, the spine
-was 860.16 um wide and the first detailed route left 32,943 Metal2 shorts,
-because the spine's buses and the miss table's compare logic need more tracks
-than that density leaves (run ``l2p_engine spine width and SRAM gap`` in
-runs/). The spine is therefore sized for 40% of its rows. It is 1,092.00 um
-wide, the core 2,680.80 x 2,109.24 um and the die 2,700.96 x 2,131.92 um, and
-the cells fill 40.4% of the rows that are left beside the partitions and the
-SRAM halos (the floorplan script's own count).
+floorplan script widens the spine until its own cells fill a set share of its
+rows. At 52%, the partition's figure, the spine was 860.16 um wide and the
+first detailed route left 32,943 Metal2 shorts, because the spine's buses and
+the miss table's compare logic need more tracks than that density leaves (run
+``l2p_engine spine width and SRAM gap`` in runs/). The spine is therefore
+sized for 40% of its rows.
 
-The SRAM column sits west of the spine's centre, so that the side that holds
-the SRAM pins, the miss table, the ingresses and the fill path gets 60% of the
-width beside the column. The SRAMs block Metal1 to Metal4, so east-west wires
-cross the column on Metal5 or between the two SRAMs. The gap between them is
-120 um, centred on the partition channel, which gives that crossing 80 um of
-rows and their Metal3 tracks. Cells are kept out of the 29.4 um channels
-between the partitions, whose wires would otherwise cross the partitions, and
-each tie cell serves up to eight pins within a 30 um tile.
+The partition at 52% is 801.36 um tall, less than the park SRAM column of
+2 x 784.48 + 120 um. The column is centred on the channel, so each half of the
+core holds the taller of a partition and an SRAM with half the gap, and the
+southern half also the clock strip below the partitions and the southern
+SRAM's halo below the column. Rows left above the northern partitions are kept
+free of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Standard cells at the floorplan
+     - 43,241 cells without the synthesis buffers, scan flops swapped in, 1,023 tie cells
+     - 799,826 um²
+   * - Core height
+     - (60 + 784.48) + (60 + 784.48 + 20) + 3 x 0.48 = 1,710.4, rounded up to 453 rows
+     - 1,712.34 um
+   * - Park SRAMs and halos
+     - 2 x 158.78 x 824.48
+     - 261,821 um²
+   * - Spine width
+     - (799,826 / 0.40 + 261,821) / 1,712.34, rounded up to the site
+     - 1,320.96 um
+   * - Core width
+     - 2 x 984.96 + 1,320.96
+     - 3,290.88 um
+   * - Die
+     - 3,311.04 x 1,735.02 with the margins for pins and grid ends
+     - 5,744,721 um²
+
+The clock strip is 51.66 um and the channel 29.40 um. The SRAM column stands
+against the western partitions, 20 um from their pin edge, with its pins east
+toward the miss table. A column 60% of the way across the spine left 1,792 nets
+between the spine's own cells crossing it once it spanned nearly the whole core
+height, and global routing after placement overflowed 431 times on Metal5 over
+the SRAMs (run ``l2p_engine floorplan at the 52% partition`` in runs/). Against
+the western partitions only their own pins cross it, on Metal5 from the pin
+edge. The SRAMs block Metal1 to Metal4, so east-west wires cross the column on
+Metal5 or in the gap between the two SRAMs, 120 um centred on the partition
+channel, which gives that crossing 80 um of rows and their Metal3 tracks. Cells
+are kept out of the 29.4 um channels between the partitions, whose wires would
+otherwise cross the partitions.
 
 Top-level pins run on Metal2 and Metal4, north-south at a pitch of 0.48 um, so
 the 460 um spine edge of the estimate offers 958 tracks on each layer, 1,916 in
 all, and the table below gives the pins per track at that width. The built
-spine edge of 1,092 um offers 2,275 on each layer, more than twice as many.
+spine edge of 1,320.96 um offers 2,752 on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -665,14 +698,14 @@ Metal2 and 710 Metal4 tracks at 0.48 um, 1,420 in all. The signals above take
 70% of them, and the miss-table logic beside the SRAMs and the via stacks of
 the power grid share the other 432. The placement run checks this against its
 congestion report. These figures are for the 460 um estimate; the built spine
-keeps 973.2 um beside the SRAMs and 4,054 tracks.
+keeps 1,162.18 um beside the SRAMs and about 4,840 tracks.
 
 With the spine widened to 860 um by its area, the global route of the placed
 top counted 1,778 signals crossing a line through the south park SRAM on Metal2
 and Metal4 beside the SRAMs, against 3,088 tracks there (58%, run ``l2p_engine
 clock tree and routing`` in runs/). The count is higher than the 988 above
 because the spine's own logic lies on both sides of the SRAM column. The
-routed count of the 1,092 um spine is reported by ``flow/l2p_engine/tracks.py``
+routed count of the built spine is reported by ``flow/l2p_engine/tracks.py``
 with the final views.
 
 Clocking
@@ -917,3 +950,36 @@ Estimates and what replaces them
    * - Credit loops of five and eight cycles
      - Throughput below 1.75
      - Workload run
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The cell counts of the plan were estimates, and the planned sizes are now the
+measured ones. Logic cells are counted after the synthesis buffers are removed
+and before scan, tie and repair cells are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Measured
+     - Run
+   * - ``l2p_bank``, each of four
+     - 15,000
+     - 7,429
+     - ``l2p_bank floorplan at 52%``
+   * - ``l2p_engine``, own logic at ``MISS_ENTRIES`` 16
+     - 15,000
+     - 42,226
+     - ``l2p_engine floorplan at the 52% partition``
+   * - Whole design
+     - 75,000
+     - 71,942
+     -
+
+``MISS_ENTRIES`` is at 16, the smallest allowed, because each entry adds about
+359 logic cells and 48 flops to the top, and the design is already nearest the
+planned 75,000 cells at 16. The top's own logic is larger than planned because
+the event and response queues hold most of its cells, and the partition's is
+smaller, so the whole design stays within 5% of the plan.

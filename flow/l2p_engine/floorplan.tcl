@@ -126,10 +126,11 @@ set spine_right $east_x
 
 # Stack the park SRAMs in the spine, pins east toward the miss table
 # R90 turns the SRAM's pin edge from south to east. The gap between them is centred on the partition channel.
-# The miss table, the park store, both ingresses and the fill path sit east of the SRAMs, where a centred column
-# left the trial global route overflowing, so the eastern side gets 60% of the spine's width beside the column.
 # Below Metal5 the SRAMs block every layer, so east-west wires cross the column only on Metal5 or in the gap. A gap
 # of two halos left the global route overflowing on Metal5 over the SRAMs; the gap is therefore wider, with rows.
+# The column now spans nearly the whole core height. With 60% of the spine east of it, 1,792 nets between the
+# spine's own cells crossed it and global routing overflowed on Metal5 over the SRAMs, so the column stands against
+# the western partitions and only their pins cross it.
 set parks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $park_sram} { lappend parks [$inst getName] }

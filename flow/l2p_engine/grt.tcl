@@ -80,7 +80,8 @@ estimate_parasitics -global_routing
 report_stage grt
 
 # Protect long nets against antenna charge
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 30% on the ratio, as in the routed ECO: with 10%, the ECO's reroutes left two nets over the limit.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
 check_placement -verbose
 

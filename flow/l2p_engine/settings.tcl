@@ -6,7 +6,7 @@
 set start_utilization 0.40
 set sram_halo 20.0
 set sram_gap 120.0
-set sram_east_share 0.6
+set sram_east_share 1.0
 set partition_halo 2.0
 set spine_min 460.0
 set channel_max 30.0
