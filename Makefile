@@ -11,6 +11,7 @@ include flow/engine.mk
 -include flow/engine_route.mk
 -include flow/checks.mk
 -include model/model.mk
+-include flow/verify.mk
 include flow/views.mk
 
 # continuous integration, the README's test command

@@ -60,6 +60,7 @@
       "+test=storm",
       "+test=backpressure",
       "+test=reset",
+      "+test=reset_traffic",
       "+test=powerup",
       "+test=flush",
       "+test=config",

@@ -41,6 +41,10 @@ PARK_SLOTS = 256
 MISS_ENTRIES = 32
 MASK32 = 0xFFFFFFFF
 
+LEVEL_NAMES = ("host_req_ready", "rel_req_ready", "be_fill_ready", "host_rsp_valid", "rel_rsp_valid",
+               "be_fetch_valid", "be_wb_valid")
+READY_AFTER_RELEASE = 3
+
 
 @dataclass(frozen=True)
 class Request:
@@ -471,6 +475,12 @@ class Checker:
         self.stale_fetches = set()
         self.in_reset = False
         self.reset_cycle = None
+        self.release_cycle = None
+        self.levels_value = None
+        self.levels_cycle = None
+        self.levels_checked = -1
+        self.ready_seen = None
+        self.fill_watches = []
         self._clear()
 
     def _clear(self):
@@ -482,6 +492,8 @@ class Checker:
         self.installed = {}
         self.set_members = {}
         self.maybe_dirty = set()
+        self.relocated = {}
+        self.requested = set()
         self.bank_busy = 0
         self.configs = []
         self.events = {"bank": [], "fetch": [], "writeback": []}
@@ -513,12 +525,13 @@ class Checker:
             self.cycle = cycle
 
     def _refused(self, what, output=False):
-        # Drop a transfer during reset, silently at the edges that the reset lets through
+        # Drop a transfer at the first reset edge silently, and flag any other until the edge that ends reset
+        if self.cycle is not None and self.cycle == self.release_cycle:
+            return self._report([f"{what} taken at the edge that ends reset"])
         if not self.in_reset:
             return None
-        if self.cycle is not None and self.reset_cycle is not None:
-            if self.cycle <= self.reset_cycle + (1 if output else 0):
-                return []
+        if self.cycle is not None and self.cycle == self.reset_cycle:
+            return []
         return self._report([f"{what} taken while the engine is in reset"])
 
     @property
@@ -545,6 +558,7 @@ class Checker:
 
         # Count bank requests for the counter and occupancy bounds
         if kind == "data":
+            self.requested.add(segment_of(lba))
             self.bank_busy += 1
             self.events["bank"].append(self.serial)
             for config in self.configs:
@@ -651,6 +665,8 @@ class Checker:
             history.base[port] = new_base
             history.refresh()
             self.bank_busy -= 1
+            if operation.opcode == RELOCATE and status == OK:
+                self.relocated[segment_of(operation.lba)] = self.serial
 
         return problems, commit
 
@@ -680,6 +696,7 @@ class Checker:
 
         def commit():
             self.open_flushes.remove(operation)
+            self._walked_clean(operation)
             for lba, history in self.histories.items():
                 if lba in pruned:
                     history.states = pruned[lba]
@@ -698,6 +715,17 @@ class Checker:
                         queued.gate = None
 
         return problems, commit
+
+    def _walked_clean(self, flush):
+        # A segment is clean after the walk unless a write can have committed after its step
+        for segment in list(self.maybe_dirty):
+            if self.relocated.get(segment, 0) > flush.serial:
+                continue
+            if any(operation.kind == "data" and operation.opcode != LOOKUP and segment_of(operation.lba) == segment
+                   and (operation.port == REL or operation.serial > flush.serial)
+                   for port_list in self.outstanding for operation in port_list):
+                continue
+            self.maybe_dirty.discard(segment)
 
     def _counter_range(self, number, accepted, answered):
         value, after, before, from_reset, in_flight = self.bases[number]
@@ -775,6 +803,8 @@ class Checker:
             problems.append(f"second fetch of segment {segment:#010x} before its fill")
         if self.last_fill.get(key) == segment:
             problems.append(f"fetch of segment {segment:#010x}, resident since its fill and not evicted since")
+        if segment not in self.requested:
+            problems.append(f"fetch of segment {segment:#010x}, which no request accepted since reset names")
 
         # The back-end must hold every committed PPA of the segment
         for lba in segment_lbas(segment):
@@ -806,6 +836,8 @@ class Checker:
             return dropped
         problems = []
         entries = unpack_segment(data)
+        if self.cycle is not None:
+            self.fill_watches.append((self.cycle, segment, segment not in self.fetching))
         if segment in self.fetching:
             stored = self.backend.read_segment(segment)
             if entries != stored:
@@ -849,7 +881,8 @@ class Checker:
         elif not self.open_flushes and self.last_fill.get(key) == segment:
             problems.append(f"write-back of segment {segment:#010x} with no FLUSH open and no later fill to its set")
         if segment not in self.maybe_dirty and segment not in self.fetching:
-            problems.append(f"write-back of segment {segment:#010x}, which no UPDATE or RELOCATE made dirty")
+            problems.append(f"write-back of segment {segment:#010x}, which no UPDATE or RELOCATE made dirty "
+                            f"since its fetch or the last FLUSH")
 
         # Every entry must carry a PPA that it held since the segment's fetch
         for lba, ppa in zip(segment_lbas(segment), entries):
@@ -883,31 +916,100 @@ class Checker:
                     f"while a fill waited"]
         return []
 
+    def levels(self, cycle, *values):
+        """Sample the seven levels of LEVEL_NAMES; a sample holds until the next."""
+        if len(values) != len(LEVEL_NAMES):
+            raise ValueError(f"levels takes {len(LEVEL_NAMES)} values")
+        self._tick(cycle)
+        problems = self._levels_until(cycle)
+        self.levels_value = tuple(bool(value) for value in values)
+        self.levels_cycle = cycle
+        return self._report(problems)
+
+    def _levels_until(self, until):
+        # Judge the held sample over the edges before until that are not yet judged
+        first = self.levels_checked + 1
+        last = until - 1
+        if self.levels_value is None or first > last:
+            return []
+        first = max(first, self.levels_cycle)
+        self.levels_checked = last
+        values = self.levels_value
+        problems = []
+
+        # Outputs and readies low from the edge after the first reset edge to the edge that ends reset
+        if self.reset_cycle is not None:
+            low = max(first, self.reset_cycle + 1)
+            high = last if self.release_cycle is None else min(last, self.release_cycle)
+            names = [name for name, value in zip(LEVEL_NAMES, values) if value]
+            if low <= high and names:
+                problems.append(f"{', '.join(names)} high at cycle {low}, in reset (first reset edge "
+                                f"{self.reset_cycle})")
+
+        # Request ports ready within three cycles of the edge that ends reset
+        if self.ready_seen is not None:
+            start = self.release_cycle
+            end = start + READY_AFTER_RELEASE
+            if max(first, start) <= min(last, end):
+                for port in (HOST, REL):
+                    self.ready_seen[port] |= values[port]
+            if last >= end:
+                for port in (HOST, REL):
+                    if not self.ready_seen[port]:
+                        problems.append(f"{LEVEL_NAMES[port]} not high by cycle {end}, {READY_AFTER_RELEASE} "
+                                        f"cycles after the edge that ends reset at cycle {start}")
+                self.ready_seen = None
+
+        # be_fill_ready low for two cycles after a fill, and high again on the third after a dropped one
+        waiting = []
+        for taken, segment, dropped in self.fill_watches:
+            if values[2] and max(first, taken + 1) <= min(last, taken + 2):
+                problems.append(f"be_fill_ready high at cycle {max(first, taken + 1)}, within two cycles of the "
+                                f"fill of segment {segment:#010x} taken at cycle {taken}")
+            if dropped and not values[2] and first <= taken + 3 <= last:
+                problems.append(f"be_fill_ready low at cycle {taken + 3}, three cycles after the dropped fill of "
+                                f"segment {segment:#010x} taken at cycle {taken}")
+            if last < taken + 3:
+                waiting.append((taken, segment, dropped))
+        self.fill_watches = waiting
+        return problems
+
     # Reset
 
     def reset(self, cycle=None):
         """Call at the first edge that samples rst_n low.
 
-        Transfers at that edge, and output transfers at the next, are dropped
-        without a violation when cycles are given. Without cycles, omit them.
+        Transfers at that edge are dropped without a violation when cycles are
+        given, and every later transfer up to the edge that ends reset is a
+        violation. Without cycles, omit the transfers of the first edge.
         """
         self._tick(cycle)
+        problems = [] if cycle is None else self._levels_until(cycle)
         self.in_reset = True
         self.reset_cycle = cycle
+        self.release_cycle = None
+        self.ready_seen = None
+        self.fill_watches = []
         self.stale_fetches |= self.fetching
         self.stall_start = None
         self._clear()
-        return []
+        return self._report(problems)
 
     def release(self, cycle=None):
+        """Call at the first edge that samples rst_n high again."""
         self._tick(cycle)
+        problems = [] if cycle is None else self._levels_until(cycle)
         self.in_reset = False
-        return []
+        self.release_cycle = cycle
+        if cycle is not None and self.levels_value is not None:
+            self.ready_seen = [False, False]
+        return self._report(problems)
 
     def finish(self, cycle=None, idle=True):
         problems = []
         if cycle is not None:
             problems += self._stall_check(cycle)
+            problems += self._levels_until(cycle + 1)
         if idle:
             for port_list in self.outstanding:
                 problems += [f"{operation.describe()} never answered" for operation in port_list]
@@ -941,6 +1043,8 @@ def check_log(lines, checker):
                 found = method(int(values[0], 16), int(values[1], 16), cycle=cycle)
             elif event == "channels":
                 found = checker.channels(cycle, *[int(value, 16) for value in values])
+            elif event == "levels":
+                found = checker.levels(cycle, *[int(value, 2) for value in values])
             elif event == "reset":
                 found = checker.reset(cycle=cycle)
             elif event == "release":

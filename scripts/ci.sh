@@ -26,11 +26,13 @@ step() {
 
 # Function of both levels
 function_steps() {
-    step model_tests python3 -m pytest -q tests
+    step model_tests python3 -m pytest -q tests --ignore=tests/test_bench_traces.py
     step bank_function signoff run signoff/l2p_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/so_bank
     step engine_function signoff run signoff/l2p_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/so_engine
     step xprop_reset make xprop-reset
     step xprop_reset_fails_on_bad_input make xprop-reset-bad
+    step bench_trace_check make bench-check
+    step bench_trace_check_fails_on_bad_input make bench-check-bad
 }
 
 # Partition through global placement, its targets and early sign-off
@@ -67,7 +69,7 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=13
+expected=15
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps ran"
     failed=$((failed + expected - passed - failed))

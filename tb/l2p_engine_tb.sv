@@ -29,6 +29,7 @@ module l2p_engine_tb;
   int     reset_edges;
   int     since_reset;
   bit     in_reset = 1;
+  longint release_cycle;
 
   // port signals
   logic         req_valid [2];
@@ -127,6 +128,7 @@ module l2p_engine_tb;
   int  accepted_count [2];
   int  response_count [2];
   int  open_flush[$];
+  int  after_reset_q [2][$];
 
   // per-phase scoreboard state
   int        epoch;
@@ -640,6 +642,15 @@ module l2p_engine_tb;
     phase_start = backend.store;
     backend.fetch_count.delete();
     epoch++;
+
+    // requests held back for the end of this reset
+    for (int p = 0; p < 2; p++) begin
+      foreach (after_reset_q[p][i]) begin
+        ops[after_reset_q[p][i]].epoch = epoch;
+        pend_q[p].push_back(after_reset_q[p][i]);
+      end
+      after_reset_q[p].delete();
+    end
     $display("[cycle %0d] reset: %0d requests dropped, phase %0d begins", cycle, dropped, epoch);
   endfunction
 
@@ -675,6 +686,7 @@ module l2p_engine_tb;
       if (reset_edges > 0) begin
         reset_edges = 0;
         ready_seen = '{0, 0};
+        release_cycle = cycle;
       end
       since_reset++;
       if (in_reset && since_reset > 0)
@@ -734,6 +746,56 @@ module l2p_engine_tb;
             fail($sformatf("watchdog: no answer after %0d cycles: %s", stuck_limit, describe(tag_op[p][t])));
             finish_run();
           end
+    end
+  end
+
+  // port trace for the transaction model, printed with +trace
+  bit         trace;
+  longint     trace_cycle;
+  logic       trace_rst_n = 1;
+  logic [6:0] trace_levels = 'x;
+  logic [3:0] trace_channels = 'x;
+
+  function automatic string port_name(int port);
+    return port == HOST ? "host" : "rel";
+  endfunction
+
+  // print the transfers of one edge, responses and write-backs ahead of fetches, fills and requests
+  always @(posedge clk) begin
+    logic [6:0] levels;
+    logic [3:0] channels;
+    if (trace) begin
+      trace_cycle++;
+      if (rst_n !== 1'b1 && trace_rst_n === 1'b1)
+        $display("TXN %0d reset", trace_cycle);
+      if (rst_n === 1'b1 && trace_rst_n !== 1'b1)
+        $display("TXN %0d release", trace_cycle);
+      trace_rst_n = rst_n;
+
+      levels = {req_ready[HOST], req_ready[REL], be_fill_ready, rsp_valid[HOST], rsp_valid[REL], be_fetch_valid, be_wb_valid};
+      if (levels !== trace_levels)
+        $display("TXN %0d levels %b %b %b %b %b %b %b", trace_cycle, levels[6], levels[5], levels[4], levels[3],
+                 levels[2], levels[1], levels[0]);
+      trace_levels = levels;
+      channels = {be_wb_valid, be_wb_ready, be_fill_valid, be_fill_ready};
+      if (channels !== trace_channels)
+        $display("TXN %0d channels %b %b %b %b", trace_cycle, channels[3], channels[2], channels[1], channels[0]);
+      trace_channels = channels;
+
+      for (int p = 0; p < 2; p++)
+        if (rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1)
+          $display("TXN %0d response %s %02x %08x %02x", trace_cycle, port_name(p), rsp_data[p][47:40],
+                   rsp_data[p][39:8], rsp_data[p][7:0]);
+      if (be_wb_valid === 1'b1 && be_wb_ready === 1'b1)
+        $display("TXN %0d writeback %08x %032x", trace_cycle, be_wb_seg, be_wb_data);
+      if (be_fetch_valid === 1'b1 && be_fetch_ready === 1'b1)
+        $display("TXN %0d fetch %08x", trace_cycle, be_fetch_seg);
+      if (be_fill_valid === 1'b1 && be_fill_ready === 1'b1)
+        $display("TXN %0d fill %08x %032x", trace_cycle, be_fill_seg, be_fill_data);
+      for (int p = 0; p < 2; p++)
+        if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1)
+          $display("TXN %0d accept %s %02x %01x %08x %08x %08x", trace_cycle, port_name(p), req_data[p][107:100],
+                   req_data[p][99:96], req_data[p][95:64], req_data[p][63:32], req_data[p][31:0]);
     end
   end
 
@@ -883,6 +945,8 @@ module l2p_engine_tb;
       return;
     finished = 1;
     total = errors + backend.errors;
+    if (trace)
+      $display("TXN %0d end", trace_cycle);
     $display("[cycle %0d] %0d requests, %0d host and %0d rel answers, %0d fetches, %0d fills, %0d write-backs",
              cycle, ops.size(), response_count[HOST], response_count[REL], backend.fetches, backend.fills,
              backend.writebacks);
@@ -2040,7 +2104,6 @@ module l2p_engine_tb;
     bit [31:0] dirty[$];
     int        ids[$];
     int        id;
-    longint    end_cycle;
 
     watchdog_cycles = 40000;
 
@@ -2108,10 +2171,12 @@ module l2p_engine_tb;
     id = lookup(HOST, dirty[0]);
     void'(lookup(REL, dirty[1]));
     wait_ready_after_reset();
-    end_cycle = cycle;
-    wait_op(id);
-    if (ops[id].accept_cycle - end_cycle > 3)
-      fail($sformatf("request presented in the first cycle after reset taken %0d cycles later", ops[id].accept_cycle - end_cycle));
+    for (int p = 0; p < 2; p++) begin
+      wait_op(id + p);
+      if (ops[id + p].accept_cycle - release_cycle > 3)
+        fail($sformatf("%s request presented from the first cycle after reset taken %0d cycles after it ended",
+                       port_name(p), ops[id + p].accept_cycle - release_cycle));
+    end
     wait_idle();
 
     // short pulses while banks answer, misses wait and write-backs queue
@@ -2147,6 +2212,133 @@ module l2p_engine_tb;
       void'(lookup(i % 2, lba_at(segs[i], 3)));
     wait_ready_after_reset();
     wait_idle();
+    verify_all();
+  endtask
+
+  // hold a request back until the next reset, so that it is presented from the first cycle after it
+  function automatic int send_after_reset(int port, bit [31:0] lba);
+    int id;
+    id = lookup(port, lba);
+    ops[id].epoch = -1;
+    void'(pend_q[port].pop_back());
+    after_reset_q[port].push_back(id);
+    return id;
+  endfunction
+
+  // reset alone while requests, fills and write-backs are in flight
+  task automatic test_reset_traffic();
+    int caught_wb;
+    int caught_fill;
+
+    watchdog_cycles = 80000;
+    caught_wb = 0;
+    caught_fill = 0;
+    for (int i = 0; i < 16; i++) begin
+      bit [29:0] segs[8][$];
+      bit [31:0] probe[2];
+      int        first[2];
+      int        offset;
+      int        length;
+      int        hits;
+      int        fills_seen;
+      longint    last_fill;
+      bit        armed;
+      bit        wb_at_reset;
+      bit        fill_at_reset;
+
+      offset = i % 4;
+      length = i < 12 ? 1 + i / 4 : 5;
+
+      // two dirty segments in each of eight sets, two sets a bank
+      for (int j = 0; j < 8; j++)
+        for (int t = 0; t < 2; t++)
+          segs[j].push_back(seg_at(j % 4, 30 * j + 11, 3000 + 100 * i + t));
+      for (int j = 0; j < 8; j++)
+        for (int t = 0; t < 2; t++)
+          void'(lookup((j + t) % 2, lba_at(segs[j][t], t)));
+      wait_idle();
+      for (int j = 0; j < 8; j++)
+        for (int t = 0; t < 2; t++)
+          void'(update(lba_at(segs[j][t], t + 1), fresh_ppa()));
+      wait_idle();
+
+      // host UPDATEs of new segments evict dirty ones, relocation requests follow them
+      backend.latency_min = 20;
+      backend.latency_max = 60;
+      backend.hold_wb = i % 2;
+      backend.wb_ready_pct = 50;
+      hold_valid_in_reset = (i / 2) % 2;
+      last_fill = -100;
+      fills_seen = backend.fills;
+      armed = 0;
+      hits = 0;
+      for (int c = 0; c < 4000 && !armed; c++) begin
+        int j;
+        j = c % 8;
+        if (pend_q[HOST].size() < 2) begin
+          segs[j].push_back(seg_at(j % 4, 30 * j + 11, 3000 + 100 * i + segs[j].size()));
+          void'(update(lba_at(segs[j][$], c % 4), fresh_ppa()));
+        end
+        if (pend_q[REL].size() < 2) begin
+          bit [31:0] y;
+          y = lba_at(segs[(j + 3) % 8][segs[(j + 3) % 8].size() - 1 - c % 2], (c + 1) % 4);
+          if (c % 3 == 0)
+            void'(relocate(y, current(y), fresh_ppa()));
+          else
+            void'(lookup(REL, y));
+        end
+
+        // read what the next edge will sample, after this edge's updates
+        @(posedge clk);
+        #1;
+        if (backend.fills != fills_seen) begin
+          fills_seen = backend.fills;
+          last_fill = cycle;
+        end
+
+        // reset at the next edge on the offset-th cycle with a write-back at be_wb, a fill taken in the last three edges (first half) or waiting at be_fill, and requests of both ports in flight
+        if (c > 40 && be_wb_valid && (i < 8 ? cycle - last_fill <= 2 : be_fill_valid) && in_flight[HOST] > 0 && in_flight[REL] > 0) begin
+          hits++;
+          armed = hits > offset;
+        end
+      end
+      if (!armed)
+        fail($sformatf("reset_traffic %0d: no cycle with a write-back, a fill and requests of both ports in flight", i));
+
+      // reset with requests waiting for its end on both ports
+      probe[HOST] = lba_at(segs[i % 8][0], 1);
+      probe[REL] = lba_at(segs[(i + 1) % 8][1], 2);
+      for (int p = 0; p < 2; p++)
+        first[p] = send_after_reset(p, probe[p]);
+      wb_at_reset = be_wb_valid;
+      fill_at_reset = be_fill_valid || cycle - last_fill <= 2;
+      caught_wb += wb_at_reset;
+      caught_fill += fill_at_reset;
+      $display("[cycle %0d] reset_traffic %0d: %0d-cycle reset with %0d host and %0d rel requests in flight, write-back %0s, fill %0s, last fill taken %0d cycles before",
+               cycle, i, length, in_flight[HOST], in_flight[REL], wb_at_reset ? "waiting" : "none",
+               be_fill_valid ? "waiting" : "none", cycle - last_fill);
+      reset_left = length;
+      @(posedge clk);
+      while (in_reset || reset_left > 0 || !rst_n)
+        @(posedge clk);
+      quiet_knobs();
+      hold_valid_in_reset = 0;
+
+      // both first requests taken within three cycles, and both miss
+      for (int p = 0; p < 2; p++) begin
+        expect_value(first[p], start_value(probe[p]), "first LOOKUP after a reset in mid-traffic");
+        if (ops[first[p]].accept_cycle - release_cycle > 3)
+          fail($sformatf("%s request presented from the first cycle after reset taken %0d cycles after it ended",
+                         port_name(p), ops[first[p]].accept_cycle - release_cycle));
+        if (fetches_of(probe[p] >> 2) != 1)
+          fail($sformatf("first LOOKUP of 0x%08x after reset fetched its segment %0d times", probe[p], fetches_of(probe[p] >> 2)));
+      end
+      wait_idle();
+    end
+    $display("[cycle %0d] reset_traffic: 16 resets in mid-traffic, %0d with a write-back waiting, %0d with a fill in flight",
+             cycle, caught_wb, caught_fill);
+    if (caught_wb != 16 || caught_fill != 16)
+      fail("reset_traffic: a reset missed a write-back or a fill in flight");
     verify_all();
   endtask
 
@@ -2853,6 +3045,7 @@ module l2p_engine_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     req_valid = '{0, 0};
     rsp_ready = '{1, 1};
@@ -2867,6 +3060,7 @@ module l2p_engine_tb;
       "storm":        test_storm();
       "backpressure": test_backpressure();
       "reset":        test_reset();
+      "reset_traffic": test_reset_traffic();
       "powerup":      test_powerup();
       "flush":        test_flush();
       "config":       test_config();

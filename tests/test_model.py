@@ -526,8 +526,9 @@ def test_checker_rejects_fetch_before_write_back():
     checker.accept(m.HOST, 1, m.UPDATE, lba_of(first), 0xD1)
     fill_resident(checker, first)
     checker.respond(m.HOST, 1, content(lba_of(first)), m.OK)
-    fill_resident(checker, second)
-    fill_resident(checker, third)
+    for tag, segment in ((3, second), (4, third)):
+        checker.accept(m.REL, tag, m.LOOKUP, lba_of(segment))
+        fill_resident(checker, segment)
     assert checker.ok
 
     # first was evicted dirty, and its write-back has not been taken
@@ -702,14 +703,102 @@ def test_checker_reset_edges():
     checker.reset(cycle=20)
     checker.accept(m.REL, 3, m.LOOKUP, 0x10, cycle=20)
     checker.respond(m.HOST, 1, 0, m.OK, cycle=20)
-    checker.respond(m.HOST, 2, 0, m.OK, cycle=21)
     assert checker.ok
+
+    # outputs are low from the edge after the first reset edge
+    found = checker.respond(m.HOST, 2, 0, m.OK, cycle=21)
+    assert found and "in reset" in found[0]
     checker.accept(m.REL, 4, m.LOOKUP, 0x10, cycle=21)
     checker.fetch(0x4, cycle=22)
-    assert len(checker.violations) == 2
+    assert len(checker.violations) == 3
+
+    # nothing is taken at the edge that ends reset
+    checker.violations.clear()
     checker.release(cycle=30)
+    found = checker.accept(m.HOST, 5, m.LOOKUP, 0x10, cycle=30)
+    assert found and "edge that ends reset" in found[0]
     assert checker.respond(m.REL, 3, 0, m.OK, cycle=31)
-    assert checker.accept(m.HOST, 5, m.LOOKUP, 0x10, cycle=31) == []
+    assert checker.accept(m.HOST, 6, m.LOOKUP, 0x10, cycle=31) == []
+
+
+def test_checker_levels_around_reset():
+    checker = m.Checker()
+    busy = (1, 1, 1, 1, 0, 0, 1)
+    quiet = (0,) * 7
+    assert checker.levels(5, *busy) == []
+    checker.reset(cycle=20)
+    found = checker.levels(22, *quiet)
+    assert len(found) == 1 and "host_req_ready, rel_req_ready, be_fill_ready, host_rsp_valid, be_wb_valid high at cycle 21" in found[0]
+    checker.release(cycle=30)
+    assert checker.levels(31, 1, 0, 0, 0, 0, 0, 0) == []
+    found = checker.levels(34, 1, 1, 0, 0, 0, 0, 0)
+    assert len(found) == 1 and "rel_req_ready not high by cycle 33" in found[0]
+
+    # a level high at the edge that ends reset is in reset too
+    checker.reset(cycle=40)
+    checker.levels(41, *quiet)
+    checker.release(cycle=45)
+    assert checker.levels(45, 0, 0, 0, 0, 1, 0, 0) == []
+    found = checker.levels(46, 1, 1, 0, 0, 0, 0, 0)
+    assert len(found) == 1 and "rel_rsp_valid high at cycle 45" in found[0]
+
+
+def test_checker_fill_ready_after_fill():
+    checker = m.Checker(content=content)
+    checker.levels(1, 1, 1, 1, 0, 0, 0, 0)
+    checker.fill(0x77, [0] * 4, cycle=10)
+    checker.levels(11, 1, 1, 0, 0, 0, 0, 0)
+    assert checker.levels(13, 1, 1, 1, 0, 0, 0, 0) == []
+    checker.fill(0x78, [0] * 4, cycle=20)
+    checker.levels(21, 1, 1, 0, 0, 0, 0, 0)
+    found = checker.levels(24, 1, 1, 1, 0, 0, 0, 0)
+    assert len(found) == 1 and "be_fill_ready low at cycle 23, three cycles after the dropped fill" in found[0]
+    checker.fill(0x79, [0] * 4, cycle=30)
+    found = checker.levels(32, 1, 1, 0, 0, 0, 0, 0)
+    assert len(found) == 1 and "be_fill_ready high at cycle 31" in found[0]
+
+
+def test_checker_fetch_needs_a_request_since_reset():
+    checker = m.Checker(content=content)
+    checker.accept(m.HOST, 1, m.LOOKUP, 0x40, cycle=3)
+    assert checker.fetch(0x10, cycle=5) == []
+    checker.reset(cycle=10)
+    checker.release(cycle=12)
+    found = checker.fetch(0x11, cycle=20)
+    assert found and "no request accepted since reset names" in found[0]
+
+
+def test_checker_flush_leaves_segments_clean():
+    lba = 0x900
+    segment = m.segment_of(lba)
+    checker = m.Checker(content=content)
+    checker.accept(m.HOST, 1, m.UPDATE, lba, 0xA1)
+    fill_resident(checker, segment)
+    checker.respond(m.HOST, 1, content(lba), m.OK)
+    written = [0xA1] + [content(x) for x in m.segment_lbas(segment)[1:]]
+    checker.accept(m.HOST, 2, m.FLUSH)
+    assert checker.writeback(segment, written) == []
+    assert checker.respond(m.HOST, 2, 0, m.OK) == []
+
+    # a second FLUSH finds nothing dirty
+    checker.accept(m.HOST, 3, m.FLUSH)
+    found = checker.writeback(segment, written)
+    assert found and "no UPDATE or RELOCATE made dirty since its fetch or the last FLUSH" in found[0]
+
+    # a RELOCATE answered during the walk may leave the segment dirty
+    checker = m.Checker(content=content)
+    checker.accept(m.HOST, 1, m.UPDATE, lba, 0xA1)
+    fill_resident(checker, segment)
+    checker.respond(m.HOST, 1, content(lba), m.OK)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    checker.writeback(segment, written)
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xA2, 0xA1)
+    checker.respond(m.REL, 3, 0xA1, m.OK)
+    checker.respond(m.HOST, 2, 0, m.OK)
+    checker.accept(m.HOST, 4, m.FLUSH)
+    assert checker.writeback(segment, [0xA2] + written[1:]) == []
+    assert checker.respond(m.HOST, 4, 0, m.OK) == []
+    assert checker.ok
 
 
 def test_checker_back_end_rules_1_and_2():
