@@ -90,6 +90,71 @@ why none was needed) and what covers it. Bench runs are selected with
      - low
      - Measured: 0.19% on VDD and 0.16% on VSS in the routed top, so the split stands
      - top sign-off, check ``ir``
+   * - R16
+     - The 52% start utilization of ``l2p_bank`` is taken over the free rows only, with the halos and the two pockets beyond the tag array's ends cut out. The pockets hold about 2 x 20 rows of 170.88 um (25,837 um²). Counted as rows, the 165,036 um² of cells give 47.9%, and over the core less the three SRAMs (403,186 um²) they give 40.9%. The floorplan sets that keep-out itself, so any further keep-out raises the figure, and no tolerance is given for the 51.8% reached
+     - medium
+     - open: the basis and tolerance of the specification's 52% must be agreed with the limits, and the floorplan check must count exactly the rows that the plan counts
+     - plan, section Partition. The specification's start utilization target
+   * - R17
+     - The park SRAM column stands 20 um from the western instances' pin edge and covers their whole pin band. In the south, the SRAM spans about 23 to 808 um of core height and the bank's 411 um band about 247 to 658 um. Of the 335 pins, 168 are on Metal3, which the SRAM blocks. The plan says the western pins cross on Metal5 from the pin edge but not where the Metal3 pins change layer. The only room is the 20 um halo strip, and one abstract serves all four instances, so the pin layers cannot differ between east and west
+     - medium
+     - open: the plan must place the layer change inside the 20 um strip and count the Metal5 tracks over the column (978 in each band for 335 pins, less the SRAM supply via stacks), or put every partition pin on Metal5
+     - plan, sections Partition, Top level and Power grid
+   * - R18
+     - Section Clocking still gives the trunk and branch lengths of the 1,092 um spine. In the new top the south SRAM and its halo fill the height of the clock strip across the column's 159 um next to the western partitions, exactly where the trunk must pass from the strip into the spine, and no buffer can sit there. With the turn at mid-spine and the branch point at the channel centre, the route becomes about 1,656 um east, 842 um north and 1,076 um of branch (415 + 660), 3.57 mm in all. At the estimate's 0.885 ns/mm that gives 3.16 + 2.0 = 5.16 ns, over the specification's 5.1 ns
+     - medium
+     - open: re-derive the trunk, the branches and the insertion estimate for the new outline, and state how the trunk passes the column. The previous top measured 3.868 ns over about 3.50 mm, so the rate is likely pessimistic, but no figure of the new route is given. The strip width in section Clocking has been corrected to 51.66 um
+     - plan, sections Clocking and Top level. Rows R12 and R13 for the 1,092 um spine
+   * - R19
+     - The western clock pins, at the middle of the band, face the SRAM column, so the western branches end in about 159 um of wire over the SRAM and its halos with no buffer, while the eastern pins face open spine rows. A western pin then sees a slower slew than the ``sg13g2_buf_4`` with which the partition's insertion was measured, which puts the 0.1 ns match between the flat clock report and the published figure at risk. The previous top already had the western branches 0.13 to 0.17 ns late, above the 0.1 ns budget line for skew between the four partition clock pins
+     - medium
+     - open: every partition clock pin needs the same driver and wire, or the published insertion must be shown to hold at the western pin slew. The 0.1 ns budget line must be brought in line with the measured skew
+     - plan, sections Clocking, Partition and Top level
+   * - R20
+     - Several measured figures predate the new layout or are not tied to it. The flat insertion of 3.868 ns, the 0.438 ns skew and the 0.19% top IR drop come from the 1,092 um spine, and the 1,778 signals on 3,088 tracks from the 860 um spine. The plan does not say whether the partition's 1.471 ns, its 0.306 ns spread and its 0.048% IR drop were measured on the re-laid partition, whose tree and grid are new. The reason given for the 1,778 count (spine logic on both sides of the SRAM column) no longer applies to a column against the western partitions
+     - medium
+     - open: mark these figures as those of the previous floorplan until runs of the new one replace them
+     - plan, sections Clocking, Power grid and North-south tracks. Rows R12 and R13 for the 1,092 um spine
+   * - R21
+     - The hold-cell share is still 11,800 um² over the estimated 235,500 um² (5.0%). Over the measured 165,036 um² of the partition it is 7.2%, which leaves 4,704 um² under the specification's 10% for the registers behind the 123 input pins and any other hold repair. The halving by an SRAM leaf set 0.3 ns early is assumed, while the built partition sets its SRAM clock pins 0.2 ns early
+     - low
+     - open: re-derive the share from the measured cell area and the 0.2 ns actually used, and give the measured hold-cell area once a run reports it
+     - plan, sections SRAM input hold, Clocking and Partition
+   * - R22
+     - ``MISS_ENTRIES`` is set to 16 because the design is said to be nearest the planned 75,000 cells there. At 359 cells an entry the plan's own figures give 71,942 cells at 16, 74,814 at 24 and 77,686 at 32, so 16 is the farthest of these from 75,000, and the specification plans 32
+     - medium
+     - open: the choice needs a reason of its own (function, area or timing of the top), since a size target is no reason to add or remove entries. A change also changes the top's cell area and the spine width
+     - plan, sections Planned sizes and Top. The specification's function and size
+   * - R23
+     - The cell counts do not reconcile. Section Planned sizes counts logic before tie cells, yet the partition's 7,429 is the floorplan count that includes its 278 tie cells. At the top, 43,241 less 1,023 tie cells is 42,218, not the 42,226 given. The partition has 1,824 + 393 = 2,217 tie pins, but the 278 cells are said to replace 2,221
+     - low
+     - open: state one counting basis for both levels and correct the counts from the synthesis reports
+     - plan, sections Partition, Top level and Planned sizes
+   * - R24
+     - The tag array's TopMetal1 straps reach the rest of the partition grid through the rails of the rows beyond its ends, and those rows are kept free of cells. If the keep-out is made by removing the rows rather than blocking them, the rails and that path go with them
+     - low
+     - open: state that the pocket rows stay in place under a placement blockage, or join the tag array's straps to the grid directly
+     - plan, sections Partition and Power grid
+   * - R25
+     - The top's core height adds 3 x 0.48 um, the site width, to a vertical sum without a reason. It does not change the 453 rows. The 51.66 um clock strip, the 29.40 um channel and the 28.56 um of free rows above the northern partitions are stated but not derived. They share the 1,712.34 - 2 x 801.36 = 109.62 um left by the partitions, with the channel centre on the gap between the SRAMs
+     - low
+     - open: explain the 3 x 0.48 term and derive the strip, the channel and the free rows in the table
+     - plan, section Top level
+   * - R26
+     - The built spine edge is said to offer 2,752 pin tracks a layer over 1,320.96 um. Metal2 and Metal4 pins over the column's 118.78 um run straight into an SRAM (the north one ends at the core edge, and only its 20 um halo lies below the south one), which leaves about 2,504 usable tracks a layer. That is still ample for the 362 and 352 pins
+     - low
+     - open: count the pin tracks over the spine less the column
+     - plan, section Top level
+   * - R27
+     - The partition's internal channel between the data ways and the tag array is 72 um, more than the specification's 30 um for channels
+     - none
+     - Not a fault. The 30 um limit applies to plain channels between partitions, and the one between the northern and southern partitions is 29.40 um. The 72 um channel lies inside the partition and holds rows and the straps
+     - plan, sections Partition and Top level. The specification's floorplan rules
+   * - R28
+     - Arithmetic and wording errors in section Floorplan. The channel rows were given as 72 - 2 x 20 = 32.1 um, although the rounded width leaves 72.1 um. The SRAM and halo area 2 x 158.78 x 824.48 is 261,822 um², not 261,821. The spine was said to be sized by its tracks, next to its sizing at 40% of its rows. One partition was compared with the whole SRAM column. Section Clocking still gave a 20 um clock strip
+     - low
+     - Corrected in the plan. The spine width stays 1,320.96 um, and the comparison now sets two partitions and their channel (1,632.12 um) against the column (1,688.96 um)
+     - plan, sections Partition, Top level and Clocking
    * - S1
      - A request was still inside the bank, unresolved, when the fill for its segment was sent and the list closed. Its miss notice then arrived for a closed entry
      - high

@@ -503,7 +503,7 @@ the outline as follows.
      - Derivation
      - Value
    * - Standard cells at the floorplan
-     - 7,429 cells without the synthesis buffers, scan flops swapped in, 278 tie cells
+     - 7,429 synthesized cells less the synthesis buffers, with scan flops and 278 shared tie cells
      - 165,036 um²
    * - Rows needed at 52%
      - 165,036 / 0.52
@@ -512,7 +512,7 @@ the outline as follows.
      - 784.48 + 72 + 118.78 = 975.26, rounded up to 2,032 sites of 0.48 um
      - 975.36 um
    * - Row length beside the tag array
-     - 975.36 - 118.78 - 20 in the band, 72 - 2 x 20 beside each data way
+     - 975.36 - 118.78 - 20 in the band, 975.36 - 784.48 - 118.78 - 2 x 20 beside each data way
      - 836.58 um, 32.1 um
    * - Height
      - the number of rows of 3.78 um whose free length brings the cells nearest 52%
@@ -536,13 +536,15 @@ in them, global routing overflowed there. They are left out of the free rows
 above.
 
 Each flop without a reset has its ``RESET_B`` tied high, so the partition has
-1,824 tie-high pins and 393 tie-low pins. Both levels tie them by one rule. The
+1,824 tie-high pins and 393 tie-low pins once the scan outputs are joined to
+their chains. Both levels tie them by one rule. The
 floorplan gives each pin a tie cell of its own, so that global placement puts
 every cell beside its pin. Global placement then orders each polarity's pins
 along a serpentine of 30 um tiles and lets every eight in that order share one
 cell at the centre of their pins, eight being the kit's fanout limit. The
 outline is derived from the area that this leaves (278 tie cells in place of
-2,221), and the utilization check counts the same.
+2,221 at the floorplan), and the utilization check counts the same. The check
+allows half a point either side of 52%.
 
 The west edge carries every pin of the fixed port list, 335 in all (123 inputs
 and 212 outputs). The widest groups are ``evt_data`` (128), ``cmd_data`` (64),
@@ -581,11 +583,12 @@ the spine.
      - 235,500 / (952,750 - 249,120)
      - 33%
 
-The spine is sized by its routing tracks, not by its area, which is why its
-utilization is low. The park SRAMs are rotated and stacked north-south in the
-spine, pins toward the miss-table logic beside them. The host-side units
-(ingress, router, response merge, configuration, flush) sit at the south end
-and the back-end units (fetch, fill, write-back merge) at the north end.
+The estimate sized the spine by its routing tracks, not by its area, which is
+why its utilization is low there. The park SRAMs are rotated and stacked
+north-south in the spine, pins toward the miss-table logic beside them. The
+host-side units (ingress, router, response merge, configuration, flush) sit at
+the south end and the back-end units (fetch, fill, write-back merge) at the
+north end.
 
 The first synthesis replaced the estimate. The top measured 846,526 um² at the
 floorplan with scan flops, more than three times the 235,500 um² above, so the
@@ -596,12 +599,13 @@ the miss table's compare logic need more tracks than that density leaves (run
 ``l2p_engine spine width and SRAM gap`` in runs/). The spine is therefore
 sized for 40% of its rows.
 
-The partition at 52% is 801.36 um tall, less than the park SRAM column of
-2 x 784.48 + 120 um. The column is centred on the channel, so each half of the
-core holds the taller of a partition and an SRAM with half the gap, and the
-southern half also the clock strip below the partitions and the southern
-SRAM's halo below the column. Rows left above the northern partitions are kept
-free of cells.
+Two partitions at 52% and the channel between them, 2 x 801.36 + 29.40 =
+1,632.12 um, are shorter than the park SRAM column of 2 x 784.48 + 120 =
+1,688.96 um, so the column sets the core height. The column is centred on the
+channel, so each half of the core holds the taller of a partition and an SRAM
+with half the gap, and the southern half also the clock strip below the
+partitions and the southern SRAM's halo below the column. Rows left above the
+northern partitions are kept free of cells.
 
 .. list-table::
    :header-rows: 1
@@ -610,16 +614,16 @@ free of cells.
      - Derivation
      - Value
    * - Standard cells at the floorplan
-     - 43,241 cells without the synthesis buffers, scan flops swapped in, 1,023 tie cells
+     - 42,226 synthesized cells less the synthesis buffers, with scan flops and 1,023 shared tie cells (43,241 cells)
      - 799,826 um²
    * - Core height
      - (60 + 784.48) + (60 + 784.48 + 20) + 3 x 0.48 = 1,710.4, rounded up to 453 rows
      - 1,712.34 um
    * - Park SRAMs and halos
      - 2 x 158.78 x 824.48
-     - 261,821 um²
+     - 261,822 um²
    * - Spine width
-     - (799,826 / 0.40 + 261,821) / 1,712.34, rounded up to the site
+     - (799,826 / 0.40 + 261,822) / 1,712.34, rounded up to the site
      - 1,320.96 um
    * - Core width
      - 2 x 984.96 + 1,320.96
@@ -629,13 +633,16 @@ free of cells.
      - 5,744,721 um²
 
 The clock strip is 51.66 um and the channel 29.40 um. The SRAM column stands
-against the western partitions, 20 um from their pin edge, with its pins east
+near the western partitions, 60 um from their pin edge, with its pins east
 toward the miss table. A column 60% of the way across the spine left 1,792 nets
 between the spine's own cells crossing it once it spanned nearly the whole core
 height, and global routing after placement overflowed 431 times on Metal5 over
-the SRAMs (run ``l2p_engine floorplan at the 52% partition`` in runs/). Against
-the western partitions only their own pins cross it, on Metal5 from the pin
-edge. The SRAMs block Metal1 to Metal4, so east-west wires cross the column on
+the SRAMs (run ``l2p_engine floorplan at the 52% partition`` in runs/). Near the
+western partitions only their own pins cross it. They change to Metal5 in the
+60 um between the pin edge and the column, where they can also spread north
+and south: with the SRAM's own 20 um halo there, the global route after the
+clock tree overflowed 8 times over the column beside their command and event
+pins, and its incremental reroute stopped. The SRAMs block Metal1 to Metal4, so east-west wires cross the column on
 Metal5 or in the gap between the two SRAMs, 120 um centred on the partition
 channel, which gives that crossing 80 um of rows and their Metal3 tracks. Cells
 are kept out of the 29.4 um channels between the partitions, whose wires would
@@ -712,7 +719,8 @@ Clocking
 --------
 
 ``clk`` enters at the southwest corner. A top-level trunk runs east along the
-20 um strip at the south core edge to the spine (1,108 um in the estimate, about
+clock strip at the south core edge (20 um in the estimate, 51.66 um in the
+floorplan of section "Top level") to the spine (1,108 um in the estimate, about
 1,350 um in the built floorplan) and north up the
 spine to the branch point midway between the pin bands of the south and north
 banks (1,075 um). Four equal branches of about 755 um in the estimate (525
@@ -955,8 +963,9 @@ Planned sizes
 ~~~~~~~~~~~~~
 
 The cell counts of the plan were estimates, and the planned sizes are now the
-measured ones. Logic cells are counted after the synthesis buffers are removed
-and before scan, tie and repair cells are added.
+measured ones. Logic cells are the synthesized cells less the synthesis
+buffers, with synthesis's own few tie cells, before scan flops are swapped in
+and before the floorplan's tie cells and any repair cells are added.
 
 .. list-table::
    :header-rows: 1
@@ -978,8 +987,11 @@ and before scan, tie and repair cells are added.
      - 71,942
      -
 
-``MISS_ENTRIES`` is at 16, the smallest allowed, because each entry adds about
-359 logic cells and 48 flops to the top, and the design is already nearest the
-planned 75,000 cells at 16. The top's own logic is larger than planned because
-the event and response queues hold most of its cells, and the partition's is
-smaller, so the whole design stays within 5% of the plan.
+``MISS_ENTRIES`` is at 16, the smallest allowed. Each further entry adds
+about 359 logic cells and 48 flops to the top, so 24 entries would bring the
+whole design to about 74,800 cells, nearer the planned 75,000. It would also
+add about 53,000 um² of cells and, at the spine's 40%, about 130,000 um² of
+die, which the top's die-area goal of 5,760,000 um² (the outline at RTL freeze,
+which may shrink but not grow) does not leave. The top's own logic is larger
+than planned because the event and response queues hold most of its cells, and
+the partition's is smaller.

@@ -129,7 +129,7 @@ set spine_right $east_x
 # Below Metal5 the SRAMs block every layer, so east-west wires cross the column only on Metal5 or in the gap. A gap
 # of two halos left the global route overflowing on Metal5 over the SRAMs; the gap is therefore wider, with rows.
 # The column now spans nearly the whole core height. With 60% of the spine east of it, 1,792 nets between the
-# spine's own cells crossed it and global routing overflowed on Metal5 over the SRAMs, so the column stands against
+# spine's own cells crossed it and global routing overflowed on Metal5 over the SRAMs, so the column stands near
 # the western partitions and only their pins cross it.
 set parks {}
 foreach inst [$block getInsts] {
@@ -137,8 +137,7 @@ foreach inst [$block getInsts] {
 }
 set parks [lsort $parks]
 if {[llength $parks] != 2} { error "expected two park SRAMs, found [llength $parks]" }
-set beside [expr {$spine_right - $spine_left - $sram_width - 2 * $sram_halo}]
-set sram_x [expr {$spine_left + round(($sram_halo + (1 - $sram_east_share) * $beside) / $site_width) * $site_width}]
+set sram_x [expr {$spine_left + round($sram_column_gap / $site_width) * $site_width}]
 set sram_north_y [expr {$spine_middle + $sram_gap / 2}]
 set sram_south_y [expr {$spine_middle - $sram_gap / 2 - $sram_height}]
 place_macro -macro_name [lindex $parks 0] -location [list $sram_x $sram_south_y] -orientation R90

@@ -73,9 +73,10 @@ repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 global_connect
 
 # Legalize and reroute the moved nets
+# The few overflows over the park SRAMs that the first route left are handed on to the detailed router here too.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage grt
 

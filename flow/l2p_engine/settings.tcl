@@ -6,7 +6,9 @@
 set start_utilization 0.40
 set sram_halo 20.0
 set sram_gap 120.0
-set sram_east_share 1.0
+# The park SRAM column stands 60 um east of the western partitions, so that their pins can spread north and south
+# before they cross it on Metal5. With the SRAM's own 20 um halo, global routing overflowed over the column there.
+set sram_column_gap 60.0
 set partition_halo 2.0
 set spine_min 460.0
 set channel_max 30.0
