@@ -34,7 +34,8 @@ cross it, and the same trial route overflowed 55 times.
 Global routing
 --------------
 
-The first global route after the clock tree left 8 overflows over the column
+With the column 20 um from the western partitions, the first global route
+after the clock tree left 8 overflows over the column
 (Metal4 6, Metal5 2), beside the western partitions' command and event pins.
 The repair's incremental reroute then stopped:
 
@@ -43,7 +44,14 @@ The repair's incremental reroute then stopped:
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The incremental reroute now hands its overflows on to the detailed router as
-the first route does (``-allow_congestion``).
+the first route does (``-allow_congestion``), but the antenna repair that
+follows it reroutes incrementally too and stopped the same way. The
+overflows sat where the western partitions' Metal3 pins, 20 um from the
+column, must change to Metal5 and cross the SRAMs at the pitch of the pin
+edge. The column now stands 60 um from the western partitions (flow of commit
+6552ada), which lets those pins spread north and south before they cross. The
+trial route after placement then overflowed once, and the route after the
+clock tree not at all.
 
 Results
 -------
@@ -77,7 +85,23 @@ placement on.
    * - Global route, after repair
      - +0.039
      - +0.145 / +0.100
-     - 8, handed to detailed routing
+     - 8, antenna repair stopped
+   * - Placement, column 60 um from the western partitions
+     - +0.160
+     - before the tree
+     - 1
+   * - Clock tree
+     - +0.021
+     - +0.166 / +0.084
+     - not routed
+   * - Global route, before repair
+     - -0.421, 200 endpoints
+     - +0.018 / -0.058
+     - 0
+   * - Global route, after repair
+     - +0.056
+     - +0.147 / +0.102
+     - 0
 
 Before repair the worst endpoints were the miss notice's match bits
 (``u_miss.notice_match``), which still take the notice segment from the event
@@ -91,8 +115,10 @@ and 2,199 um), and the miss table's registers in the middle of the spine
 the cycle after the fill is taken, and that result is registered before any
 fill decision, so no register-to-register path crosses the spine twice.
 
-Clock tree at the slow corner: flops of the top 3.455 to 3.676 ns (skew
-0.220 ns), partition clock pins plus the published 1.486 ns at 3.500, 3.766,
-3.515 and 3.779 ns for ``u_bank0`` to ``u_bank3``, park SRAM clock pins at
-3.307 and 3.301 ns. The western partitions' pins, behind the SRAM column, are
-0.27 ns earlier than the eastern ones.
+Clock tree at the slow corner, column 60 um from the western partitions:
+flops of the top 3.438 to 3.708 ns (skew 0.271 ns), partition clock pins plus
+the published 1.486 ns at 3.512, 3.753, 3.533 and 3.777 ns for ``u_bank0`` to
+``u_bank3``, park SRAM clock pins at 3.315 and 3.307 ns. The western
+partitions' pins, behind the SRAM column, are 0.24 ns earlier than the eastern
+ones, and the skew over the top's flops and the partitions' published
+insertion is 0.339 ns.

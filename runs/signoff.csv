@@ -1,18 +1,18 @@
 name,figure,value
 l2p_bank,bench_hit_latency_cycles,10
-l2p_bank,bench_lookups_per_cycle,1.726
-l2p_bank,cell_area_um2,220341
-l2p_bank,core_area_um2,800967
-l2p_bank,die_area_um2,816770
+l2p_bank,bench_lookups_per_cycle,1.719
+l2p_bank,cell_area_um2,214858
+l2p_bank,core_area_um2,774241
+l2p_bank,die_area_um2,789308
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,0.07249
+l2p_bank,hold_slack_ns,0.096457
 l2p_bank,period_ns,8.333
-l2p_bank,power_mw,17.009
-l2p_bank,setup_slack_ns,0.137325
+l2p_bank,power_mw,16.9968
+l2p_bank,setup_slack_ns,0.672118
 l2p_bank,synth_cells,8144
 l2p_bank,timed_endpoints,8475
-l2p_bank,wire_length_um,786176
+l2p_bank,wire_length_um,789118
 l2p_engine,bench_hit_latency_cycles,10
 l2p_engine,bench_lookups_per_cycle,1.726
 l2p_engine,cell_area_um2,974745
