@@ -93,13 +93,13 @@ why none was needed) and what covers it. Bench runs are selected with
    * - R16
      - The 52% start utilization of ``l2p_bank`` is taken over the free rows only, with the halos and the two pockets beyond the tag array's ends cut out. The pockets hold about 2 x 20 rows of 170.88 um (25,837 um²). Counted as rows, the 165,036 um² of cells give 47.9%, and over the core less the three SRAMs (403,186 um²) they give 40.9%. The floorplan sets that keep-out itself, so any further keep-out raises the figure, and no tolerance is given for the 51.8% reached
      - medium
-     - open: the basis and tolerance of the specification's 52% must be agreed with the limits, and the floorplan check must count exactly the rows that the plan counts
-     - plan, section Partition. The specification's start utilization target
+     - Start utilization is taken over the rows that cells may use, as the plan defines it (section Partition). The pockets are kept free by design, so they are not free rows. The own floorplan check counts the same rows (row area less hard placement blockages) and allows half a point either side of 52%
+     - run ``l2p_bank floorplan at 52%``: 51.9% in the own check (55 of 55 items), 51.8% in the floorplan's count
    * - R17
      - The park SRAM column stands 20 um from the western instances' pin edge and covers their whole pin band. In the south, the SRAM spans about 23 to 808 um of core height and the bank's 411 um band about 247 to 658 um. Of the 335 pins, 168 are on Metal3, which the SRAM blocks. The plan says the western pins cross on Metal5 from the pin edge but not where the Metal3 pins change layer. The only room is the 20 um halo strip, and one abstract serves all four instances, so the pin layers cannot differ between east and west
      - medium
-     - open: the plan must place the layer change inside the 20 um strip and count the Metal5 tracks over the column (978 in each band for 335 pins, less the SRAM supply via stacks), or put every partition pin on Metal5
-     - plan, sections Partition, Top level and Power grid
+     - The column now stands 60 um east of the western partitions, where their Metal3 pins change to Metal5 and spread north and south before crossing. With 20 um, global routing overflowed 8 times over the column there and its incremental reroute stopped. With 60 um it overflows nowhere
+     - run ``l2p_engine floorplan at the 52% partition``
    * - R18
      - Section Clocking still gives the trunk and branch lengths of the 1,092 um spine. In the new top the south SRAM and its halo fill the height of the clock strip across the column's 159 um next to the western partitions, exactly where the trunk must pass from the strip into the spine, and no buffer can sit there. With the turn at mid-spine and the branch point at the channel centre, the route becomes about 1,656 um east, 842 um north and 1,076 um of branch (415 + 660), 3.57 mm in all. At the estimate's 0.885 ns/mm that gives 3.16 + 2.0 = 5.16 ns, over the specification's 5.1 ns
      - medium
@@ -123,27 +123,27 @@ why none was needed) and what covers it. Bench runs are selected with
    * - R22
      - ``MISS_ENTRIES`` is set to 16 because the design is said to be nearest the planned 75,000 cells there. At 359 cells an entry the plan's own figures give 71,942 cells at 16, 74,814 at 24 and 77,686 at 32, so 16 is the farthest of these from 75,000, and the specification plans 32
      - medium
-     - open: the choice needs a reason of its own (function, area or timing of the top), since a size target is no reason to add or remove entries. A change also changes the top's cell area and the spine width
-     - plan, sections Planned sizes and Top. The specification's function and size
+     - The plan gives the reason: 24 entries would bring the design nearer 75,000 cells, but would add about 130,000 um² of die that the top's die-area goal does not leave. The conflict between the two is stated in the plan and the README
+     - plan, section Planned sizes
    * - R23
      - The cell counts do not reconcile. Section Planned sizes counts logic before tie cells, yet the partition's 7,429 is the floorplan count that includes its 278 tie cells. At the top, 43,241 less 1,023 tie cells is 42,218, not the 42,226 given. The partition has 1,824 + 393 = 2,217 tie pins, but the 278 cells are said to replace 2,221
      - low
-     - open: state one counting basis for both levels and correct the counts from the synthesis reports
-     - plan, sections Partition, Top level and Planned sizes
+     - Corrected. Logic cells are counted as synthesized less the synthesis buffers, with synthesis's own few tie cells. The 7,429 and 42,226 are those counts; the 278 and 1,023 shared tie cells come on top at the floorplan. The 2,221 tie cells at the floorplan include four on scan outputs, which global placement removes, so 2,217 pins remain
+     - plan, sections Partition, Top level and Planned sizes; floorplan logs of runs ``l2p_bank floorplan at 52%`` and ``l2p_engine floorplan at the 52% partition``
    * - R24
      - The tag array's TopMetal1 straps reach the rest of the partition grid through the rails of the rows beyond its ends, and those rows are kept free of cells. If the keep-out is made by removing the rows rather than blocking them, the rails and that path go with them
      - low
-     - open: state that the pocket rows stay in place under a placement blockage, or join the tag array's straps to the grid directly
-     - plan, sections Partition and Power grid
+     - The pocket rows stay in place under a placement blockage, and the plan says so (section Partition)
+     - plan, section Partition; the partition's grid check passes in its sign-off
    * - R25
      - The top's core height adds 3 x 0.48 um, the site width, to a vertical sum without a reason. It does not change the 453 rows. The 51.66 um clock strip, the 29.40 um channel and the 28.56 um of free rows above the northern partitions are stated but not derived. They share the 1,712.34 - 2 x 801.36 = 109.62 um left by the partitions, with the channel centre on the gap between the SRAMs
      - low
-     - open: explain the 3 x 0.48 term and derive the strip, the channel and the free rows in the table
+     - The plan now gives the reason for the three tracks (the snap of each partition to its pin tracks). The strip and the free rows follow from the two halves of the core, each the taller of a partition and an SRAM
      - plan, section Top level
    * - R26
      - The built spine edge is said to offer 2,752 pin tracks a layer over 1,320.96 um. Metal2 and Metal4 pins over the column's 118.78 um run straight into an SRAM (the north one ends at the core edge, and only its 20 um halo lies below the south one), which leaves about 2,504 usable tracks a layer. That is still ample for the 362 and 352 pins
      - low
-     - open: count the pin tracks over the spine less the column
+     - Corrected: the spine edge beside the column offers 2,504 pin tracks on each layer
      - plan, section Top level
    * - R27
      - The partition's internal channel between the data ways and the tag array is 72 um, more than the specification's 30 um for channels

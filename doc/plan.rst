@@ -604,8 +604,9 @@ Two partitions at 52% and the channel between them, 2 x 801.36 + 29.40 =
 1,688.96 um, so the column sets the core height. The column is centred on the
 channel, so each half of the core holds the taller of a partition and an SRAM
 with half the gap, and the southern half also the clock strip below the
-partitions and the southern SRAM's halo below the column. Rows left above the
-northern partitions are kept free of cells.
+partitions and the southern SRAM's halo below the column. Three more tracks of
+0.48 um leave room for the snap that puts each partition's pins on the tracks.
+Rows left above the northern partitions are kept free of cells.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +652,7 @@ otherwise cross the partitions.
 Top-level pins run on Metal2 and Metal4, north-south at a pitch of 0.48 um, so
 the 460 um spine edge of the estimate offers 958 tracks on each layer, 1,916 in
 all, and the table below gives the pins per track at that width. The built
-spine edge of 1,320.96 um offers 2,752 on each layer.
+spine edge of 1,320.96 um offers 2,504 on each layer beside the SRAM column.
 
 .. list-table::
    :header-rows: 1
