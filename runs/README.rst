@@ -170,6 +170,46 @@ left to the clock tree and its repair.
      - 0
      - not run
      - 1,012,286
+   * - `l2p_bank floorplan at 52%, tag array in the band <l2p_bank_floorplan52.rst>`_
+     - Placement, with a trial global route
+     - +0.429
+     - 0
+     - before the tree
+     - 1,939 (168 um column), 272 (280 um column)
+     - not run
+     - not recorded
+   * - `l2p_bank floorplan at 52%, first route <l2p_bank_floorplan52.rst>`_
+     - Routed, extracted (``5_route.odb``), global route +0.038 after repair
+     - -0.413
+     - -6.65
+     - +0.216 / +0.031
+     - 0
+     - not run
+     - not recorded
+   * - `l2p_bank floorplan at 52% <l2p_bank_floorplan52.rst>`_
+     - Whole sign-off, SIGNOFF PASS; global route +0.052 after repair
+     - +0.672
+     - 0
+     - +0.320 / +0.096
+     - 0
+     - clean
+     - 214,858
+   * - `l2p_engine floorplan at the 52% partition, column 20 um from the western partitions <l2p_engine_floorplan52.rst>`_
+     - Global route after repair; antenna repair stopped (GRT-0232)
+     - +0.039 (global route)
+     - 0 (global route)
+     - +0.145 / +0.100 (global route)
+     - 8
+     - not run
+     - 1,023,421
+   * - `l2p_engine floorplan at the 52% partition <l2p_engine_floorplan52.rst>`_
+     - Global route after repair, column 60 um from the western partitions
+     - +0.056 (global route)
+     - 0 (global route)
+     - +0.147 / +0.102 (global route)
+     - 0
+     - not run
+     - 1,021,629
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
