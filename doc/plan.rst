@@ -757,38 +757,64 @@ input hold and their read path.
      - 0.3 + 0.1 = 0.4 ns
      - 0.7 ns
 
-The insertion margin is 0.5 ns. In the built floorplan the route from the
-clock port to a partition clock pin is about 3.50 mm, which at the estimate's
-rate of 0.885 ns/mm would leave only 6 ps. The routed tree measures at most
-3.868 ns at the slow corner over the flops of both levels, 1.23 ns inside the
-limit (run ``l2p_engine routing and first sign-off``). Every partition sink lies in a window 0.4 ns
-wide, and the spine sinks are balanced into the same window, which leaves
-0.3 ns for spine sinks that land outside it. The partition publishes one
-insertion delay with its abstract, the same for all four instances because the
-mirrored instances keep the same tree, and the flat clock report must match it
-within 0.1 ns.
+The insertion margin is 0.5 ns. The estimate's rate of 0.885 ns/mm over the
+route of the built floorplan (about 3.57 mm to a partition clock pin, with the
+turn at mid-spine) would leave none of it. The routed trees measure far less,
+as the figures below show, so the estimate's rate is pessimistic. Every
+partition sink lies in a window 0.4 ns wide, and the spine sinks are balanced
+into the same window, which leaves 0.3 ns for spine sinks that land outside
+it. The partition publishes one insertion delay with its abstract, the same
+for all four instances because the mirrored instances keep the same tree, and
+the flat clock report must match it within 0.1 ns.
 
-The routed partition measures 1.652 ns of insertion at the slow corner from a
-clock pin driven by ``sg13g2_buf_4`` (1.488 to 1.756 ns over flops and SRAM
-pins), and its views publish 1.471 ns slow, 0.948 ns typical and 0.652 ns fast
-without that driver (run ``l2p_bank routing and final views`` in runs/). The flop skew is
-0.268 ns, but with the SRAM clock pins, which are set 0.2 ns early on purpose
-for their input hold, the spread is 0.306 ns against the 0.3 ns budget. The
-6 ps are taken from the 0.3 ns left for spine sinks.
+The routed partition at 52% publishes 1.486 ns slow, 0.955 ns typical and
+0.653 ns fast without a driver on its clock pin, over flops spread from 1.321
+to 1.571 ns at the slow corner (run ``l2p_bank floorplan at 52%`` in runs/).
+Its SRAM clock pins, set early on purpose for their input hold, arrive at
+1.356 to 1.387 ns.
 
-At the top, the trunk of 11 ``sg13g2_buf_16`` runs from the southwest corner
-along the south strip and up the spine to the branch point, and four branches
-of four ``sg13g2_buf_8`` reach the partition clock pins. The spine's flops
-have their own tree, delayed at its root so that they land on the partitions'
-pin arrival plus the published 1.471 ns, and the park SRAM clock pins take an
-own leaf 0.3 ns early. In the routed top, flat timing over both levels with
-extracted parasitics gives the 15,034 flops 3.431 to 3.868 ns of insertion at
-the slow corner, against the 5.1 ns limit, and a skew of 0.438 ns against
-0.7 ns. Each partition's flops sit 1.517 ns behind its clock pin, 0.046 ns
-over the published figure and within the 0.1 ns allowed (run ``l2p_engine
-routing and first sign-off``). Once routed, the branches to the western
-partitions arrive 0.13 to 0.17 ns after those to the eastern ones, which is
-most of that skew.
+At the top, a trunk of ``sg13g2_buf_16`` cells runs from the southwest corner
+along the south strip, passes under the southern park SRAM's halo and turns up
+the spine to the branch point, and four branches of ``sg13g2_buf_8`` cells
+reach the partition clock pins. The spine's flops have their own tree, delayed
+at its root so that they land on the partitions' pin arrival plus the
+published insertion, and the park SRAM clock pins take their own leaf early.
+Flat timing of the final netlists of both levels with extracted parasitics
+(``make engine-flat``, run ``l2p_engine routing at the 52% partition``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Limit
+   * - Insertion over the 15,037 flops of both levels
+     - 3.127 to 3.591 ns
+     - 1.339 to 1.542 ns
+     - 5.1 ns
+   * - Skew over the flops of both levels
+     - 0.465 ns
+     - 0.202 ns
+     - 0.7 ns
+   * - Partition clock pins, ``u_bank0`` to ``u_bank3``
+     - 1.778, 1.917, 1.769, 1.965 ns
+     - 0.751, 0.801, 0.751, 0.819 ns
+     -
+   * - Partition flops behind their pin, against the published figure
+     - 1.538 against 1.486 ns
+     - 0.667 against 0.653 ns
+     - within 0.1 ns
+   * - Hold slack over both levels
+     - +0.073 ns
+     - +0.015 ns
+     - 0
+
+The western partitions' clock pins lie behind the park SRAM column, and their
+branches arrive 0.14 to 0.20 ns before the eastern ones at the slow corner,
+more than the 0.1 ns budget line between the four pins. That spread is most of
+the 0.465 ns skew and stays inside the 0.7 ns limit. Hold cells take 0.8% of
+the top's cell area and 5.2% of the partition's.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -56,8 +56,15 @@ $(ENGINE_BUILD)/5_eco.odb: $(ENGINE_BUILD)/eco.hash
 	$(call engine_extract,5_route,$(ENGINE_BUILD)/spef)
 	$(call engine_route_stage,eco)
 
+# gates that the ECO's diodes left over the antenna ratio
+$(ENGINE_BUILD)/antenna.hash: $(ENGINE_BUILD)/5_eco.odb $(ENGINE_FLOW)/antenna.tcl $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
+	$(call engine_hash,$(ENGINE_BANK_ROUTED))
+
+$(ENGINE_BUILD)/5_2_antenna.odb: $(ENGINE_BUILD)/antenna.hash
+	$(call engine_route_stage,antenna)
+
 # final database, DEF and netlist
-$(ENGINE_BUILD)/final.hash: $(ENGINE_BUILD)/5_eco.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_LAYOUT) engine-always
+$(ENGINE_BUILD)/final.hash: $(ENGINE_BUILD)/5_2_antenna.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_LAYOUT) engine-always
 	$(engine_hash)
 
 $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/final.hash
