@@ -103,12 +103,12 @@ why none was needed) and what covers it. Bench runs are selected with
    * - R18
      - Section Clocking still gives the trunk and branch lengths of the 1,092 um spine. In the new top the south SRAM and its halo fill the height of the clock strip across the column's 159 um next to the western partitions, exactly where the trunk must pass from the strip into the spine, and no buffer can sit there. With the turn at mid-spine and the branch point at the channel centre, the route becomes about 1,656 um east, 842 um north and 1,076 um of branch (415 + 660), 3.57 mm in all. At the estimate's 0.885 ns/mm that gives 3.16 + 2.0 = 5.16 ns, over the specification's 5.1 ns
      - medium
-     - The plan's Clocking section now gives the route of the built floorplan and the measured tree. The trunk passes under the southern SRAM's halo, and the routed tree gives the flops of both levels 3.127 to 3.591 ns at the slow corner, 1.5 ns inside the 5.1 ns limit
+     - The plan's Clocking section now gives the route of the built floorplan and the measured tree. The trunk passes under the southern SRAM's halo, and the routed tree gives the flops of both levels 3.127 to 3.593 ns at the slow corner, 1.5 ns inside the 5.1 ns limit
      - flat timing (``make engine-flat``) in run ``l2p_engine routing at the 52% partition``
    * - R19
      - The western clock pins, at the middle of the band, face the SRAM column, so the western branches end in about 159 um of wire over the SRAM and its halos with no buffer, while the eastern pins face open spine rows. A western pin then sees a slower slew than the ``sg13g2_buf_4`` with which the partition's insertion was measured, which puts the 0.1 ns match between the flat clock report and the published figure at risk. The previous top already had the western branches 0.13 to 0.17 ns late, above the 0.1 ns budget line for skew between the four partition clock pins
      - medium
-     - Measured. The western clock pins arrive 0.14 to 0.20 ns before the eastern ones at the slow corner, above the 0.1 ns budget line, which the plan states. Each partition's flops sit 1.538 ns behind its pin against the published 1.486 ns (0.667 against 0.653 ns fast), within the 0.1 ns allowed, and the skew over all flops is 0.465 ns against 0.7 ns
+     - Measured. The western clock pins arrive 0.14 to 0.20 ns before the eastern ones at the slow corner, above the 0.1 ns budget line, which the plan states. Each partition's flops sit 1.538 ns behind its pin against the published 1.486 ns (0.667 against 0.653 ns fast), within the 0.1 ns allowed, and the skew over all flops is 0.466 ns against 0.7 ns
      - flat timing in run ``l2p_engine routing at the 52% partition``
    * - R20
      - Several measured figures predate the new layout or are not tied to it. The flat insertion of 3.868 ns, the 0.438 ns skew and the 0.19% top IR drop come from the 1,092 um spine, and the 1,778 signals on 3,088 tracks from the 860 um spine. The plan does not say whether the partition's 1.471 ns, its 0.306 ns spread and its 0.048% IR drop were measured on the re-laid partition, whose tree and grid are new. The reason given for the 1,778 count (spine logic on both sides of the SRAM column) no longer applies to a column against the western partitions

@@ -706,7 +706,7 @@ Metal2 and 710 Metal4 tracks at 0.48 um, 1,420 in all. The signals above take
 70% of them, and the miss-table logic beside the SRAMs and the via stacks of
 the power grid share the other 432. The placement run checks this against its
 congestion report. These figures are for the 460 um estimate; the built spine
-keeps 1,162.18 um beside the SRAMs and about 4,840 tracks.
+keeps 1,202.18 um beside the SRAMs and 5,008 tracks.
 
 With the spine widened to 860 um by its area, the global route of the placed
 top counted 1,778 signals crossing a line through the south park SRAM on Metal2
@@ -714,7 +714,9 @@ and Metal4 beside the SRAMs, against 3,088 tracks there (58%, run ``l2p_engine
 clock tree and routing`` in runs/). The count is higher than the 988 above
 because the spine's own logic lies on both sides of the SRAM column. The
 routed count of the built spine is reported by ``flow/l2p_engine/tracks.py``
-with the final views.
+with the final views. In the final build, 1,262 signals cross a line through
+the southern park SRAM on Metal2 and Metal4 beside it, on 5,008 tracks (25%,
+run ``l2p_engine routing at the 52% partition``).
 
 Clocking
 --------
@@ -790,15 +792,15 @@ Flat timing of the final netlists of both levels with extracted parasitics
      - Fast
      - Limit
    * - Insertion over the 15,037 flops of both levels
-     - 3.127 to 3.591 ns
+     - 3.127 to 3.593 ns
      - 1.339 to 1.542 ns
      - 5.1 ns
    * - Skew over the flops of both levels
-     - 0.465 ns
-     - 0.202 ns
+     - 0.466 ns
+     - 0.203 ns
      - 0.7 ns
    * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 1.778, 1.917, 1.769, 1.965 ns
+     - 1.778, 1.917, 1.769, 1.966 ns
      - 0.751, 0.801, 0.751, 0.819 ns
      -
    * - Partition flops behind their pin, against the published figure
@@ -813,7 +815,7 @@ Flat timing of the final netlists of both levels with extracted parasitics
 The western partitions' clock pins lie behind the park SRAM column, and their
 branches arrive 0.14 to 0.20 ns before the eastern ones at the slow corner,
 more than the 0.1 ns budget line between the four pins. That spread is most of
-the 0.465 ns skew and stays inside the 0.7 ns limit. Hold cells take 0.8% of
+the 0.466 ns skew and stays inside the 0.7 ns limit. Hold cells take 0.8% of
 the top's cell area and 5.2% of the partition's.
 
 SRAM read path

@@ -210,6 +210,14 @@ left to the clock tree and its repair.
      - 0
      - not run
      - 1,021,629
+   * - `l2p_engine routing at the 52% partition <l2p_engine_route52.rst>`_
+     - Routed, ECO, antenna stage and final views; global route +0.056 after repair
+     - +0.519
+     - 0
+     - +0.073 / +0.057
+     - 0
+     - see the top's sign-off
+     - 1,022,425
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
