@@ -8,11 +8,13 @@ it, four instances of the hardened partition ``l2p_bank`` sit in two columns
 either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
-The design is not signed off. The views of the top come from a build whose
-setup misses by 1.446 ns at the slow corner, and the other open items are
-listed in the README and in ``signoff/pending``. Figures below name the run
-that made them. Where a figure comes from an older run than the views you
-were given, the run name says so.
+The views of the partition come from run `l2p_bank floorplan at 52%`, and
+those of the top from run `l2p_engine routing at the 52% partition`. The
+partition sign-off and the top sign-off of these builds both end SIGNOFF PASS.
+Flat timing of both levels from their final netlists and extracted parasitics
+meets setup by 0.557 ns and hold by 0.073 ns at the slow corner and 0.015 ns
+at the fast corner. The README lists whatever is still open. Figures below
+name the run that made them.
 
 Views
 -----
@@ -30,32 +32,32 @@ folders. ``build/views/MANIFEST`` lists every file with its size.
      - Made by
    * - ``l2p_engine/l2p_engine.gds``
      - Layout of the top, with the four partitions and all SRAMs merged
-     - run `l2p_engine routing and first sign-off`
+     - run `l2p_engine routing at the 52% partition`
    * - ``l2p_engine/l2p_engine.lef``
      - Abstract of the top, every layer that the top uses blocked
      - ``make views`` from the top's final database
    * - ``l2p_engine/l2p_engine.v``
      - Final netlist of the top, instantiating ``l2p_bank`` four times
-     - run `l2p_engine routing and first sign-off`
+     - run `l2p_engine routing at the 52% partition`
    * - ``l2p_engine/l2p_engine_{slow,typ,fast}.spef``
      - Extracted parasitics of the top's own nets
-     - run `l2p_engine routing and first sign-off`
+     - run `l2p_engine routing at the 52% partition`
    * - ``l2p_engine/l2p_engine_{func,shift}.sdc``
      - Constraints of the function and scan shift modes
      - the repository
    * - ``l2p_bank/l2p_bank.gds``
      - Layout of the partition
-     - run `l2p_bank routing and final views`
+     - run `l2p_bank floorplan at 52%`
    * - ``l2p_bank/l2p_bank.lef``
      - Abstract of the partition, written at the slow corner
-     - run `l2p_bank routing and final views`
+     - run `l2p_bank floorplan at 52%`
    * - ``l2p_bank/l2p_bank_{slow,typ,fast}.lib``
      - Timing views of the partition, one corner a session, without a driver
        on ``clk``
-     - run `l2p_bank routing and final views`
+     - run `l2p_bank floorplan at 52%`
    * - ``l2p_bank/abstract_{slow,typ,fast}.log``
      - The published insertion delay of each corner
-     - run `l2p_bank routing and final views`
+     - run `l2p_bank floorplan at 52%`
    * - ``l2p_bank/l2p_bank_budgets.txt``
      - Pin budgets and published clock latency, written by
        ``scripts/bank_budgets`` from the sign-off configuration, the logs and
@@ -63,7 +65,7 @@ folders. ``build/views/MANIFEST`` lists every file with its size.
      - ``make views``
    * - ``l2p_bank/l2p_bank.v``, ``l2p_bank/l2p_bank_{slow,typ,fast}.spef``
      - Final netlist and extracted parasitics of the partition
-     - run `l2p_bank routing and final views`
+     - run `l2p_bank floorplan at 52%`
    * - ``l2p_bank/l2p_bank_{func,shift}.sdc``
      - Constraints the partition was closed to
      - the repository
@@ -93,16 +95,19 @@ figure here rests on a typical-only SRAM view.
 Outline and layers
 ------------------
 
-The block is 2,700.96 x 2,131.92 um (run `l2p_engine routing and first
-sign-off`). The host and relocation ports are on the south edge of the
-spine, the back-end ports on its north edge, and ``clk`` on the south edge at
-x = 14.68 um, Metal4. The block routes signals on Metal1 to TopMetal1 and its
-supply straps on TopMetal1 and TopMetal2, so it uses every routing layer.
-Route chip-level signals around it.
+The block is 3,311.04 x 1,735.02 um (run `l2p_engine routing at the 52%
+partition`). The host and relocation ports are on the south edge of the
+spine, between x = 1,000 and 2,311 um, and the back-end ports on its north
+edge, between x = 1,319 and 2,146 um. ``clk`` is on the south edge at
+x = 14.88 um, on Metal4, and every other signal pin is on Metal2. The block
+routes signals on Metal1 to TopMetal1 and its supply straps on TopMetal1 and
+TopMetal2, so it uses every routing layer. Route chip-level signals around it.
 
-Each partition is 794.40 x 1,028.16 um, routes signals on Metal1 to Metal5,
-has its grid on Metal5 and TopMetal1 and its pins on the edge that faces the
-spine. The western instances (``u_bank0``, ``u_bank2``) are mirrored.
+Each partition is 984.96 x 801.36 um (run `l2p_bank floorplan at 52%`),
+routes signals on Metal1 to Metal5, has its grid on Metal5 and TopMetal1 and
+its pins on the edge that faces the spine, with ``clk`` at the middle of that
+edge on Metal5. The western instances (``u_bank0`` in the south, ``u_bank2``
+in the north) are mirrored.
 
 Clock
 -----
@@ -112,7 +117,7 @@ and balanced, so you treat the block as one sink whose insertion delay is
 given below. Its timing assumes that ``clk``, like every other input, is
 driven by a ``sg13g2_buf_4``.
 
-The tree has these parts. A trunk of 12 ``sg13g2_buf_16`` runs east along
+The tree has these parts. A trunk of 10 ``sg13g2_buf_16`` runs east along
 the south edge and north up the spine to the branch point. Four branches of
 four ``sg13g2_buf_8`` reach the partition clock pins. The spine's flops hang
 on their own tree, delayed at its root to meet the partitions' sinks, and the
@@ -128,30 +133,36 @@ the rest and the three SRAMs.
      - Slow
      - Fast
    * - End of the trunk, at the branch point
-     - 1.428
-     - 0.623
-   * - Partition clock pins (skew)
-     - 2.078 to 2.249 (0.171)
-     - 0.883 to 0.963 (0.079)
-   * - Spine flops, 7,758 (skew)
-     - 3.454 to 3.684 (0.230)
-     - 1.492 to 1.605 (0.113)
+     - 1.191
+     - 0.511
+   * - Partition clock pins, ``u_bank0`` to ``u_bank3``
+     - 1.778, 1.917, 1.769, 1.966
+     - 0.751, 0.801, 0.751, 0.819
+   * - Skew between the four partition clock pins
+     - 0.198
+     - 0.068
+   * - Spine flops, 7,761 (skew)
+     - 3.127 to 3.313 (0.186)
+     - 1.346 to 1.449 (0.103)
    * - Park SRAM clock pins
-     - 3.306, 3.326
-     - 1.405, 1.422
-   * - Every flop of both levels, 15,034
-     - 3.431 to 3.868, mean 3.620
-     - 1.468 to 1.685, mean 1.565
+     - 3.034, 3.038
+     - 1.277, 1.280
+   * - Every flop of both levels, 15,037
+     - 3.127 to 3.593, mean 3.321
+     - 1.339 to 1.542, mean 1.427
    * - Skew over every flop of both levels (limit 0.7 at the slow corner)
-     - 0.438
-     - 0.217
+     - 0.466
+     - 0.203
    * - Every SRAM clock pin of both levels, 14
-     - 3.306 to 3.583
-     - 1.405 to 1.543
+     - 3.034 to 3.405
+     - 1.277 to 1.446
 
 These are flat figures with the extracted parasitics of both levels, from
-``scripts/flat_timing`` on the views of run `l2p_engine routing and first
-sign-off`. The insertion limit is 5.1 ns at the slow corner.
+``make engine-flat`` (``scripts/flat_timing``) on the final netlists of run
+`l2p_engine routing at the 52% partition` and the partition of run `l2p_bank
+floorplan at 52%`. The insertion limit is 5.1 ns at the slow corner. The
+western partitions' clock pins arrive 0.14 to 0.20 ns before the eastern
+ones, and that spread is most of the skew over all flops.
 
 The partition publishes one insertion delay, from its ``clk`` pin to the mean
 of its 1,819 flops, the same for all four instances because the mirrored
@@ -167,24 +178,26 @@ and its Liberty gives the earliest and the latest sink as
      - Typical
      - Fast
    * - Published, mean over the flops
-     - 1.471
-     - 0.948
-     - 0.652
+     - 1.486
+     - 0.955
+     - 0.653
    * - Flops, earliest to latest (skew)
-     - 1.308 to 1.572 (0.264)
-     - 0.842 to 1.011 (0.169)
-     - 0.574 to 0.711 (0.138)
+     - 1.321 to 1.571 (0.250)
+     - 0.849 to 1.014 (0.165)
+     - 0.575 to 0.710 (0.135)
    * - SRAM clock pins
-     - 1.269 to 1.289
-     - 0.816 to 0.830
-     - 0.561 to 0.570
+     - 1.356 to 1.387
+     - 0.873 to 0.892
+     - 0.601 to 0.614
    * - Measured flat, in each of the four instances (tolerance 0.1)
-     - 1.517
+     - 1.537 to 1.538
      - not timed
-     - 0.662 to 0.663
+     - 0.667
 
-The published figures are from run `l2p_bank routing and final views`, and
-the flat ones from run `l2p_engine routing and first sign-off`. The published
+The published figures are from the abstract logs of run `l2p_bank floorplan
+at 52%`, and the flat ones from ``make engine-flat`` on run `l2p_engine routing
+at the 52% partition`. The flat mean lies 0.052 ns above the published one at
+the slow corner and 0.014 ns above it at the fast corner. The published
 figures are taken without a driver on the partition's ``clk`` pin, and the
 flat figures count from the pin as the top's branch drives it.
 
@@ -252,8 +265,8 @@ set of budgets holds for all four instances (``l2p_bank_budgets.txt``):
 
 The partition was closed to these budgets with a ``sg13g2_buf_4`` on each
 input and 20 fF on each output. Across the boundary, flat timing measures
-these worst hold slacks, register to register, in the function mode (run
-`l2p_engine routing and first sign-off`):
+these worst hold slacks, register to register, in the function mode
+(``make engine-flat`` on run `l2p_engine routing at the 52% partition`):
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +275,16 @@ these worst hold slacks, register to register, in the function mode (run
      - Slow
      - Fast
    * - Top to partition
-     - +0.756 ns (``u_bank0``)
-     - +0.221 ns (``u_bank0``)
+     - +0.907 ns (``u_bank1``)
+     - +0.300 ns (``u_bank1``)
    * - Partition to top
-     - +0.716 ns (``u_bank3``)
-     - +0.225 ns (``u_bank3``)
+     - +0.939 ns (``u_bank0``)
+     - +0.279 ns (``u_bank0``)
+
+Hold repair added 687 cells to the partition, 5.2% of its standard-cell area,
+and 470 to the top, 0.8% of the top's own. Over both levels, with the four
+instances counted, they take 2.8% of the cell area against the specification's
+10% (the same run).
 
 Power
 -----
@@ -287,23 +305,28 @@ and tell the block owner.
      - Share
      - VDD
      - VSS
-   * - ``l2p_bank``, run `l2p_bank routing and final views`
+   * - ``l2p_bank``, partition sign-off of run `l2p_bank floorplan at 52%`
      - 1.0%
-     - 0.048%
-     - 0.040%
-   * - ``l2p_engine``, run `l2p_engine routing and first sign-off`
+     - 0.082%
+     - 0.042%
+   * - ``l2p_engine``, top sign-off of run `l2p_engine routing at the 52% partition`
      - 2.0%
-     - 0.194%
-     - 0.162%
+     - 0.146%
+     - 0.123%
    * - Sum of both levels
      - 3.0%
-     - 0.242%
-     - 0.202%
+     - 0.228%
+     - 0.165%
 
 Each level's figure is its own sign-off's analysis, with ideal supplies at
 its supply pins (the partition's TopMetal1 pins, the top's TopMetal2 pin
 shapes at the block edge). ``scripts/clock_report`` adds them and judges the
-sum against 3% per rail.
+sum against 3% per rail, and both rails pass.
+
+The block draws about 153 mW on the testbench's workload run at the typical
+corner (top sign-off, 152.6 mW). This is an estimate, because each partition
+enters at the 17.0 mW of its own sign-off run and the activity comes from a
+simulation without cell delays, which leaves out glitch power.
 
 Scan
 ----
@@ -332,11 +355,12 @@ partition's clock gate, so that the gated flops shift.
      - same
    * - 16 to 19, the top's own flops
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 1,940, 1,940, 1,939, 1,939
+     - 1,941, 1,940, 1,940, 1,940
 
-The lengths are those that ``scripts/scan_shift_sim`` traced and shifted in
-the final netlists of run `l2p_engine routing and first sign-off`. The longest
-chain needs 1,940 shift cycles, 77.6 us at 25 MHz.
+The lengths are those that ``scripts/scan_shift_sim`` (``make
+scan-shift-engine``) traced and shifted in the final netlists of runs
+`l2p_engine routing at the 52% partition` and `l2p_bank floorplan at 52%`.
+The longest chain needs 1,941 shift cycles, 77.6 us at 25 MHz.
 
 Back-end port rules
 -------------------

@@ -939,16 +939,17 @@ SRAMs are rotated too and are reached from TopMetal1 the same way, with one
 via stack for each supply pin shape, because a stack at every strap crossing
 left too few Metal5 tracks over the SRAM column for the spine's signals. The
 block is fed at its edge, through the TopMetal2 straps where they meet the die
-boundary. The partition measures 0.048% of static drop against its 1.0% share
-(partition sign-off run).
+boundary. The partition measures 0.082% of static drop on VDD and 0.042% on
+VSS against its 1.0% share (partition sign-off at 52%).
 
 A cell in a partition sees the drop of both levels added, so the 3% static
 drop per rail is shared out as 1.0% inside the partition, measured from its
 TopMetal1 supply pins, and 2.0% in the top, from the die edge to those pins
 (1.0 + 2.0 = 3.0%). The top takes the larger share because it carries the
 current of all four partitions and of the spine over the longer path. The
-routed top measures 0.19% on VDD and 0.16% on VSS (run ``l2p_engine routing
-and first sign-off``).
+routed top measures 0.146% on VDD and 0.123% on VSS (top sign-off of run
+``l2p_engine routing at the 52% partition``), so a cell in a partition sees at
+most 0.228% and 0.165%, against 3%.
 
 Scan
 ----

@@ -14,16 +14,16 @@ l2p_bank,synth_cells,8144
 l2p_bank,timed_endpoints,8475
 l2p_bank,wire_length_um,789118
 l2p_engine,bench_hit_latency_cycles,10
-l2p_engine,bench_lookups_per_cycle,1.726
-l2p_engine,cell_area_um2,974745
-l2p_engine,core_area_um2,5.65445e+06
-l2p_engine,die_area_um2,5.75823e+06
+l2p_engine,bench_lookups_per_cycle,1.719
+l2p_engine,cell_area_um2,1.02243e+06
+l2p_engine,core_area_um2,5.63511e+06
+l2p_engine,die_area_um2,5.74472e+06
 l2p_engine,excepted_endpoints,0
 l2p_engine,exceptions,2
-l2p_engine,hold_slack_ns,0.067493
+l2p_engine,hold_slack_ns,0.028593
 l2p_engine,period_ns,8.333
-l2p_engine,power_mw,148.005
-l2p_engine,setup_slack_ns,-1.44641
-l2p_engine,synth_cells,54841
-l2p_engine,timed_endpoints,32876
-l2p_engine,wire_length_um,5.4632e+06
+l2p_engine,power_mw,152.586
+l2p_engine,setup_slack_ns,0.556678
+l2p_engine,synth_cells,55023
+l2p_engine,timed_endpoints,32888
+l2p_engine,wire_length_um,4.93983e+06

@@ -13,9 +13,9 @@ a spine of top-level logic that holds the miss table and its two park SRAMs.
 ![Routed l2p_engine](runs/l2p_engine_route.png)
 
 The routed top: the four partitions in two columns, western pair mirrored,
-and between them the 1,092 um spine of top-level logic with the two park SRAMs
-(dark) stacked in its middle. The routed partition is in
-`runs/l2p_bank_route.png`.
+and between them the 1,321 um spine of top-level logic, with the two park
+SRAMs (dark) stacked 60 um east of the western partitions. The routed
+partition is in `runs/l2p_bank_route.png`.
 
 The specification is `doc/interface.rst` (ports, registers, ordering, reset)
 and `doc/plan.rst` (units, pipeline, memories, floorplan, clocking, power grid,
@@ -26,36 +26,39 @@ and a record of each run that decided something.
 
 ## Targets and measured results
 
-The partition's figures come from its whole sign-off run on the tree of
-commit 5d2ef8c. The top's come from its whole sign-off run and the project's
-own checks on the routed database built with the flow scripts of commit
-6206874 (run `l2p_engine routing and first sign-off` in `runs/`). Both levels
-use the RTL of commit a7db6d3.
+The partition's figures come from its whole sign-off run (`SIGNOFF PASS`) and
+the top's from its whole sign-off run, both recorded in `runs/signoff.csv`,
+and from the project's own checks on the final databases of both levels. The
+partition was built with the flow of commit a446c47, the top with the flow of
+commit 17ce892 (record `l2p_engine routing at the 52% partition` in `runs/`),
+both from the RTL of commit a025c37.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, both levels | 8.333 ns | 8.333 ns | every run |
-| Lookups per cycle, both ports loaded | at least 1.6 | 1.726 | bench `workload` |
+| Lookups per cycle, both ports loaded | at least 1.6 | 1.719 | bench `workload` |
 | Unloaded hit latency | at most 10 cycles | 10 cycles | bench `workload` |
-| Partition setup slack, slow corner, routed | at least 0 | +0.137 ns | partition sign-off |
-| Partition hold slack, both corners, routed | at least 0 | +0.072 ns | partition sign-off |
-| Partition static IR drop | at most 1.0% | 0.048% | partition sign-off |
-| Partition start utilization | 52% | 46.3% (open) | `l2p_bank floorplan` |
-| Partition insertion, published, slow / fast | plan 2.0 ns | 1.471 / 0.652 ns | `l2p_bank routing and final views` |
-| Partition hold cells | at most 10% of cell area | 3.3% | same |
-| Top setup slack, slow corner, routed | at least 0 | -1.446 ns, 66 endpoints (open) | top sign-off |
-| Top hold slack, both corners, routed | at least 0 | +0.067 ns | top sign-off |
-| Top static IR drop, VDD / VSS | at most 2.0% | 0.19% / 0.16% | top sign-off |
-| Top DRC, LVS, routing | clean | clean | top sign-off |
-| Top antenna rule | no net over | 2 nets over (open) | top sign-off |
-| Top slew, capacitance, port buffers | within Liberty limits, a buffer at each port | 12 slew, 19 capacitance, 351 ports (open) | top sign-off |
-| Setup slack flat over both levels, slow | at least 0 | -1.446 ns (open) | `make engine-flat` |
-| Hold slack flat over both levels, slow / fast | at least 0 | +0.144 / +0.056 ns | same |
-| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.431 to 3.868 ns | same |
-| Clock skew over the flops of both levels, slow | at most 0.7 ns | 0.438 ns | same |
-| Partition insertion, flat against published, slow | within 0.1 ns | 1.517 against 1.471 ns | same |
-| Hold cells over both levels | at most 10% of cell area | 2.1% | same |
-| Top cells, own logic | planned 15,000 | 41,323 at `MISS_ENTRIES` 16 (open) | `l2p_engine synthesis` |
+| Partition setup slack, slow corner, routed | at least 0 | +0.672 ns | partition sign-off |
+| Partition hold slack, all corners, routed | at least 0 | +0.096 ns (fast) | partition sign-off |
+| Partition static IR drop | at most 1.0% | 0.082% | partition sign-off |
+| Partition start utilization | 52% | 51.9% | `l2p_bank floorplan at 52%` |
+| Partition die area | at most 795,000 um² | 789,308 um² | partition sign-off |
+| Partition insertion, published, slow / typical / fast | plan 2.0 ns | 1.486 / 0.955 / 0.653 ns | `l2p_bank floorplan at 52%` |
+| Partition hold cells | at most 10% of cell area | 5.2% | same |
+| Top setup slack, slow corner, routed | at least 0 | +0.557 ns | top sign-off |
+| Top hold slack, all corners, routed | at least 0 | +0.073 ns (slow), +0.029 ns (fast) | top sign-off |
+| Top static IR drop | at most 2.0% | 0.146% (VDD), 0.123% (VSS) | top sign-off |
+| Top DRC, LVS, routing, antenna | clean | clean, no net over the antenna ratio | top sign-off |
+| Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met | top sign-off |
+| Top die area | at most 5,760,000 um² | 5,744,721 um² | top sign-off |
+| Top power, sustained workload | | 152.6 mW at the typical corner (estimate: each partition counted at its own run's 17.0 mW) | top sign-off |
+| Setup slack flat over both levels, slow | at least 0 | +0.557 ns | `make engine-flat` |
+| Hold slack flat over both levels, slow / fast | at least 0 | +0.073 / +0.015 ns | same |
+| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.127 to 3.593 ns | same |
+| Clock skew over the flops of both levels, slow / fast | at most 0.7 ns | 0.466 / 0.203 ns | same |
+| Partition insertion, flat against published, slow / fast | within 0.1 ns | 1.538 against 1.486 / 0.667 against 0.653 ns | same |
+| Hold cells, partition / top | at most 10% of cell area | 5.2% / 0.8% | flow reports |
+| Logic cells, whole design | planned 75,000 | 71,942 (7,429 a partition, 42,226 at the top, `MISS_ENTRIES` 16) | the plan, section Planned sizes |
 
 Figures at the top level time the partitions by their abstract views, except
 those of `make engine-flat`, which reads both levels' netlists and extracted
@@ -63,73 +66,85 @@ parasitics.
 
 ## What is closed and what is open
 
-The design is not signed off: the top's sign-off run ends SIGNOFF OPEN (27
-checks pass; antenna, electrical and slack are open), with every miss listed
-in `signoff/pending`.
+Both levels are signed off: the partition's and the top's whole sign-off
+runs end `SIGNOFF PASS` (29 and 30 checks), and `signoff/pending` is empty.
+Release 1.0 is not marked, because the release build from a fresh clone has
+not been run (see Open).
 
 Closed:
-- The partition `l2p_bank` passes its whole sign-off (`SIGNOFF PASS`): bench,
-  coverage, mutants, gate-level simulation, equivalence, structure, crossings,
-  timing in both modes at both corners, clocks, electrical, power, IR drop,
-  DRC and LVS.
-- The top `l2p_engine` is routed to GDS at full size, and its sign-off passes
-  bench, coverage, mutants, gate-level simulation, equivalence, crossings,
-  placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-  parasitics, clocks, constraints and exceptions.
-- The top-level bench passes all ten runs, with 100% line and branch coverage,
-  and the mutants meet their bars at both levels (28 of 30 and 20 of 20 at the
-  top, 29 of 30 and 18 of 20 at the partition).
+- The partition `l2p_bank` passes its whole sign-off (`SIGNOFF PASS`, 29
+  checks) at 52% start utilization: bench, coverage, mutants, gate-level
+  simulation, equivalence, structure, crossings, timing in both modes at all
+  corners, clocks, electrical, power, IR drop, DRC, LVS and the die-area goal.
+  Its own floorplan check passes 55 of 55 items, and its scan shift
+  simulation passes through all four chains.
+- The top `l2p_engine` is routed to GDS at full size and meets setup (+0.519
+  ns at the slow corner), hold, slew, capacitance, fanout and the antenna rule
+  on its extraction; its whole sign-off is `SIGNOFF PASS` (30 checks, the partition's whole run on this GDS among them).
+- The project's own checks pass on the final databases and each fails on its
+  bad input: flat timing and the flat clock report over both levels (20 of 20
+  items), the scan shift simulation through all 20 chains and 15,037 flops of
+  both levels, the reset X check, and the floorplan and utilization checks of
+  both levels (55 of 55 and 74 of 74 items).
+- Global routing now predicts the extraction from the safe side: +0.056 ns
+  at global route against +0.519 ns extracted at the top, +0.052 against
+  +0.672 ns in the partition, with the calibrated wire load and no
+  single-strength buffers in any repair.
+- The top-level bench passes all eleven runs, with 100% line and branch
+  coverage, and the mutants meet their bars at both levels (28 of 30 and 20 of
+  20 at the top, 29 of 30 and 18 of 20 at the partition).
+- The reference model's checker runs on the port trace of every bench run
+  (`make bench-check`) and passes all eleven, including its rules for reset
+  edges, the fill port's ready and FLUSH. Each rule fails on a corrupted trace,
+  and an RTL fault that leaves reset one edge late fails both reset runs
+  (`make bench-check-bad`).
+- Run `reset_traffic` resets the engine 16 times with write-backs, fills and
+  requests of both ports in flight, and presents a request on each port in
+  the first cycle after reset.
 - Both Murphi models pass, each one-rule-off variant fails, and each
   counterexample that the models found is a directed bench test.
-- The project's own checks run and each fails on its bad input: the floorplan
-  and scan targets of both levels (on the placed databases, the top's from
-  the current flow), the scan shift simulation through all 20 chains and
-  15,034 flops of both routed levels, the reset X check, and the flat timing
-  and clock report over both routed levels. Flat timing passes every item
-  except setup.
-- The routed spine crosses the park SRAM column with 1,354 signals on 4,054
-  Metal2 and Metal4 tracks (33%).
-- RTL freeze: the RTL is frozen at commit a7db6d3. A later change needs a
-  reason from a report, a review or a failing test.
+- The fill port's lookup takes two cycles with a compare of its own, so
+  `be_fill_ready` and the fill's state come from registers only (the plan,
+  section Fetch and fill). This change after the RTL freeze at a7db6d3 was
+  made for the routed top's setup miss through the shared compare. The hit
+  latency stays at 10 cycles.
 
 Open:
-- Setup at the top misses by 1.446 ns at the slow corner, on 66 endpoints
-  around the fill path's segment compare (`u_miss.u_fill.be_fill_ready`). The
-  routed ECO's buffering was timed on global-route estimates that the routed
-  result missed, and a sizing round on the extracted parasitics failed in the
-  tool (record `l2p_engine routing and first sign-off`).
-- The routed top has 10 slew and 19 capacitance misses, 2 park SRAM inputs
-  over their typical-corner slew limit, 351 ports without a buffer and 2
-  antenna nets.
-- The current flow adds port buffers, the SRAM's typical slew limit, a wire
-  load calibrated to extraction, a second slew and capacitance repair at
-  global routing and a wider antenna margin. It has been run only to global
-  routing, where the fill path's segment compare misses by 1.703 ns on 11
-  endpoints (record `l2p_engine port buffers and calibrated wire load`). That
-  path needs its cells kept together at placement or a register stage in the
-  RTL. The figures above are from the flow of commit 6206874.
-- The partition's start utilization is 46.3% against 52%, because the data
-  ways fix the outline's width at the synthesized size (the plan, section
-  Partition).
-- The top's own logic is 41,323 cells against the planned 15,000, with the
-  smallest miss table the architecture allows (`MISS_ENTRIES` 16). The event
-  and response queues of the plan account for most of it. The sign-off size
-  check passes.
-- The partition's skew with the SRAM clock pins is 0.306 ns against the plan's
-  0.3 ns, which is not a sign-off limit.
-- Surviving mutants, each with its reason and no test found that the
-  specification supports: the fetch probe's reload enable stuck on (a fetch
-  leaves a cycle later, and the interface sets no fetch latency or order), a
-  bank's replacement bits not cleared by reset (both ways are installed before
-  the bit is read), the bank clock gate stuck open (no port changes, and the
-  bench cannot observe the gated clock inside the partition), the tag-clear
-  walk in another set order (every set is still cleared in 256 cycles), and a
-  partition's first fill half also writing the replacement bit (seen only when
-  the second half trails by three cycles or more, which no run reached). The
-  false turn-taking conflict on the relocation port is now caught by run
-  `storm`, which times hits on one port while room is left for one miss.
-- The reference model's checker is lenient on reset edges and FLUSH values,
-  and has not yet been run on a bench trace.
+- The western partitions' clock pins, behind the park SRAM column, arrive
+  0.14 to 0.20 ns before the eastern ones at the slow corner, above the plan's
+  0.1 ns budget line between the four pins. The specification's limits hold:
+  the skew over all flops of both levels is 0.466 ns against 0.7 ns, and each
+  partition's flops sit within 0.052 ns of its published insertion.
+- Flat hold at the fast corner is +0.015 ns over both levels, a thin margin
+  on the paths between the partitions and the top.
+- The partition's LEF carries no antenna values, so sign-off's antenna check
+  sees the nets into the partitions only with the diodes that the flow places
+  beside each partition input. The kit's stricter antenna deck was not run on
+  the top's GDS.
+- Timing-driven global placement of the partition stops in its repair with
+  RSZ-2008 on the 52% floorplan, so the partition is placed by routability
+  alone and its timing is repaired at placement (record `l2p_bank floorplan
+  at 52%`).
+- `MISS_ENTRIES` is 16. At 24 the design would be nearer the planned 75,000
+  cells (about 74,800), but the top's die would grow by about 130,000 um²,
+  beyond its die-area goal of 5,760,000 um². The plan gives both figures.
+- The release build (`make signoff` from a fresh clone, with the release bars)
+  has not been run. The figures above come from stage-by-stage builds of the
+  committed flow, each stage rerun when its inputs changed.
+- Surviving mutants, each run again on every bench run with the reference
+  model checking its port trace, with no test found that the specification
+  supports: the fetch probe's reload enable stuck on (fetches of different
+  segments leave a cycle later or in another order, and the interface sets no
+  fetch latency or order between them), a bank's replacement bits not cleared
+  by reset (the first two fills install both ways before the bit is read), the
+  bank clock gate held open (it only saves power), the tag-clear walk in
+  another set order (every set is still cleared before `ready` rises), and a
+  partition's FILL_LOW also writing the replacement bit (FILL_HIGH follows in
+  the next cycle with the set locked, so nothing reads the bit between).
+- The checker does not model hit latency, keeps a failed RELOCATE's segment
+  as possibly dirty until the next FLUSH, and does not catch a segment
+  written back twice in one walk. Traces are checked on a Verilator build of
+  the bench outside `signoff`, with the project's own clock-gate model.
 
 ## Building and testing
 
@@ -140,9 +155,11 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the reset X check, the partition through global placement with its floorplan, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about six minutes. |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the reset X check, the partition through global placement with its floorplan, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about ten minutes. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
+| `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
+| `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
-| `make signoff` | Builds every level from a clean checkout and runs `signoff run` and the project's own checks on each. |
+| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and `--release` on each and then the project's own checks, and prints one line for each. |
 
 `build/` holds every result and is never committed.
