@@ -155,6 +155,11 @@ why none was needed) and what covers it. Bench runs are selected with
      - low
      - Corrected in the plan. The spine width stays 1,320.96 um, and the comparison now sets two partitions and their channel (1,632.12 um) against the column (1,688.96 um)
      - plan, sections Partition, Top level and Clocking
+   * - R29
+     - The bench reset the engine in mid-traffic only while new segments were in flight, so no write-back was waiting or taken at any reset, and only the host port was checked for an access in the first cycle after reset
+     - medium
+     - Run ``reset_traffic`` resets the engine 16 times (1, 2, 3 and 5 cycles) with a write-back waiting, a fill at the port and requests of both ports in flight at each reset edge, and presents a request on each port from the first cycle after reset. Run ``reset`` now checks the relocation port's first-cycle access too. The reference model checks every run's port trace on reset edges
+     - ``reset_traffic``, ``reset``, ``make bench-check``
    * - S1
      - A request was still inside the bank, unresolved, when the fill for its segment was sent and the list closed. Its miss notice then arrived for a closed entry
      - high

@@ -218,6 +218,14 @@ left to the clock tree and its repair.
      - 0
      - see the top's sign-off
      - 1,022,425
+   * - `l2p_engine clock distribution and hold closure <l2p_engine_clock52.rst>`_
+     - Flat timing and clock report of the final databases of both levels
+     - +0.557 (flat)
+     - 0
+     - +0.073 / +0.015 (flat)
+     - 0
+     - clean (both sign-offs)
+     - 1,022,425
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
