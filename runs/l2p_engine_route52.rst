@@ -55,7 +55,12 @@ Its three diode rounds left one net over the ratio, ``net27078`` at the
 against 200. The gate lies in the rows between the western partitions and the
 SRAM column, and its driver east of the column, and each diode was legalized
 away from it. The antenna stage after the ECO sizes each such gate up by one
-drive strength, whose input area halves the ratio, and routes its nets again:
+drive strength, whose input area halves the ratio, and routes its nets again.
+The sizing runs with ``replace_cell`` between ``global_route
+-start_incremental`` and ``-end_incremental``, the route that the tool
+supports for a resize on a routed database. The first sign-off's sizing round
+had failed outside it (RSZ-0074 with guides left by an earlier ECO, and a
+crash in ``dbInst::swapMaster`` without an incremental route):
 
 .. code-block:: text
 
