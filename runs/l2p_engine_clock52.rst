@@ -109,10 +109,10 @@ routed top met hold on its extraction, and its ECO inserted no hold cell.
      - 2.8%
 
 The smallest hold slack over both levels at the fast corner is +0.015 ns in
-flat timing and +0.029 ns in the top's sign-off, whose worst path runs from
-``scan_in[18]`` to ``u_rsp_merge.port_valid[1]``. The two figures differ
-because flat timing reads the partition's own netlist and parasitics where the
-sign-off reads its abstract.
+flat timing and +0.029 ns in the top's sign-off, both on the path from the
+scan input port ``scan_in[18]`` to the scan input of
+``u_rsp_merge.port_valid[1]``. The cause of the 0.014 ns between the two
+figures was not examined.
 
 IR drop and power
 -----------------

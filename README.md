@@ -115,8 +115,10 @@ Open:
   0.1 ns budget line between the four pins. The specification's limits hold:
   the skew over all flops of both levels is 0.466 ns against 0.7 ns, and each
   partition's flops sit within 0.052 ns of its published insertion.
-- Flat hold at the fast corner is +0.015 ns over both levels, a thin margin
-  on the paths between the partitions and the top.
+- Hold at the fast corner is +0.015 ns in flat timing and +0.029 ns at
+  sign-off, a thin margin on the path from the scan input port `scan_in[18]`
+  to the first flop of its chain. The paths across the partition boundary
+  keep +0.279 ns or more.
 - The partition's LEF carries no antenna values, so sign-off's antenna check
   sees the nets into the partitions only with the diodes that the flow places
   beside each partition input. The kit's stricter antenna deck was not run on
