@@ -81,6 +81,10 @@ Closed:
 - The top `l2p_engine` is routed to GDS at full size and meets setup (+0.519
   ns at the slow corner), hold, slew, capacitance, fanout and the antenna rule
   on its extraction; its whole sign-off is `SIGNOFF PASS` (30 checks, the partition's whole run on this GDS among them).
+- A second run of each level on the same build with the release bars
+  (`signoff run --release`) also ends `SIGNOFF PASS` (30 checks at the
+  partition, 31 at the top), with every recorded figure within 2% of
+  `runs/signoff.csv`.
 - The project's own checks pass on the final databases and each fails on its
   bad input: flat timing and the flat clock report over both levels (20 of 20
   items), the scan shift simulation through all 20 chains and 15,037 flops of
@@ -130,9 +134,10 @@ Open:
 - `MISS_ENTRIES` is 16. At 24 the design would be nearer the planned 75,000
   cells (about 74,800), but the top's die would grow by about 130,000 um²,
   beyond its die-area goal of 5,760,000 um². The plan gives both figures.
-- The release build (`make signoff` from a fresh clone, with the release bars)
-  has not been run. The figures above come from stage-by-stage builds of the
-  committed flow, each stage rerun when its inputs changed.
+- The release build (`make signoff` from a fresh clone) has not been run, so
+  release 1.0 is not marked. The figures above come from stage-by-stage builds
+  of the committed flow, each stage rerun when its inputs changed, and the
+  release bars were run on that build.
 - Surviving mutants, each run again on every bench run with the reference
   model checking its port trace, with no test found that the specification
   supports: the fetch probe's reload enable stuck on (fetches of different
