@@ -16,10 +16,11 @@ BANK_RESULTS = $(BANK_BUILD)/orfs/results/ihp-sg13g2/l2p_bank/base
 BANK_REPORTS = $(BANK_BUILD)/orfs/reports/ihp-sg13g2/l2p_bank/base
 
 # Rewrite a stage's input hash only when it changes, so that make redoes the stage on new content and never on a new date.
+# Each make run writes through a file of its own, so that two runs at once never rename the same file.
 define bank_hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out bank-always,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "l2p_bank: inputs of $(basename $(@F)) changed"; fi
+	@sha256sum $(filter-out bank-always,$^) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "l2p_bank: inputs of $(basename $(@F)) changed"; fi
 endef
 
 # Run one OpenROAD stage

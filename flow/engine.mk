@@ -19,10 +19,11 @@ ENGINE_REPORTS = $(abspath $(ENGINE_BUILD)/orfs)/reports/ihp-sg13g2/l2p_engine/b
 
 # Rewrite a stage's input hash only when it changes, so that make redoes the stage on new content and never on a new date.
 # The partition's views are hashed by name, not made prerequisites, so that this flow never starts the partition's.
+# Each make run writes through a file of its own, so that two runs at once never rename the same file.
 define engine_hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out engine-always,$^) $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "l2p_engine: inputs of $(basename $(@F)) changed"; fi
+	@sha256sum $(filter-out engine-always,$^) $(1) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "l2p_engine: inputs of $(basename $(@F)) changed"; fi
 endef
 
 # Run one OpenROAD stage

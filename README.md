@@ -167,6 +167,6 @@ rumur for the protocol models.
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
-| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and `--release` on each and then the project's own checks, and prints one line for each. |
+| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks, side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
 
 `build/` holds every result and is never committed.
