@@ -8,9 +8,12 @@ it, four instances of the hardened partition ``l2p_bank`` sit in two columns
 either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
-The views of the partition come from run `l2p_bank floorplan at 52%`, and
-those of the top from run `l2p_engine routing at the 52% partition`. The
-partition sign-off and the top sign-off of these builds both end SIGNOFF PASS.
+The views come from the release 1.0 build (commit 512ca3a, record `release
+1.0 build`). That build repeats run `l2p_bank floorplan at 52%` for the
+partition and run `l2p_engine routing at the 52% partition` for the top to
+the last digit, so figures named by those runs hold for the views. The
+partition sign-off and the top sign-off both end SIGNOFF PASS, with and
+without the release bars.
 Flat timing of both levels from their final netlists and extracted parasitics
 meets setup by 0.557 ns and hold by 0.073 ns at the slow corner and 0.015 ns
 at the fast corner. The README lists whatever is still open. Figures below
@@ -108,6 +111,14 @@ routes signals on Metal1 to Metal5, has its grid on Metal5 and TopMetal1 and
 its pins on the edge that faces the spine, with ``clk`` at the middle of that
 edge on Metal5. The western instances (``u_bank0`` in the south, ``u_bank2``
 in the north) are mirrored.
+
+The layout passes the kit's DRC and antenna rules as sign-off runs them. A
+stricter reading of the antenna rules, which credits a diode or driver only
+on layers that already join it (``make antenna-strict``), flags six SRAM
+address inputs, three in each partition and three in the upper park SRAM,
+with cumulative ratios of 213.6 to 255.5 against 200. If your chip-level
+antenna check reads the rules that way, expect these nets, which are listed
+in record `release 1.0 build`.
 
 Clock
 -----

@@ -226,6 +226,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs)
      - 1,022,425
+   * - `release 1.0 build <release_1.0.rst>`_
+     - Both levels from a fresh clone to GDS, sign-off with and without the release bars, own checks
+     - +0.672 (partition), +0.557 (top)
+     - 0
+     - +0.320 / +0.096 (partition), +0.073 / +0.029 (top)
+     - 0
+     - clean (both sign-offs); stricter antenna check fails on six SRAM inputs
+     - 214,858 (partition), 1,022,429 (top)
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data

@@ -12,10 +12,10 @@ a spine of top-level logic that holds the miss table and its two park SRAMs.
 
 ![Routed l2p_engine](runs/l2p_engine_route.png)
 
-The routed top: the four partitions in two columns, western pair mirrored,
-and between them the 1,321 um spine of top-level logic, with the two park
-SRAMs (dark) stacked 60 um east of the western partitions. The routed
-partition is in `runs/l2p_bank_route.png`.
+The routed top of the release 1.0 build: the four partitions in two columns,
+western pair mirrored, and between them the 1,321 um spine of top-level logic,
+with the two park SRAMs (dark) stacked 60 um east of the western partitions.
+The routed partition is in `runs/l2p_bank_route.png`.
 
 The specification is `doc/interface.rst` (ports, registers, ordering, reset)
 and `doc/plan.rst` (units, pipeline, memories, floorplan, clocking, power grid,
@@ -26,12 +26,13 @@ and a record of each run that decided something.
 
 ## Targets and measured results
 
-The partition's figures come from its whole sign-off run (`SIGNOFF PASS`) and
-the top's from its whole sign-off run, both recorded in `runs/signoff.csv`,
-and from the project's own checks on the final databases of both levels. The
-partition was built with the flow of commit a446c47, the top with the flow of
-commit 17ce892 (record `l2p_engine routing at the 52% partition` in `runs/`),
-both from the RTL of commit a025c37.
+Release 1.0 is commit 512ca3a. Every figure below comes from its release
+build, `make signoff` in a fresh clone with an empty `build/` folder (record
+`release 1.0 build` in `runs/`): the whole sign-off run of each level
+(`SIGNOFF PASS`, recorded in `runs/signoff.csv`), its run with the release
+bars (`SIGNOFF PASS`) and the project's own checks on the final databases of
+both levels. That build repeated the earlier stage-by-stage builds of the
+same flow and RTL to the last digit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,6 +50,8 @@ both from the RTL of commit a025c37.
 | Top hold slack, all corners, routed | at least 0 | +0.073 ns (slow), +0.029 ns (fast) | top sign-off |
 | Top static IR drop | at most 2.0% | 0.146% (VDD), 0.123% (VSS) | top sign-off |
 | Top DRC, LVS, routing, antenna | clean | clean, no net over the antenna ratio | top sign-off |
+| Antenna, stricter deck, partitions included | cumulative ratio at most 200 | **missed**: six SRAM address inputs at 213.6 to 255.5 | `make antenna-strict` |
+| Sign-off with the release bars, partition / top | `SIGNOFF PASS` | `SIGNOFF PASS` (30 / 31 checks) | `signoff run --release` |
 | Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met | top sign-off |
 | Top die area | at most 5,760,000 um² | 5,744,721 um² | top sign-off |
 | Top power, sustained workload | | 152.6 mW at the typical corner (estimate: each partition counted at its own run's 17.0 mW) | top sign-off |
@@ -66,10 +69,11 @@ parasitics.
 
 ## What is closed and what is open
 
-Both levels are signed off: the partition's and the top's whole sign-off
-runs end `SIGNOFF PASS` (29 and 30 checks), and `signoff/pending` is empty.
-Release 1.0 is not marked, because the release build from a fresh clone has
-not been run (see Open).
+Both levels are signed off and release 1.0 is marked on commit 512ca3a. In
+its release build from a fresh clone, the partition's and the top's whole
+sign-off runs end `SIGNOFF PASS` (29 and 30 checks), their runs with the
+release bars end `SIGNOFF PASS` too, every own check passes, and
+`signoff/pending` is empty. The build took 3 h 20 min on 15 cores.
 
 Closed:
 - The partition `l2p_bank` passes its whole sign-off (`SIGNOFF PASS`, 29
@@ -83,8 +87,10 @@ Closed:
   on its extraction; its whole sign-off is `SIGNOFF PASS` (30 checks, the partition's whole run on this GDS among them).
 - A second run of each level on the same build with the release bars
   (`signoff run --release`) also ends `SIGNOFF PASS` (30 checks at the
-  partition, 31 at the top), with every recorded figure within 2% of
-  `runs/signoff.csv`.
+  partition, 31 at the top).
+- The release build repeats the stage-by-stage builds exactly: its
+  `--record` runs left `runs/signoff.csv` unchanged, and the top's routing
+  logs match line for line apart from run times.
 - The project's own checks pass on the final databases and each fails on its
   bad input: flat timing and the flat clock report over both levels (20 of 20
   items), the scan shift simulation through all 20 chains and 15,037 flops of
@@ -123,10 +129,19 @@ Open:
   sign-off, a thin margin on the path from the scan input port `scan_in[18]`
   to the first flop of its chain. The paths across the partition boundary
   keep +0.279 ns or more.
+- The stricter antenna check (`make antenna-strict`, the kit's antenna deck
+  with a diode or driver credited only on layers that already join it) fails
+  on six SRAM address inputs: `A_ADDR[1]`, `A_ADDR[6]` of the tag SRAM and
+  `A_ADDR[5]` of data way 0 in every partition (225.4, 229.3, 255.5) and
+  `A_ADDR[1]`, `A_ADDR[5]`, `A_ADDR[7]` of the upper park SRAM (227.0,
+  234.1, 213.6), against a cumulative ratio of 200. Each route runs a long
+  Metal3 or Metal4 segment into the pin and reaches its driver only through
+  the layer above. Sign-off's antenna check and the flow's `check_antennas`
+  pass them. It is not in `make signoff` and is left for the next release.
 - The partition's LEF carries no antenna values, so sign-off's antenna check
   sees the nets into the partitions only with the diodes that the flow places
-  beside each partition input. The kit's stricter antenna deck was not run on
-  the top's GDS.
+  beside each partition input. The stricter check above reads the partitions'
+  layout in the top's GDS and finds nothing at their inputs.
 - Timing-driven global placement of the partition stops in its repair with
   RSZ-2008 on the 52% floorplan, so the partition is placed by routability
   alone and its timing is repaired at placement (record `l2p_bank floorplan
@@ -134,10 +149,6 @@ Open:
 - `MISS_ENTRIES` is 16. At 24 the design would be nearer the planned 75,000
   cells (about 74,800), but the top's die would grow by about 130,000 um²,
   beyond its die-area goal of 5,760,000 um². The plan gives both figures.
-- The release build (`make signoff` from a fresh clone) has not been run, so
-  release 1.0 is not marked. The figures above come from stage-by-stage builds
-  of the committed flow, each stage rerun when its inputs changed, and the
-  release bars were run on that build.
 - Surviving mutants, each run again on every bench run with the reference
   model checking its port trace, with no test found that the specification
   supports: the fetch probe's reload enable stuck on (fetches of different
@@ -167,6 +178,7 @@ rumur for the protocol models.
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
+| `make antenna-strict` | The stricter antenna check on the top's GDS, partitions included (about 25 minutes). |
 | `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks, side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
 
 `build/` holds every result and is never committed.
