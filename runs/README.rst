@@ -234,6 +234,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs); stricter antenna check fails on six SRAM inputs
      - 214,858 (partition), 1,022,429 (top)
+   * - `l2p_bank diodes at the SRAM address inputs <l2p_bank_sram_diodes.rst>`_
+     - Partition routed with 35 diodes at the SRAM address and enable inputs (trial branch)
+     - +0.436 (ECO log)
+     - 0
+     - +0.343 / +0.086 (ECO log)
+     - 0
+     - 0 (router); stricter antenna check clean at the SRAM address inputs, one tie net at 207.9
+     - not recorded
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
