@@ -242,6 +242,14 @@ left to the clock tree and its repair.
      - 0
      - 0 (router); stricter antenna check clean at the SRAM address inputs, one tie net at 207.9
      - not recorded
+   * - `l2p_bank diodes at the SRAM address inputs <l2p_bank_sram_diodes.rst>`_, with the tied inputs
+     - Partition routed with 431 diodes at the SRAM address, enable and tied inputs (trial branch)
+     - +0.557 (ECO log)
+     - 0
+     - +0.346 / +0.093 (ECO log)
+     - 0
+     - 0 (router); stricter antenna check flags one data input at 202.4
+     - not recorded
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data

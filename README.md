@@ -138,10 +138,11 @@ Open:
   Metal3 or Metal4 segment into the pin and reaches its driver only through
   the layer above. Sign-off's antenna check and the flow's `check_antennas`
   pass them. It is not in `make signoff` and is left for the next release.
-  A trial with a diode beside each SRAM address and enable input of the
-  partition (record `l2p_bank diodes at the SRAM address inputs`) cleared
-  those inputs, but a shared tie net of the SRAMs' BIST inputs then broke
-  the rule at 207.9, and setup fell from +0.676 to +0.436 ns.
+  Two trials with a diode beside fixed SRAM inputs of the partition (record
+  `l2p_bank diodes at the SRAM address inputs`) cleared the inputs that they
+  protected, but another input then broke the rule (a shared tie net at
+  207.9, then a data input at 202.4). The next release should mend what the
+  stricter check flags on the routed levels in a scripted ECO stage.
 - The partition's LEF carries no antenna values, so sign-off's antenna check
   sees the nets into the partitions only with the diodes that the flow places
   beside each partition input. The stricter check above reads the partitions'
