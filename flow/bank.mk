@@ -35,12 +35,13 @@ define bank_stage
 	tee $(BANK_BUILD)/logs/$(1).log; fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-place bank-cts bank-route bank-eco bank-final bank-abstract bank-abstract-placed bank-picture bank-picture-routed bank-always
+.PHONY: bank-synth bank-floorplan bank-pdn bank-gpl bank-spares bank-place bank-cts bank-route bank-eco bank-final bank-abstract bank-abstract-placed bank-picture bank-picture-routed bank-always
 
 bank-synth: $(BANK_BUILD)/1_synth.v
 bank-floorplan: $(BANK_BUILD)/2_1_floorplan.odb
 bank-pdn: $(BANK_BUILD)/2_2_pdn.odb
 bank-gpl: $(BANK_BUILD)/3_gpl.odb
+bank-spares: $(BANK_BUILD)/3_spares.odb
 bank-place: $(BANK_BUILD)/3_place.odb
 bank-cts: $(BANK_BUILD)/4_cts.odb
 bank-route: $(BANK_BUILD)/5_route.odb
@@ -80,8 +81,15 @@ $(BANK_BUILD)/gpl.hash: $(BANK_BUILD)/2_2_pdn.odb $(BANK_FLOW)/gpl.tcl $(BANK_CO
 $(BANK_BUILD)/3_gpl.odb: $(BANK_BUILD)/gpl.hash
 	$(call bank_stage,gpl)
 
+# spare cells
+$(BANK_BUILD)/spares.hash: $(BANK_BUILD)/3_gpl.odb $(BANK_FLOW)/spares.tcl flow/spares.tcl $(BANK_COMMON) $(BANK_SDC) bank-always
+	$(bank_hash)
+
+$(BANK_BUILD)/3_spares.odb: $(BANK_BUILD)/spares.hash
+	$(call bank_stage,spares)
+
 # timing repair and detailed placement
-$(BANK_BUILD)/place.hash: $(BANK_BUILD)/3_gpl.odb $(BANK_FLOW)/place.tcl $(BANK_COMMON) $(BANK_SDC) bank-always
+$(BANK_BUILD)/place.hash: $(BANK_BUILD)/3_spares.odb $(BANK_FLOW)/place.tcl $(BANK_COMMON) $(BANK_SDC) bank-always
 	$(bank_hash)
 
 $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/place.hash
@@ -171,7 +179,7 @@ bank-picture-routed: $(BANK_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(BANK_FLOW)/picture.py $(BANK_BUILD)/6_final.def runs/l2p_bank_route.png --routed
 
 # floorplan and scan targets
-BANK_CHECK_ODB ?= $(BANK_BUILD)/3_gpl.odb
+BANK_CHECK_ODB ?= $(BANK_BUILD)/3_spares.odb
 
 check-floorplan: $(BANK_CHECK_ODB)
 	scripts/check_floorplan --odb $(BANK_CHECK_ODB) --start-odb $(BANK_BUILD)/2_1_floorplan.odb \
@@ -187,3 +195,11 @@ check-floorplan-bad: $(BANK_CHECK_ODB)
 	@grep -q "^FAIL  macro u_tag/u_macro orientation: R270 for R90" $(BANK_BUILD)/logs/check_floorplan_bad.log || \
 		{ echo "check_floorplan failed, but not on the tag array's orientation"; exit 1; }
 	@echo "check_floorplan failed on the tag array's orientation, as it must"
+	@set -o pipefail; if scripts/check_floorplan --odb $(BANK_CHECK_ODB) --start-odb $(BANK_BUILD)/2_1_floorplan.odb \
+		--targets tests/cases/l2p_bank_targets_bad_spares.toml \
+		--settings $(BANK_FLOW)/settings.tcl 2>&1 | tee $(BANK_BUILD)/logs/check_floorplan_bad_spares.log; then \
+		echo "check_floorplan passed a bad input"; exit 1; \
+	fi
+	@grep -q "^FAIL  reach of the spares of band" $(BANK_BUILD)/logs/check_floorplan_bad_spares.log || \
+		{ echo "check_floorplan failed, but not on the spares' reach"; exit 1; }
+	@echo "check_floorplan failed on the spares' reach, as it must"

@@ -33,12 +33,13 @@ define engine_stage
 		$(ENGINE_FLOW)/$(1).tcl 2>&1 | tee $(ENGINE_BUILD)/logs/$(1).log
 endef
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-always
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-spares engine-place engine-always
 
 engine-synth: $(ENGINE_BUILD)/1_synth.v
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
 engine-pdn: $(ENGINE_BUILD)/pdn.odb
 engine-gpl: $(ENGINE_BUILD)/gpl.odb
+engine-spares: $(ENGINE_BUILD)/spares.odb
 engine-place: $(ENGINE_BUILD)/place.odb
 
 # synthesis
@@ -75,15 +76,22 @@ $(ENGINE_BUILD)/gpl.hash: $(ENGINE_BUILD)/pdn.odb $(ENGINE_FLOW)/gpl.tcl $(ENGIN
 $(ENGINE_BUILD)/gpl.odb: $(ENGINE_BUILD)/gpl.hash
 	$(call engine_stage,gpl)
 
+# spare cells
+$(ENGINE_BUILD)/spares.hash: $(ENGINE_BUILD)/gpl.odb $(ENGINE_FLOW)/spares.tcl flow/spares.tcl $(ENGINE_COMMON) $(ENGINE_SDC) engine-always
+	$(engine_hash)
+
+$(ENGINE_BUILD)/spares.odb: $(ENGINE_BUILD)/spares.hash
+	$(call engine_stage,spares)
+
 # timing repair and detailed placement
-$(ENGINE_BUILD)/place.hash: $(ENGINE_BUILD)/gpl.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_COMMON) $(ENGINE_SDC) engine-always
+$(ENGINE_BUILD)/place.hash: $(ENGINE_BUILD)/spares.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_COMMON) $(ENGINE_SDC) engine-always
 	$(call engine_hash,$(ENGINE_BANK_VIEWS))
 
 $(ENGINE_BUILD)/place.odb: $(ENGINE_BUILD)/place.hash
 	$(call engine_stage,place)
 
 # floorplan and scan check
-ENGINE_CHECK_ODB ?= $(ENGINE_BUILD)/gpl.odb
+ENGINE_CHECK_ODB ?= $(ENGINE_BUILD)/spares.odb
 
 .PHONY: check-floorplan-engine check-floorplan-engine-bad
 

@@ -37,12 +37,12 @@ function_steps() {
 
 # Partition through global placement, its targets and early sign-off
 bank_steps() {
-    step bank_placed make bank-gpl || return
+    step bank_placed make bank-spares || return
     step floorplan_targets make check-floorplan
     step floorplan_check_fails_on_bad_input make check-floorplan-bad
-    step bank_scan_shift make scan-shift-bank SCAN_BANK_DB=build/l2p_bank/3_gpl.odb
-    step bank_scan_check_fails_on_bad_input make scan-shift-bank-bad SCAN_BANK_DB=build/l2p_bank/3_gpl.odb
-    step bank_early signoff run signoff/l2p_bank.toml --early build/l2p_bank/3_gpl.odb --out build/ci/so_bank_early
+    step bank_scan_shift make scan-shift-bank SCAN_BANK_DB=build/l2p_bank/3_spares.odb
+    step bank_scan_check_fails_on_bad_input make scan-shift-bank-bad SCAN_BANK_DB=build/l2p_bank/3_spares.odb
+    step bank_early signoff run signoff/l2p_bank.toml --early build/l2p_bank/3_spares.odb --out build/ci/so_bank_early
 }
 
 # Top synthesis and early sign-off

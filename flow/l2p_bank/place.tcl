@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_views {slow fast}
-read_db $build_dir/3_gpl.odb
+read_db $build_dir/3_spares.odb
 read_constraints
 read_wire_parasitics
 set_signal_layers

@@ -4,7 +4,7 @@ source flow/l2p_engine/settings.tcl
 source flow/l2p_engine/views.tcl
 source flow/l2p_engine/checks.tcl
 
-read_db $build_dir/gpl.odb
+read_db $build_dir/spares.odb
 file mkdir $build_dir/reports
 
 # Read the function constraints with scan_en free
