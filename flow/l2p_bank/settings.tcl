@@ -30,6 +30,3 @@ set tie_tile 30.0
 # scan
 set scan_chains 4
 set scan_stripe 40.0
-
-# spares
-set spare_groups 6

@@ -11,7 +11,7 @@ set start_area [cell_area]
 
 # Spread the groups over the logic band
 # Every logic cell of the partition lies in the band between the SRAMs.
-set spare_units [list [list band {*} $spare_groups]]
+set spare_units {{band {*} 6}}
 insert_spares $block $spare_units [[$block findBTerm clk] getNet]
 
 # Legalize the spares beside their groups
