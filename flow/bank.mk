@@ -178,6 +178,15 @@ bank-picture: $(BANK_BUILD)/3_place.odb
 bank-picture-routed: $(BANK_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(BANK_FLOW)/picture.py $(BANK_BUILD)/6_final.def runs/l2p_bank_route.png --routed
 
+# Metal-only change through one spare of each kind, on a copy of the routed partition
+# The changed netlist then shifts through the scan chain that the trial extended.
+.PHONY: bank-spare-trial
+bank-spare-trial: $(BANK_BUILD)/6_final.odb
+	@mkdir -p $(BANK_BUILD)/logs
+	set -o pipefail; openroad -no_init -no_splash -exit -threads $(BANK_THREADS) $(BANK_FLOW)/spare_trial.tcl 2>&1 | \
+		tee $(BANK_BUILD)/logs/spare_trial.log
+	scripts/scan_shift_sim $(BANK_BUILD)/spare_trial/l2p_bank_trial.v --chains 4 --out $(BANK_BUILD)/spare_trial/scan
+
 # floorplan and scan targets
 BANK_CHECK_ODB ?= $(BANK_BUILD)/3_spares.odb
 

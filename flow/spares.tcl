@@ -161,42 +161,42 @@ proc insert_spares {block units clock_net} {
 }
 
 # Report the spares of each unit and their reach
-# The reach of a unit is the largest distance from one of its logic cells to the nearest cell of each spare kind
-# in its own groups.
+# The reach of a unit is the largest distance from one of its logic cells to the nearest spare of each kind in any
+# group, since a fix can take whichever group lies nearest.
 proc report_spares {block units report} {
     set dbu [$block getDbUnitsPerMicron]
     set kinds [lmap {kind cell count} $::spare_kit { set kind }]
+    set places {}
+    set counts {}
+    set total_area 0.0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z]+)\d+_([a-z0-9]+)_\d+$} [$inst getName] -> unit kind]} continue
+        dict lappend places $kind [inst_centre $inst]
+        dict incr counts $unit
+        set master [$inst getMaster]
+        set total_area [expr {$total_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
     set out [open $report w]
     puts $out [format "%-12s %8s %7s %7s %12s" unit cells groups spares "reach (um)"]
-    set total_area 0.0
-    set total 0
     foreach unit $units {
         lassign $unit name patterns groups
         set cells [unit_cells $block $patterns]
-        set spares {}
-        foreach inst [$block getInsts] {
-            if {![regexp "^spare_${name}\\d+_(\[a-z0-9\]+)_\\d+\$" [$inst getName] -> kind]} continue
-            dict lappend spares $kind [inst_centre $inst]
-            set master [$inst getMaster]
-            set total_area [expr {$total_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-            incr total
-        }
         set reach 0
         foreach inst $cells {
             lassign [inst_centre $inst] x y
             foreach kind $kinds {
                 set nearest 1e30
-                foreach point [dict get $spares $kind] {
+                foreach point [dict get $places $kind] {
                     lassign $point sx sy
                     set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
                 }
                 set reach [expr {max($reach, $nearest)}]
             }
         }
-        set count [tcl::mathop::+ {*}[lmap {kind points} $spares { llength $points }]]
+        set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
         puts $out [format "%-12s %8d %7d %7d %12.1f" $name [llength $cells] $groups $count [expr {$reach / double($dbu)}]]
     }
-    puts $out [format "spare cells: %d, area %.1f um2" $total $total_area]
+    puts $out [format "spare cells: %d, area %.1f um2" [tcl::mathop::+ {*}[dict values $counts]] $total_area]
     close $out
     puts [exec cat $report]
 }

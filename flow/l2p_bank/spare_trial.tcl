@@ -1,0 +1,162 @@
+# l2p_bank metal-only change with spare cells
+
+source [file dirname [info script]]/common.tcl
+
+read_views {slow fast}
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints
+read_wire_parasitics
+set_signal_layers
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set trial_dir $build_dir/spare_trial
+file mkdir $trial_dir
+
+# Note every instance, its cell, place and orientation
+proc placement_of {block} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $placed
+}
+set before [placement_of $block]
+
+# Take one spare of each kind from the first group
+set group spare_band0
+foreach kind {nand2 nor2 inv inv4 buf buf8 mux aoi oai flop tiehi tielo} {
+    set inst [$block findInst ${group}_${kind}_0]
+    if {$inst eq "NULL"} { error "spare_trial: no ${group}_${kind}_0" }
+    set spare($kind) $inst
+}
+
+# Find a scan link beside the group
+# Every spare goes into the link between two neighbouring chain flops, so that the scan shift simulation of the
+# changed netlist tests each new connection. The link must run from one flop's Q straight to the next one's SCD.
+lassign [$spare(flop) getLocation] group_x group_y
+set best ""
+set nearest 1e30
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [string match spare* [$inst getName]]} continue
+    set link [$scan_data getNet]
+    if {$link eq "NULL"} continue
+    set source ""
+    foreach iterm [$link getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { set source [$iterm getInst] }
+    }
+    if {$source eq "" || [llength [$link getBTerms]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$distance < $nearest} {
+        set nearest $distance
+        set best [list $source $inst $link]
+    }
+}
+lassign $best first second link
+puts [format "spare_trial: link %s from %s to %s, %.1f um from the group" [$link getName] [$first getName] \
+    [$second getName] [ord::dbu_to_microns $nearest]]
+
+# Connect a pin to a net, with the dont_touch mark lifted while it moves
+proc join_pin {inst pin net} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} { lappend ::touched $old }
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::touched $net
+    $inst setDoNotTouch $held
+}
+
+# Give a spare output a net of its own
+proc output_net {inst pin} {
+    set net [odb::dbNet_create [ord::get_db_block] trial_[$inst getName]]
+    join_pin $inst $pin $net
+    return $net
+}
+
+global_route -start_incremental
+set ::touched {}
+
+# Drive both constant levels from the spare ties
+set high [output_net $spare(tiehi) L_HI]
+set low [output_net $spare(tielo) L_LO]
+
+# Pass the link through every logic spare
+# Each stage passes the link's value on or inverts it, and the chain ends on the link's own value:
+# NAND with high, AOI with high and low, OAI with low and high, NOR with low, mux selecting A0, two inverters,
+# two buffers.
+join_pin $spare(nand2) A $link
+join_pin $spare(nand2) B $high
+set net [output_net $spare(nand2) Y]
+join_pin $spare(aoi) A1 $net
+join_pin $spare(aoi) A2 $high
+join_pin $spare(aoi) B1 $low
+set net [output_net $spare(aoi) Y]
+join_pin $spare(oai) A1 $net
+join_pin $spare(oai) A2 $low
+join_pin $spare(oai) B1 $high
+set net [output_net $spare(oai) Y]
+join_pin $spare(nor2) A $net
+join_pin $spare(nor2) B $low
+set net [output_net $spare(nor2) Y]
+join_pin $spare(mux) A0 $net
+join_pin $spare(mux) S $low
+set net [output_net $spare(mux) X]
+join_pin $spare(inv) A $net
+set net [output_net $spare(inv) Y]
+join_pin $spare(inv4) A $net
+set net [output_net $spare(inv4) Y]
+join_pin $spare(buf) A $net
+set net [output_net $spare(buf) X]
+join_pin $spare(buf8) A $net
+set net [output_net $spare(buf8) X]
+
+# Stitch the spare flop into the chain
+# It already takes its clock from the tree. Its scan enable joins the second flop's, and the second flop now
+# shifts from the spare.
+join_pin $spare(flop) SCD $net
+join_pin $spare(flop) SCE [[$second findITerm SCE] getNet]
+set net [output_net $spare(flop) Q]
+join_pin $second SCD $net
+
+# Unroute the changed nets and route them again
+set nets {}
+foreach net $::touched { dict set nets [$net getName] $net }
+puts "spare_trial: [dict size $nets] nets to route again"
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $trial_dir/congestion.rpt
+detailed_route -output_drc $trial_dir/drc.rpt -droute_end_iter 64 -verbose 1
+
+# Compare the base layers
+set after [placement_of $block]
+set changed 0
+dict for {name place} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $place} {
+        if {$changed < 5} { puts "spare_trial: $name moved or changed: $place" }
+        incr changed
+    }
+}
+incr changed [expr {[dict size $after] - [dict size $before]}]
+set drc 0
+if {[file exists $trial_dir/drc.rpt]} {
+    set source [open $trial_dir/drc.rpt]
+    set drc [regexp -all -line {^\s*violation type:} [read $source]]
+    close $source
+}
+set antennas [check_antennas -report_file $trial_dir/antennas.rpt]
+estimate_parasitics -global_routing
+report_corner_slack trial
+
+# Write the changed netlist for the scan shift simulation
+# The database itself is not kept.
+write_verilog $trial_dir/l2p_bank_trial.v -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+puts "spare_trial: [dict size $before] instances, $changed moved, added or changed; $drc routing violations; $antennas antenna nets"
+if {$changed || $drc || $antennas} { error "spare_trial: the change is not metal-only and clean" }
+puts "spare_trial: PASS, wrote $trial_dir/l2p_bank_trial.v"
