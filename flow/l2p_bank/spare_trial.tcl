@@ -151,8 +151,6 @@ if {[file exists $trial_dir/drc.rpt]} {
     close $source
 }
 set antennas [check_antennas -report_file $trial_dir/antennas.rpt]
-estimate_parasitics -global_routing
-report_corner_slack trial
 
 # Write the changed netlist for the scan shift simulation
 # The database itself is not kept.
