@@ -62,20 +62,23 @@ puts "cts: [llength $banks] partitions, [llength $srams] SRAMs and [llength $flo
 if {[llength $banks] != 4 || [llength $srams] != 2} { error "clk does not reach four partitions and two SRAMs" }
 
 # Find the branch point
-# It lies midway between the partitions' clock pins in height, just east of
-# the park SRAMs' halo, which fills the middle of the spine.
+# It lies midway between the partitions' clock pins, across and in height, so
+# that the four branches are equally long with the same buffers. A branch point
+# just east of the park SRAMs left the western branches 900 um shorter than the
+# eastern ones, and their pins 0.14 to 0.20 ns early at the slow corner.
 set bank_pins {}
 foreach iterm $banks {
     set box [$iterm getBBox]
     dict set bank_pins [[$iterm getInst] getName] [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
+set pin_xs [lmap {name point} $bank_pins { lindex $point 0 }]
 set pin_ys [lmap {name point} $bank_pins { lindex $point 1 }]
+set branch_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
 set branch_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
 set sram_east 0
 foreach iterm $srams {
     set sram_east [expr {max($sram_east, [[[$iterm getInst] getBBox] xMax] / double($dbu))}]
 }
-set branch_x [expr {$sram_east + $sram_halo + 10.0}]
 puts [format "cts: branch point at %.1f, %.1f um" $branch_x $branch_y]
 
 # Build the trunk from the southwest corner
@@ -121,9 +124,11 @@ set spine_net [clock_chain clk_spine $branch_net [list [list [expr {$branch_x + 
 foreach iterm $flops { $iterm connect $spine_net }
 
 # Give the SRAMs a leaf branch of their own
-# One buffer beside each SRAM clock pin, fed from the branch point, so that
-# their arrival can be set apart from the flops'.
-set sram_net [clock_chain clk_sram $branch_net [list [list [expr {$branch_x + 5.0}] [expr {$branch_y + 10.0}]]] $branch_master]
+# One buffer beside each SRAM clock pin, fed from the branch point through a
+# buffer east of the gap between the SRAMs, so that their arrival can be set
+# apart from the flops'.
+set sram_net [clock_chain clk_sram $branch_net [list [list [expr {$branch_x + 5.0}] [expr {$branch_y + 10.0}]] \
+    [list [expr {$sram_east + $sram_halo + 2.0}] $branch_y]] $branch_master]
 foreach iterm $srams {
     set box [$iterm getBBox]
     set leaf [clock_chain clk_[[$iterm getInst] getName] $sram_net \
