@@ -17,9 +17,10 @@ set ::spare_kit {
     tielo sg13g2_tielo 1
 }
 
-# Flop pins held inactive
-# A spare flop keeps its reset released, as every flop without a reset does, and takes its clock from the tree.
-set ::spare_flop_pins {CLK clock RESET_B high D low SCD low SCE low}
+# Flop pins at insertion
+# A spare flop takes its clock from the tree and joins a scan chain, so that a fix only moves D and adds loads to
+# Q. Its reset pin is tied inactive, as on every flop of the design, whose resets are synchronous.
+set ::spare_flop_pins {CLK clock RESET_B high D low SCD chain SCE chain}
 
 # Find the logic cells of a unit
 # Physical cells, ties, macros and spares already placed are left out.
@@ -121,19 +122,76 @@ proc insert_spare_group {block name x y clock_net} {
                     low { lappend low $iterm }
                 }
             }
-            if {$kind ne "flop"} { lappend logic $inst }
+            if {$kind eq "flop"} { lappend ::spare_flops $inst } else { lappend logic $inst }
         }
     }
     set ties [tie_spare_pins $block sparetie_${name}_lo sg13g2_tielo L_LO $low $x $y]
-    incr ties [tie_spare_pins $block sparetie_${name}_hi sg13g2_tiehi L_HI $high $x $y]
+    if {[llength $high]} { incr ties [tie_spare_pins $block sparetie_${name}_hi sg13g2_tiehi L_HI $high $x $y] }
     return [list $ties $logic]
+}
+
+# Follow a scan chain from its input port, flop to flop
+proc chain_flops {block port} {
+    set net [[$block findBTerm $port] getNet]
+    set members {}
+    while {$net ne "NULL"} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        }
+        if {$next eq "" || $next in $members} break
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $members
+}
+
+# Stitch each spare flop into the link beside it on the shortest chain
+# A link runs from one flop's Q straight to the next flop's SCD. The spare takes the next flop's scan enable, and
+# each spare goes to the chain that is shortest at the time, so the chains stay within one flop of each other.
+proc stitch_spare_flops {block flops ports} {
+    set chains {}
+    foreach port $ports { dict set chains $port [chain_flops $block $port] }
+    set used {}
+    foreach flop $flops {
+        set shortest ""
+        dict for {port members} $chains {
+            if {$shortest eq "" || [llength $members] < [llength [dict get $chains $shortest]]} { set shortest $port }
+        }
+        set members [dict get $chains $shortest]
+        lassign [inst_centre $flop] x y
+        set best -1
+        set nearest 1e30
+        for {set i 1} {$i < [llength $members]} {incr i} {
+            set first [lindex $members [expr {$i - 1}]]
+            set second [lindex $members $i]
+            if {[string match spare* [$first getName]] || [string match spare* [$second getName]]} continue
+            if {[[$second findITerm SCD] getNet] ne [[$first findITerm Q] getNet]} continue
+            lassign [inst_centre $second] sx sy
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance < $nearest} { set nearest $distance; set best $i }
+        }
+        if {$best < 0} { error "spares: no link for [$flop getName] on the chain from $shortest" }
+        set first [lindex $members [expr {$best - 1}]]
+        set second [lindex $members $best]
+        set link [[$first findITerm Q] getNet]
+        [$flop findITerm SCD] connect $link
+        [$flop findITerm SCE] connect [[$second findITerm SCE] getNet]
+        set output [odb::dbNet_create $block [$flop getName]_q]
+        [$flop findITerm Q] connect $output
+        [$second findITerm SCD] disconnect
+        [$second findITerm SCD] connect $output
+        dict set chains $shortest [linsert $members $best $flop]
+    }
+    dict for {port members} $chains { puts "spares: chain from $port, [llength $members] flops" }
 }
 
 # Spread spare groups over each unit's logic
 # units is a list of {name patterns groups}. Each group goes to the centre of one cluster of the unit's cells.
-proc insert_spares {block units clock_net} {
+proc insert_spares {block units clock_net chain_ports} {
     set placed {}
     set untouched {}
+    set ::spare_flops {}
     foreach unit $units {
         lassign $unit name patterns groups
         set cells [unit_cells $block $patterns]
@@ -151,6 +209,8 @@ proc insert_spares {block units clock_net} {
         puts [format "spares: %s, %d logic cells, %d groups, %d tie cells for their inputs" $name [llength $cells] $groups $ties]
         lappend placed $name $cells
     }
+
+    stitch_spare_flops $block $::spare_flops $chain_ports
 
     # Mark the logic spares dont_touch once their supplies are joined
     # No repair may then use them, and global connection skips them from here on. Flops stay free for the tree

@@ -31,32 +31,11 @@ foreach kind {nand2 nor2 inv inv4 buf buf8 mux aoi oai flop tiehi tielo} {
     set spare($kind) $inst
 }
 
-# Find a scan link beside the group
-# Every spare goes into the link between two neighbouring chain flops, so that the scan shift simulation of the
-# changed netlist tests each new connection. The link must run from one flop's Q straight to the next one's SCD.
-lassign [$spare(flop) getLocation] group_x group_y
-set best ""
-set nearest 1e30
-foreach inst [$block getInsts] {
-    set scan_data [$inst findITerm SCD]
-    if {$scan_data eq "NULL" || [string match spare* [$inst getName]]} continue
-    set link [$scan_data getNet]
-    if {$link eq "NULL"} continue
-    set source ""
-    foreach iterm [$link getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { set source [$iterm getInst] }
-    }
-    if {$source eq "" || [llength [$link getBTerms]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-    if {$distance < $nearest} {
-        set nearest $distance
-        set best [list $source $inst $link]
-    }
-}
-lassign $best first second link
-puts [format "spare_trial: link %s from %s to %s, %.1f um from the group" [$link getName] [$first getName] \
-    [$second getName] [ord::dbu_to_microns $nearest]]
+# Take the spare flop's scan link
+# The spare flop sits on a chain from insertion, so every logic spare goes into the link that feeds it, and the
+# scan shift simulation of the changed netlist tests each new connection.
+set link [[$spare(flop) findITerm SCD] getNet]
+puts "spare_trial: link [$link getName] into [$spare(flop) getName]"
 
 # Connect a pin to a net, with the dont_touch mark lifted while it moves
 proc join_pin {inst pin net} {
@@ -115,13 +94,10 @@ set net [output_net $spare(buf) X]
 join_pin $spare(buf8) A $net
 set net [output_net $spare(buf8) X]
 
-# Stitch the spare flop into the chain
-# It already takes its clock from the tree. Its scan enable joins the second flop's, and the second flop now
-# shifts from the spare.
+# Feed the spare flop from the chain of spares
+# Its scan input shifts the chain's value on, and its data input takes the same net as a fix's function would.
 join_pin $spare(flop) SCD $net
-join_pin $spare(flop) SCE [[$second findITerm SCE] getNet]
-set net [output_net $spare(flop) Q]
-join_pin $second SCD $net
+join_pin $spare(flop) D $net
 
 # Unroute the changed nets and route them again
 set nets {}

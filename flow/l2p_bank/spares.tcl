@@ -12,7 +12,7 @@ set start_area [cell_area]
 # Spread the groups over the logic band
 # Every logic cell of the partition lies in the band between the SRAMs.
 set spare_units {{band {*} 6}}
-insert_spares $block $spare_units [[$block findBTerm clk] getNet]
+insert_spares $block $spare_units [[$block findBTerm clk] getNet] [lmap chain {0 1 2 3} { set port scan_in\[$chain\] }]
 
 # Legalize the spares beside their groups
 # Only the new cells may move, so the placement of the logic stays as global placement left it.

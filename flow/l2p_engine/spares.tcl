@@ -20,7 +20,7 @@ set spare_units {
     {writeback {u_miss.u_fill.* g_event* u_wb_merge.* u_dispatch.* u_flush.*} 13}
     {response {u_rsp_merge.*} 7}
 }
-insert_spares $block $spare_units [$block findNet clk]
+insert_spares $block $spare_units [$block findNet clk] [lmap chain {16 17 18 19} { set port scan_in\[$chain\] }]
 
 # Legalize the spares beside their groups
 # Only the new cells may move, so the placement of the logic stays as global placement left it.
