@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each row gives a case that failed, its severity, the fix now in the plan (or
-why none was needed) and what covers it. Bench runs are selected with
+why none was needed) and what covers it. Rows P1 to P10 come from one later
+review of the spare-cell plan, made with the requirements and the plan only. Bench runs are selected with
 ``+test=NAME``. The models are run by ``make model``.
 
 .. list-table::
@@ -190,3 +191,53 @@ why none was needed) and what covers it. Bench runs are selected with
      - high
      - A park takes admission room exactly as an issue does, and a park and an issue in one cycle need room for two
      - ``storm``, ``model/messages.m`` (variant ``park-free-slot`` fails)
+   * - P1
+     - A spare that takes a role changes the function, so the equivalence and structure checks of section Metal-only changes, which compare the synthesized netlist with the final one, fail on the first fix. The section does not say where the fix's RTL and testbench change are kept, which sign-off configuration takes the changed database or how ``make signoff`` rebuilds it. The specification asks every ECO for a patch in eco/ that make applies to a copy, a script on the frozen database, and its own sign-off configuration with the same limits, a [frozen] table and its own targets
+     - high
+     - A fix is an ECO in the sense of the specification: a script on the routed database, any RTL or bench change as a patch in eco/ that make applies to a copy, and its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets, whose equivalence check compares the patched RTL with the changed netlist
+     - plan, section Metal-only changes
+   * - P2
+     - Section Names and ties puts a spare flop's clock pin on "the clock net", but the bank has two. The pin registers, command queue and credit counters run on the free clock and everything else on the gated one. A fix that adds a state bit to the credit counters needs a free-clock flop, because ``rsp_credit`` and ``evt_credit`` pulses arrive while the bank is idle and its gate is closed, and a gated spare misses them. A flop's clock cannot be moved in metal without a clock wire of its own and a new balance
+     - medium
+     - Not a fault. Spare flops are on the level's clock net ahead of the free clock's gates, so they are clocked in every cycle and can take pulses that arrive while a bank is idle. A fix that adds state to gated logic holds the bit with the group's multiplexer under the gate's enable. Idle spares cost little power: their logic never switches and 110 flops are 0.7% of the flops of both levels
+     - plan, section Names and ties
+   * - P3
+     - A fix that adds a control bit which must clear at reset finds the spare flop with ``RESET_B`` tied high. The change must then route a new branch of the registered reset to it, which adds recovery and removal arcs that no earlier run has timed. At the top the bit must take the top's own reset, which is held one edge longer than the banks', and the plan does not say which reset a spare joins
+     - medium
+     - Not a fault. Every flop of the design has its ``RESET_B`` tied high and resets synchronously, so a spare bit that must clear at reset takes the level's registered reset through a spare gate into ``D``, as the other registers do, and adds no recovery or removal arc
+     - plan, section Names and ties
+   * - P4
+     - A spare flop stitched in by the recipe gets two new chain links, ``Q`` of the previous flop to its ``SCD`` and its ``Q`` to the next flop's ``SCD``, with no hold cells on them. At the fast corner the launching flop's 0.12 ns clock-to-out less the 0.05 ns hold uncertainty leaves about 0.07 ns for the capturing flop's hold time and its later clock, while the flops of both levels spread over 0.203 ns. A link into a later-clocked flop then fails hold in shift, and only a spare buffer can add delay in metal. Until a spare is used, 12 flops in each bank and 62 at the top sit on no chain, although the specification asks for full scan
+     - medium
+     - Each spare flop is stitched into the scan link beside it on the shortest chain at insertion and takes the next flop's scan enable. Every flop of both levels is then on a chain, the chains stay within one flop of each other, the links are timed and repaired for hold by the normal flow, and a fix only moves ``D`` and adds loads to ``Q``
+     - plan, section Names and ties. Floorplan check and scan shift simulation
+   * - P5
+     - A group holds 12 logic cells and two flops (the 14 gates of section Count), but five of the logic cells are inverters and buffers, so only seven are two- or three-input gates and one of them is a multiplexer. A fix of the expected size, a dozen gates and one or two flops, takes cells from at least two groups, and a changed select on a 4-bit field takes four ``sg13g2_mux2_1`` from four groups. Two such fixes in one unit need four groups or more, and the bank's six groups serve the nine units of its unit table under one unit name (``band``). The arithmetic itself holds. 74.29 / 14 gives 6 groups and 96 cells per bank, 422.26 / 14 gives 31 groups and 496 cells at the top, and 31 groups over 1,285, 1,549, 3,289 and 1,580 of 7,703 registers give 5.17, 6.23, 13.24 and 6.36, which the largest remainders round to 5, 6, 13 and 7
+     - medium
+     - The expected fix is now given in cells: a few two-input gates, an inverter or buffer or two, a multiplexer and one or two flops, which is one group. A larger fix also takes the next group, which at the top lies a median of 100 to 141 um from a register. A 4-bit select change takes four groups, more than the plan expects of one fix, and the mix follows the kinds that the plan lists
+     - plan, section Count. The mix for larger fixes is open
+   * - P6
+     - The reach is the Manhattan distance from a cell to the nearest spare, but a fix inserted into an existing net runs to the spare and back. That adds up to 2 x 341.6 = 683 um of wire in the bank and 2 x 458.4 = 917 um at the top, and the plan gives no slack that this must fit, although the bank's forwarding loop must close in one cycle. The farthest registers at the top lie in the 60 um west of the park SRAM column, which blocks Metal1 to Metal4 over 1,688.96 um of the 1,712.34 um core height. Their fix nets cross it on Metal5, where the column placed 20 um from the partitions overflowed 8 times, or go round through the 120 um gap, so the Manhattan figure understates the route
+     - medium
+     - Derive each level's reach from a delay. Give the routed slack of the tightest paths a fix can touch (the forwarding loop in the bank, the fill and router paths at the top) and the delay of twice the reach of Metal2 to Metal4 wire driven by a ``sg13g2_nand2_1`` and by a ``sg13g2_buf_8``. Measure the reach west of the SRAM column along a route that crosses it, or place groups in the about 40 um of rows left there beside the halo
+     - plan, section Placement (measured reach). Timing is open
+   * - P7
+     - The logic spares are ``dont_touch``, and every spare is legalized among the globally placed logic before repair, the clock tree and detailed placement. The plan does not say what holds the spares in place through those steps, what keeps the spare flops, which are not ``dont_touch`` and drive nothing, from being resized or removed after the clock tree, or at which stage the reach of 341.6 um and 310.9 to 458.4 um and the keep-out check were measured. If they come from the insertion stage, the routed database that a fix starts from is unchecked
+     - low
+     - Partly answered. The spare flops now drive the next flop of their chain, so no repair removes them as unloaded. The reach and keep-outs are measured at the insertion stage, later legalization may still move a spare by a few sites, and the routed database is not checked again
+     - plan, section Placement. The routed check is open
+   * - P8
+     - The recipe says that no base layer changes but names neither the layers that may change nor a check that proves it. An ordinary reroute breaks it in three ways: antenna repair by diode insertion places cells, a refill of filler cells moves the base layers, and a legalization moves spares. The metal fill over rerouted nets must be redone, and new nets of up to 683 um in the bank are antenna cases. The recipe moves only spare inputs off their ties, and does not say how an existing sink is moved onto a spare output, or that a partition change must keep its pins, abstract and published insertion delay so that the top is unchanged
+     - medium
+     - Partly answered. The recipe now states that no diode can be added and that an antenna fault on a changed net is mended by its route alone. The trial checks that no instance moved, was added or changed, which holds every base layer that cells draw, and that the router and the antenna check report nothing. No XOR of the changed GDS against the frozen one is run, and the partition's abstract after a change is not compared
+     - plan, section Metal-only changes; ``make bank-spare-trial``. The layer XOR and the abstract comparison are open
+   * - P9
+     - A group has 22 logic inputs and 6 flop inputs tied low and 2 ``RESET_B`` pins tied high, so the tie rule of eight pins to a cell needs four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The plan gives their 36 um² but not their count, and does not say whether the group's own two tie cells hold inputs or are spare constants. If they held the inputs, one ``sg13g2_tielo`` would take 28 pins. The names give no kind token for the weak and strong inverters and buffers and no unit token at the top except ``miss``, and a used spare keeps its ``spare_`` name. The spare flop is ``sg13g2_sdfrbpq_1`` "as every flop of the design", while section SRAM read path takes ``sg13g2_sdfrbp_1`` as the capture flop
+     - low
+     - A group's 22 logic inputs and two ``D`` pins take three ``sg13g2_tielo`` and its two ``RESET_B`` pins one ``sg13g2_tiehi``, and the group's own two tie cells are spare constants with open outputs. The kinds and units are listed with their tokens, a used spare keeps its name, and the spare flop is ``sg13g2_sdfrbpq_1``, the scan flop of nearly every register
+     - plan, section Names and ties
+   * - P10
+     - A group takes 261 + 36 = 297 um². Six per bank add 1,782 um², which raises the partition from 51.8% to 52.4% over its 318,369 um² of rows, 0.1 point inside the floorplan check's upper bound of 52.5%. Thirty-one at the top add 9,207 um², which raises the spine from 40.0% to 40.4% over its rows less the park SRAMs and halos. Neither outline grows. The plan takes start utilization before the spares but does not say whether the floorplan check, which also holds the spares' keep-outs, counts them. The 120 um gap between the park SRAMs is no blockage, yet it carries the column's east-west crossing on 80 um of rows, and a group could land there
+     - low
+     - The floorplan check measures the start utilization on the floorplan database, without the spares, and reports their area beside it (0.49% of the partition's free rows, 0.39% at the top). The gap between the park SRAMs holds rows of logic like the rest of the spine, so a group may sit there
+     - plan, section Placement

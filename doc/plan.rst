@@ -961,6 +961,230 @@ and the chains are stitched by placement. Each bank has four chains on its own
 runs at 25 MHz with ``scan_en`` high, which also opens every bank clock gate.
 No chain ends on the first register of the reset pipeline.
 
+Spare cells
+-----------
+
+Once the base layers are released, a late fix must be made in metal only, so
+both levels carry spare cells from placement on. They come in groups of 16
+cells, and each group holds what a small fix in control logic usually needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - Two-input NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - Inverter, weak and strong
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+   * - Buffer, weak and strong
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+   * - Multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+   * - AND-OR and OR-AND with inverted output
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - Scan flop with reset, as every flop of the design
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - Tie cells of both levels
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+
+The weakest buffer, ``sg13g2_buf_1``, is kept out of repair at both levels,
+so the weak spare buffer is ``sg13g2_buf_2``. A group takes 261 um² of cells
+and 29 um² more for the four tie cells that hold its inputs.
+
+Count
+~~~~~
+
+A fix found late in this design is expected to change one enable, one select
+or one state bit: a few two-input gates, an inverter or buffer or two, a
+multiplexer and one or two flops in one unit, which is what one group holds.
+A larger fix also takes the next group. At the top the nearest group lies a
+median of 100 to 141 um from a register of each unit, on the release 1.0
+placement. The count gives about one spare gate for every
+hundred logic cells, with 14 gates in a group, and at least two groups in
+every unit, so that two fixes in the same unit can be taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Groups (1% / 14, rounded up)
+     - Spare cells
+   * - ``l2p_bank``, each of four
+     - 7,429
+     - 6
+     - 96
+   * - ``l2p_engine``
+     - 42,226
+     - 31
+     - 496
+
+The top's groups are shared out by the units' registers, because the flat
+netlist names only the registers by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Instances
+     - Registers
+     - Groups
+   * - Router
+     - ``u_router``, ``u_host_ingress``, ``u_rel_ingress``, ``u_reset``, ``u_config``
+     - 1,285
+     - 5
+   * - Miss table
+     - ``u_miss`` without its fill path
+     - 1,549
+     - 6
+   * - Fill and write-back
+     - ``u_miss.u_fill``, ``g_event``, ``u_wb_merge``, ``u_dispatch``, ``u_flush``
+     - 3,289
+     - 13
+   * - Response merge
+     - ``u_rsp_merge``
+     - 1,580
+     - 7
+
+Placement
+~~~~~~~~~
+
+The spares are inserted by their own stage after global placement, before
+timing repair, so that the outline and the start utilization are those of
+the synthesized logic. The floorplan check measures the start utilization on
+the floorplan database, without the spares, and reports their area beside it
+(1,568 um² in the partition, 0.49% of its free rows, and 8,099 um² at the
+top, 0.39%). Each unit's cells (at the top its registers) are split
+into as many clusters as the unit has groups, and each group is put at the
+centre of one cluster. Only the spares are legalized, so the logic keeps its
+place. The partition's groups all lie in its logic band. At the top they lie
+in the spine by unit, and none in the clock strip or in the 30 um channels,
+which the floorplan check holds against every blockage. The check also holds
+every logic cell of a unit (at the top, every register) within a stated reach,
+measured as Manhattan distance between cell centres, of a spare of each kind.
+Any group serves a fix, so the reach counts the nearest group of any unit.
+The registers farthest from a group at the top lie in the 60 um between the
+western partitions and the park SRAM column, which takes no spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Measured
+   * - ``l2p_bank``
+     - 350 um
+     - 341.6 um
+   * - ``l2p_engine``, every unit
+     - 500 um
+     - 310.9 to 458.4 um
+
+Names and ties
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_<unit><group>_<kind>_<index>``, with the units
+``band`` in the partition and ``router``, ``miss``, ``writeback`` and
+``response`` at the top, and the kinds of the table below (for example
+``spare_band0_nand2_0`` or ``spare_miss3_flop_1``). The tie cells that hold
+its inputs are ``sparetie_<unit><group>_lo_<index>`` and ``_hi_``. A used
+spare keeps its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``nand2``
+     - ``nor2``
+     - ``inv``
+     - ``inv4``
+     - ``buf``
+     - ``buf8``
+     - ``mux``
+     - ``aoi``
+     - ``oai``
+     - ``flop``
+     - ``tiehi``, ``tielo``
+   * - Cell
+     - ``nand2_1``
+     - ``nor2_1``
+     - ``inv_1``
+     - ``inv_4``
+     - ``buf_2``
+     - ``buf_8``
+     - ``mux2_1``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``sdfrbpq_1``
+     - ``tiehi``, ``tielo``
+
+Every logic input is tied low by the project's tie rule, eight pins to a tie
+cell, and every logic output is left open. The group's own two tie cells are
+spares too, constants for a fix, with open outputs. A group's 22 logic inputs
+and the flops' two ``D`` pins take three ``sg13g2_tielo``, and the flops' two
+``RESET_B`` pins one ``sg13g2_tiehi``.
+
+A spare flop is the scan flop that nearly every register of the design uses,
+``sg13g2_sdfrbpq_1``. Its clock pin is on the level's clock net, ahead of the
+free clock's gates, so it is clocked in every cycle. A fix that adds state to
+gated logic holds the bit with the group's multiplexer under the gate's
+enable. Its ``RESET_B`` is tied high, as on every flop of the design, whose
+resets are synchronous, so a bit that must clear at reset takes the level's
+registered reset through a spare gate into ``D``, as the other registers do.
+Its ``D`` is tied low. Each spare flop is stitched into a scan chain at
+insertion: it goes into the link between two neighbouring flops of the
+shortest chain nearest to it, and takes their scan enable. The chains then
+stay within one flop of each other, every flop of both levels is on a chain,
+and the links are timed and repaired for hold by the normal flow.
+
+The logic spares are ``dont_touch``, so that no repair resizes, moves or
+removes them. The flops are not, because the tree builder must connect their
+clock pins, and it stops at a ``dont_touch`` sink. Each spare flop is
+therefore a leaf of the clock tree from the start, balanced like any other
+flop, and a change that uses one needs no clock wire of its own.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made on a copy of the routed database: each spare input is taken
+off its tie net and joined to its new net, the changed nets are unrouted, and
+the incremental global and detailed router route them again with every cell
+fixed. A spare flop takes its function on ``D`` and drives new loads from
+``Q``, which keeps driving the next flop of its chain. Fill and tie cells stay
+where they are, so no base layer changes, and no diode can be added, so an
+antenna fault on a changed net is mended by its route alone. The tie cells
+that no pin uses any more stay with open outputs.
+
+A fix is an ECO in the sense of the specification. The released database and
+its scripts stay as they are, the fix is a script on the routed database with
+any RTL or bench change as a patch in eco/ that make applies to a copy, and it
+has its own sign-off configuration with the same limits, a ``[frozen]`` table
+and its own targets. Its equivalence check then compares the patched RTL with
+the changed netlist.
+
+Until a fix, the spares drive nothing, and the sign-off run of each level
+takes them without an entry of its own: its structure, equivalence and LVS
+checks pass on the partition with spares (record ``spare cells`` in runs/).
+The floorplan check holds the spares to their kit, ties, keep-outs and reach,
+and counts the spare flops among the chain flops, as the scan shift
+simulation does.
+
+The recipe is tried on a copy of the routed partition by ``make
+bank-spare-trial`` (record ``spare cells`` in runs/). It takes one spare of
+each kind from one group, passes the scan link that feeds a spare flop through
+every logic spare, and joins the flop's ``D`` to the same net, then routes the
+changed nets. It checks that no instance moved, was added or changed, that the
+router and the antenna check report nothing, and the scan shift simulation of
+the changed netlist shifts every chain unchanged.
+
 Estimates and what replaces them
 --------------------------------
 
