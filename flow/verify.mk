@@ -12,21 +12,21 @@ VERIFY_RTL := $(call verify_json,d["files"])
 VERIFY_TB := $(call verify_json,d["bench"]["files"])
 VERIFY_PERIOD := $(call verify_json,[str(d["clocks"][0]["period_ns"])])
 
-# Verilator as sign-off runs it, with the kit's SRAM models and a model of the clock gate cell
+# Verilator as sign-off runs it, with the kit's SRAM models, a model of the clock gate cell and the bank clock gate check
 VERIFY_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   -j $(VERIFY_THREADS) --output-groups $(VERIFY_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module l2p_engine_tb -o bench \
   $(KIT_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(KIT_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(KIT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  tb/l2p_cell_models.sv
+  tb/l2p_cell_models.sv tb/l2p_clock_gate_check.sv
 
 # Run one bench run with +trace; $(1) bench binary, $(2) plusargs, $(3) log
 verify_run = timeout 300 $(1) +verilator+seed+1 $(2) +trace +period_ns=$(VERIFY_PERIOD) > $(3) 2>&1
 
-.PHONY: bench-traces bench-check bench-check-bad
+.PHONY: bench-traces bench-check bench-check-bad bench-gate-bad
 
-$(VERIFY_BUILD)/bench/obj/bench: $(VERIFY_RTL) $(VERIFY_TB) tb/l2p_cell_models.sv $(VERIFY_DESIGN)
+$(VERIFY_BUILD)/bench/obj/bench: $(VERIFY_RTL) $(VERIFY_TB) tb/l2p_cell_models.sv tb/l2p_clock_gate_check.sv $(VERIFY_DESIGN)
 	@mkdir -p $(VERIFY_BUILD)/bench
 	@echo "bench-traces: building the bench with Verilator, log in $(VERIFY_BUILD)/bench/build.log"
 	@$(VERIFY_VERILATOR) --Mdir $(VERIFY_BUILD)/bench/obj $(VERIFY_RTL) $(VERIFY_TB) > $(VERIFY_BUILD)/bench/build.log 2>&1 || \
@@ -70,3 +70,23 @@ bench-check-bad:
 	    { echo "bench-check-bad: the trace check of $$run failed, but not on the late ready"; exit 1; }; \
 	  echo "bench-check-bad: run $$run and its trace check failed on the late ready, as they must"; \
 	done
+
+# Build the bench on a copy of the RTL whose bank clock gate is held open; every run must fail on the gate check
+GATE_FAULT_BUILD := $(VERIFY_BUILD)/gate_fault
+bench-gate-bad:
+	@rm -rf $(GATE_FAULT_BUILD)
+	@mkdir -p $(GATE_FAULT_BUILD)
+	@cp -r rtl $(GATE_FAULT_BUILD)/rtl
+	patch -s $(GATE_FAULT_BUILD)/rtl/common/l2p_clock_gate.v < tests/cases/clock_gate_held_open.diff
+	@echo "bench-gate-bad: building the bench on the faulty copy"
+	@$(VERIFY_VERILATOR) --Mdir $(GATE_FAULT_BUILD)/obj $(addprefix $(GATE_FAULT_BUILD)/,$(VERIFY_RTL)) $(VERIFY_TB) \
+	  > $(GATE_FAULT_BUILD)/build.log 2>&1 || { tail -n 30 $(GATE_FAULT_BUILD)/build.log; echo "bench-gate-bad: FAIL, no build"; exit 1; }
+	@python3 -c 'import json; print("\n".join(json.load(open("$(VERIFY_DESIGN)"))["bench"]["plusargs"]))' \
+	  > $(GATE_FAULT_BUILD)/runs.txt
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed "s/^+//; s/ +/,/g"); log=$(GATE_FAULT_BUILD)/$$name.log; \
+	  timeout 300 $(GATE_FAULT_BUILD)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(VERIFY_PERIOD) > $$log 2>&1; \
+	  grep -q "^BENCH FAIL" $$log || { echo "bench-gate-bad: run $$name passed with the gate held open"; exit 1; }; \
+	  grep -q "gated clock ran at an idle edge" $$log || { echo "bench-gate-bad: run $$name failed, but not on the gate check"; exit 1; }; \
+	  echo "bench-gate-bad: run $$name failed on the gate check, as it must"; \
+	done < $(GATE_FAULT_BUILD)/runs.txt

@@ -33,6 +33,7 @@ function_steps() {
     step xprop_reset_fails_on_bad_input make xprop-reset-bad
     step bench_trace_check make bench-check
     step bench_trace_check_fails_on_bad_input make bench-check-bad
+    step clock_gate_check_fails_on_bad_input make bench-gate-bad
 }
 
 # Partition through global placement, its targets and early sign-off
@@ -69,7 +70,7 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=15
+expected=16
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps ran"
     failed=$((failed + expected - passed - failed))

@@ -177,6 +177,10 @@ module l2p_engine_tb;
   int           wb_wait_on_fill;
   int           fill_and_wb_waiting;
 
+  // bank clock gate check, set by tb/l2p_clock_gate_check.sv where a build binds it in
+  bit     gate_check_bound;
+  longint gate_idle_edges [string];
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 30)
@@ -944,6 +948,20 @@ module l2p_engine_tb;
     if (finished)
       return;
     finished = 1;
+
+    // report the idle edges at which each bank's gated clock was held
+    if (gate_check_bound) begin
+      if (gate_idle_edges.size() != 4)
+        fail($sformatf("clock gate check bound to %0d banks instead of 4", gate_idle_edges.size()));
+      foreach (gate_idle_edges[bank]) begin
+        $display("[cycle %0d] clock gate %s: %0d idle edges checked", cycle, bank, gate_idle_edges[bank]);
+        if (gate_idle_edges[bank] == 0)
+          fail($sformatf("clock gate %s: no idle edge checked", bank));
+      end
+    end else begin
+      $display("[cycle %0d] clock gate check not bound in this build", cycle);
+    end
+
     total = errors + backend.errors;
     if (trace)
       $display("TXN %0d end", trace_cycle);
