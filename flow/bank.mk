@@ -187,6 +187,18 @@ bank-spare-trial: $(BANK_BUILD)/6_final.odb
 		tee $(BANK_BUILD)/logs/spare_trial.log
 	scripts/scan_shift_sim $(BANK_BUILD)/spare_trial/l2p_bank_trial.v --chains 4 --out $(BANK_BUILD)/spare_trial/scan
 
+# The same trial with one spare moved by a site must fail its base-layer comparison
+.PHONY: bank-spare-trial-bad
+bank-spare-trial-bad: $(BANK_BUILD)/6_final.odb
+	@mkdir -p $(BANK_BUILD)/logs
+	@set -o pipefail; if SPARE_TRIAL_FAULT=move openroad -no_init -no_splash -exit -threads $(BANK_THREADS) \
+		$(BANK_FLOW)/spare_trial.tcl 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_bad.log; then \
+		echo "spare_trial passed a moved spare"; exit 1; \
+	fi
+	@grep -q "1 moved, added or changed" $(BANK_BUILD)/logs/spare_trial_bad.log || \
+		{ echo "spare_trial failed, but not on the moved spare"; exit 1; }
+	@echo "spare_trial failed on the moved spare, as it must"
+
 # floorplan and scan targets
 BANK_CHECK_ODB ?= $(BANK_BUILD)/3_spares.odb
 

@@ -110,6 +110,12 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $trial_dir/congestion.rpt
 detailed_route -output_drc $trial_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
+# Move one spare by a site where the trial is asked to show its check failing
+if {[info exists ::env(SPARE_TRIAL_FAULT)] && $::env(SPARE_TRIAL_FAULT) eq "move"} {
+    lassign [$spare(inv) getLocation] x y
+    $spare(inv) setLocation [expr {$x + [[$spare(inv) getMaster] getWidth]}] $y
+}
+
 # Compare the base layers
 set after [placement_of $block]
 set changed 0
