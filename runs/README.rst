@@ -250,6 +250,22 @@ left to the clock tree and its repair.
      - 0
      - 0 (router); stricter antenna check flags one data input at 202.4
      - not recorded
+   * - `l2p_bank timing-driven placement <l2p_bank_timing_driven.rst>`_
+     - Global placement (``3_gpl.odb``), five variants of timing-driven placement
+     - every variant stops with RSZ-2008 or RSZ-3006
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+   * - `spare cells <spare_cells.rst>`_
+     - Partition with spares to GDS and sign-off (``SIGNOFF PASS``, 30 checks); top's spare stage on the release 1.0 placement; metal-only trial
+     - +0.037 at global route, +0.705 extracted, +0.672 sign-off (partition)
+     - 0
+     - +0.309 / +0.088 (partition sign-off)
+     - 0
+     - clean (partition sign-off); trial 0 router violations
+     - 217,369 (partition)
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
