@@ -146,7 +146,8 @@ $(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK_BUILD)/logs/gds.log
 
 # abstract for the top, one corner a session
-$(BANK_BUILD)/abstract.hash: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/abstract.tcl $(BANK_COMMON) constraints/l2p_bank_func.sdc bank-always
+$(BANK_BUILD)/abstract.hash: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/abstract.tcl scripts/lef_antenna $(BANK_COMMON) \
+		constraints/l2p_bank_func.sdc bank-always
 	$(bank_hash)
 
 define bank_abstract

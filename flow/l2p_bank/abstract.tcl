@@ -42,6 +42,29 @@ puts "Wrote $abstract_dir/l2p_bank_$corner.lib"
 # Every layer that holds a shape is taken as blocked, because the top routes
 # over the partition only on the layers above its own.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $abstract_dir/l2p_bank.lef
-    puts "Wrote $abstract_dir/l2p_bank.lef"
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/l2p_bank_no_antenna.lef
+
+    # List the cell pins on each partition pin's net
+    set table_file $abstract_dir/l2p_bank_pin_cells.txt
+    set table [open $table_file w]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { error "partition pin [$bterm getName] has no net" }
+        set row "[$bterm getName] [$bterm getIoType]"
+        if {[llength [$net getITerms]] == 0} { puts $table $row }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            puts $table "$row [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]"
+        }
+    }
+    close $table
+
+    # Add the antenna areas to the pins
+    # Only a complete LEF is written, so that a failed run leaves the target
+    # older than its inputs and make runs it again.
+    set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters { lappend cell_lefs $platform_dir/lef/$master.lef }
+    exec >@stdout 2>@stderr scripts/lef_antenna --lef $abstract_dir/l2p_bank_no_antenna.lef --table $table_file \
+        --diffusion-layer [lindex $signal_layers end] --cells {*}$cell_lefs --out $abstract_dir/l2p_bank.lef
 }

@@ -13,9 +13,9 @@ set_propagated_clock [all_clocks]
 file mkdir $build_dir/reports
 
 # Protect the partition inputs
-# The abstract states no antenna areas, so the top's antenna check never sees
-# the gates behind these pins. A diode beside each input pin protects the
-# top's wire to it in all four instances.
+# A diode beside each input pin protects the top's wire to it in all four
+# instances. The abstract states it on the partition's top signal layer,
+# because on some inputs it joins the pin only there.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0

@@ -12,10 +12,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Protect the wires across the partitions' edges
-# The partition's abstract states no antenna areas, so check_antennas sees
-# neither the gates behind its inputs nor the drivers behind its outputs.
-# A diode goes beside each partition input and beside each gate that a
-# partition drives.
+# The partition's abstract states the gate area behind each input, but
+# check_antennas credits the partition's own input diode on every layer,
+# although on 14 inputs it joins the pin only on Metal5. A diode therefore
+# goes beside each partition input and beside each gate that a partition
+# drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
