@@ -25,7 +25,11 @@ Views
 ``make views`` builds both levels to GDS and collects the hand-off views in
 ``build/views/``. To collect existing builds without building, give
 ``VIEWS_REBUILD=no`` with ``BANK_BUILD`` and ``ENGINE_BUILD`` set to their
-folders. ``build/views/MANIFEST`` lists every file with its size.
+folders. ``build/views/MANIFEST`` lists every file with its size, the commit
+and whether the work tree was clean, and the build folder and stage that made
+it, and the folder of each level has a MANIFEST of its own. A build folder
+records no commit, so ``make views`` first checks every stage's input hashes
+of both builds against the checkout and stops if one differs.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +49,15 @@ folders. ``build/views/MANIFEST`` lists every file with its size.
    * - ``l2p_engine/l2p_engine_{slow,typ,fast}.spef``
      - Extracted parasitics of the top's own nets
      - run `l2p_engine routing at the 52% partition`
-   * - ``l2p_engine/l2p_engine_{func,shift}.sdc``
-     - Constraints of the function and scan shift modes
-     - the repository
+   * - ``l2p_engine/l2p_engine_{func,shift}_{slow,typ,fast}.sdc``
+     - Constraints of the function and scan shift modes at one corner, with
+       the port budgets as numbers (section Budgets in the hand-off constraints)
+     - ``scripts/views_sdc`` in ``make views``, from the committed
+       constraints and the top's final database
+   * - ``l2p_engine/views_sdc.log``
+     - The resolved constraints timed against the committed ones, each mode
+       and corner
+     - same
    * - ``l2p_bank/l2p_bank.gds``
      - Layout of the partition
      - run `l2p_bank floorplan at 52%`
@@ -69,9 +79,14 @@ folders. ``build/views/MANIFEST`` lists every file with its size.
    * - ``l2p_bank/l2p_bank.v``, ``l2p_bank/l2p_bank_{slow,typ,fast}.spef``
      - Final netlist and extracted parasitics of the partition
      - run `l2p_bank floorplan at 52%`
-   * - ``l2p_bank/l2p_bank_{func,shift}.sdc``
-     - Constraints the partition was closed to
-     - the repository
+   * - ``l2p_bank/l2p_bank_{func,shift}_{slow,typ,fast}.sdc``
+     - Constraints the partition was closed to, at one corner, with the pin
+       budgets as numbers
+     - ``scripts/views_sdc`` in ``make views``, from the committed
+       constraints and the partition's final database
+   * - ``l2p_bank/views_sdc.log``
+     - The resolved constraints timed against the committed ones
+     - same
    * - ``flat/{func,shift}_{slow,fast}_{setup,hold}.rpt``
      - Flat timing of both levels from both netlists and all SPEF: the 100
        worst endpoints and the 10 worst paths
@@ -296,6 +311,77 @@ Hold repair added 687 cells to the partition, 5.2% of its standard-cell area,
 and 470 to the top, 0.8% of the top's own. Over both levels, with the four
 instances counted, they take 2.8% of the cell area against the specification's
 10% (the same run).
+
+Budgets in the hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of both levels count from the moment the clock reaches the port
+registers, not from the ``clk`` pin. The committed constraints measure that
+moment on the layout each time they are read, through the sign-off command's
+helper. The SDCs in the views have it resolved to numbers, one file for each
+mode and corner (``l2p_engine_func_slow.sdc`` and so on), because the clock
+arrives at another time at each corner. They read no other file, so you can
+load one into any timer with the netlist and the SPEF of its corner.
+
+``scripts/views_sdc`` writes them in ``make views``. For each mode and corner
+it reads the routed database with the SPEF of that corner, reads the
+committed SDC as sign-off does, and reads back each port's delays as the
+timer holds them. The committed constraints take the mean clock arrival over
+the registers of the level and count every budget from the register nearest
+that mean, at its late arrival for ``-max`` and its early arrival for
+``-min``. Each input delay in a resolved file is therefore the budget plus
+that arrival, and each output delay is the budget less it. A comment above
+the port delays of each file gives the mean and the reference register's
+arrivals.
+
+The arrival includes the delay of the ``sg13g2_buf_4`` that the constraints
+assume on ``clk``. This is why the partition's mean at the slow corner lies
+above its published insertion, which is taken from the pin without a driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Mean arrival
+     - Reference, early / late
+     - Resolved, function mode
+   * - ``l2p_bank``, slow
+     - 1.694 ns
+     - 1.604 / 1.773 ns
+     - inputs ``-max`` 5.773, outputs ``-max`` 2.227 ns
+   * - ``l2p_bank``, typical
+     - 1.075 ns
+     - 1.021 / 1.128 ns
+     - inputs ``-max`` 5.128, outputs ``-max`` 2.872 ns
+   * - ``l2p_bank``, fast
+     - 0.717 ns
+     - 0.681 / 0.752 ns
+     - inputs ``-max`` 4.752, outputs ``-max`` 3.248 ns
+
+These figures are from ``make views`` on the build of commit bf7642b, which
+repeats the release 1.0 build. Each file then goes through a second session
+that times it against the committed constraints, and ``make views`` stops if
+the worst setup or hold slack of any mode and corner, or the slack at any
+endpoint of a port path, differs by more than 0.1 ps. For the partition, all
+18 checks passed, with 673 endpoints of port paths in each mode and corner
+and no difference above 0.05 ps (``l2p_bank/views_sdc.log``).
+
+To time a level alone, read its netlist, the SPEF and the resolved SDC of one
+corner, and propagate the clock. To budget your side of a port, read the
+numbers as follows, at the slow corner of the partition. An input delay of
+5.773 ns lets data launched at the clock edge reach the pin up to 5.773 ns
+after that edge enters the driver of ``clk``, which is 4.0 ns after the clock
+reaches the reference register. An output delay of 2.227 ns leaves 4.0 ns
+from the pin to a register that the clock reaches at the same time as the
+reference register. Both readings assume that the registers at your end are
+clocked when the block's port registers are, so balance your tree to the
+block's insertion (section Clock). A register clocked earlier or later than
+that moves your share of the budget by the same amount.
+
+The numbers hold for this layout only, so run ``make views`` again after any
+change to the clock tree. The partition's Liberty views are not resolved
+this way. They keep the published insertion delay, and
+``l2p_bank_budgets.txt`` still gives the pin budgets and the clock latency.
 
 Power
 -----
