@@ -10,6 +10,7 @@ include flow/bank.mk
 include flow/engine.mk
 -include flow/engine_route.mk
 -include flow/checks.mk
+-include flow/antenna.mk
 -include model/model.mk
 -include flow/verify.mk
 include flow/views.mk

@@ -110,7 +110,7 @@ $(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/route.hash
 	$(call bank_stage,route)
 
 # timing repair on the routed parasitics
-$(BANK_BUILD)/eco.hash: $(BANK_BUILD)/5_route.odb $(BANK_FLOW)/eco.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_FLOW)/extract.tcl bank-always
+$(BANK_BUILD)/eco.hash: $(BANK_BUILD)/5_route.odb $(BANK_FLOW)/eco.tcl flow/reroute.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_FLOW)/extract.tcl bank-always
 	$(bank_hash)
 
 $(BANK_BUILD)/5_eco.odb: $(BANK_BUILD)/eco.hash
@@ -119,7 +119,7 @@ $(BANK_BUILD)/5_eco.odb: $(BANK_BUILD)/eco.hash
 	$(call bank_stage,eco)
 
 # final database, netlist and parasitics
-$(BANK_BUILD)/final.hash: $(BANK_BUILD)/5_eco.odb $(BANK_FLOW)/final.tcl $(BANK_COMMON) $(BANK_SDC) bank-always
+$(BANK_BUILD)/final.hash: $(BANK_BUILD)/5_3_strict.odb $(BANK_FLOW)/final.tcl $(BANK_COMMON) $(BANK_SDC) bank-always
 	$(bank_hash)
 
 $(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/final.hash

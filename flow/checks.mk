@@ -56,8 +56,3 @@ xprop-reset-bad:
 	@grep -q "^FAIL  cycle [0-9]*: u_bank0.cmd_credit is unknown" $(CHECKS_BUILD)/xprop_bad/check.log || \
 		{ echo "xprop_reset failed, but not on the bank's cmd_credit"; exit 1; }
 	@echo "xprop_reset failed on the queue count without reset, as it must"
-
-# Antenna ratios of the top's GDS, partitions included, with diodes credited only below the layer
-.PHONY: antenna-strict
-antenna-strict:
-	scripts/antenna_strict --gds $(ENGINE_BUILD)/6_final.gds=l2p_engine --out $(CHECKS_BUILD)/antenna_strict

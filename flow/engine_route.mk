@@ -48,7 +48,7 @@ $(ENGINE_BUILD)/5_route.odb: $(ENGINE_BUILD)/route.hash
 	$(call engine_route_stage,route)
 
 # timing repair on the routed parasitics
-$(ENGINE_BUILD)/eco.hash: $(ENGINE_BUILD)/5_route.odb $(ENGINE_FLOW)/eco.tcl $(ENGINE_FLOW)/extract.tcl $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
+$(ENGINE_BUILD)/eco.hash: $(ENGINE_BUILD)/5_route.odb $(ENGINE_FLOW)/eco.tcl flow/reroute.tcl $(ENGINE_FLOW)/extract.tcl $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
 	$(call engine_hash,$(ENGINE_BANK_ROUTED))
 
 $(ENGINE_BUILD)/5_eco.odb: $(ENGINE_BUILD)/eco.hash
@@ -57,14 +57,14 @@ $(ENGINE_BUILD)/5_eco.odb: $(ENGINE_BUILD)/eco.hash
 	$(call engine_route_stage,eco)
 
 # gates that the ECO's diodes left over the antenna ratio
-$(ENGINE_BUILD)/antenna.hash: $(ENGINE_BUILD)/5_eco.odb $(ENGINE_FLOW)/antenna.tcl $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
+$(ENGINE_BUILD)/antenna.hash: $(ENGINE_BUILD)/5_eco.odb $(ENGINE_FLOW)/antenna.tcl flow/reroute.tcl $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
 	$(call engine_hash,$(ENGINE_BANK_ROUTED))
 
 $(ENGINE_BUILD)/5_2_antenna.odb: $(ENGINE_BUILD)/antenna.hash
 	$(call engine_route_stage,antenna)
 
 # final database, DEF and netlist
-$(ENGINE_BUILD)/final.hash: $(ENGINE_BUILD)/5_2_antenna.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_LAYOUT) engine-always
+$(ENGINE_BUILD)/final.hash: $(ENGINE_BUILD)/5_3_strict.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_LAYOUT) engine-always
 	$(engine_hash)
 
 $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/final.hash

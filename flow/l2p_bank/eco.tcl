@@ -1,6 +1,7 @@
 # l2p_bank routed timing repair
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/../reroute.tcl
 
 read_views {slow fast}
 read_db $build_dir/5_route.odb
@@ -18,8 +19,7 @@ read_spef -corner fast $build_dir/spef/5_route_fast.spef
 report_corner_slack routed
 
 # Note every cell and its place
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+set before [note_places]
 
 # Repair slew, setup and hold on the extracted parasitics
 # Hold at the data way inputs reads up to 0.15 ns worse once extracted than
@@ -32,26 +32,9 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 global_connect
 detailed_placement
 
-# Unroute the nets of new and moved cells
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-puts "ECO: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-
-# Route the changed nets
+# Route the nets of new and moved cells again
 set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+reroute_touched $before ECO $build_dir/reports/eco_congestion.rpt $route_args
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     puts "Antenna repair round $round"
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

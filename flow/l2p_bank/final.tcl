@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_views {slow fast}
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_3_strict.odb
 set ::clock_tree_built 1
 read_constraints
 read_wire_parasitics

@@ -1,6 +1,7 @@
 # l2p_engine antenna ECO
 
 source flow/l2p_engine/layout.tcl
+source flow/reroute.tcl
 
 read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
@@ -35,8 +36,7 @@ if {$violations == 0} {
 # Size up each gate
 # The ECO's diode rounds left a gate in the crowded rows west of the SRAM column over the ratio, because each diode
 # was legalized away from it. The next drive strength has about twice the gate area, which halves the ratio.
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+set before [note_places]
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -56,25 +56,9 @@ dict for {name -} $gates {
 }
 detailed_placement
 
-# Unroute the nets of resized and moved cells
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && ![dict exists $gates $name]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-puts "antenna: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/antenna_congestion.rpt
-
-# Route the changed nets
-detailed_route -output_drc $build_dir/reports/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+# Route the nets of resized and moved cells again
+reroute_touched $before antenna $build_dir/reports/antenna_congestion.rpt \
+    [list -output_drc $build_dir/reports/antenna_drc.rpt -droute_end_iter 64 -verbose 1] $gates
 set violations [check_antennas -report_file $build_dir/reports/antenna_after.rpt]
 puts "antenna: $violations nets over the ratio after sizing"
 

@@ -1,6 +1,7 @@
 # l2p_engine routed timing repair
 
 source flow/l2p_engine/layout.tcl
+source flow/reroute.tcl
 
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -34,8 +35,7 @@ if {$misses == 0} {
 }
 
 # Note every cell and its place
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+set before [note_places]
 
 # Repair slew, setup and hold on the extracted parasitics
 remove_fillers
@@ -49,27 +49,10 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 global_connect
 detailed_placement
 
-# Unroute the nets of new and moved cells
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-
-# Route the changed nets
+# Route the nets of new and moved cells again
 # Diodes get a margin of 30% on the ratio, because with 10% each reroute left one or two nets over the limit.
 set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+reroute_touched $before eco $build_dir/reports/eco_congestion.rpt $route_args
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     puts "eco: antenna repair round $round"
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

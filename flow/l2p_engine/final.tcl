@@ -2,7 +2,7 @@
 
 source flow/l2p_engine/layout.tcl
 
-read_db $build_dir/5_2_antenna.odb
+read_db $build_dir/5_3_strict.odb
 
 # Connect every added cell to the supplies
 global_connect
