@@ -27,8 +27,25 @@ foreach {corner delay} {slow max slow min fast min} {
 incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 incr misses [check_antennas]
+
+# Hold the port paths to a margin of their own
+# The port budgets count from the register nearest the mean clock arrival.
+# This session holds both corners and picks one register for both, where
+# sign-off picks one at each corner, and flat timing over both levels also
+# takes the partitions' flops into the mean. On the rebuilt release 1.0 top
+# the scan_in[18] path read +0.059 ns here, +0.021 ns alone at the fast corner
+# and +0.015 ns flat, so the port paths get 0.05 ns more than the 0.1 ns that
+# global routing gives every path.
+set port_hold_margin 0.15
+foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -from [all_inputs] -path_delay min -scenes $corner -group_path_count 1] 0]
+    if {$path ne "" && [get_property $path slack] < $port_hold_margin} {
+        puts [format "eco: port hold %.3f ns at the %s corner, under the margin" [get_property $path slack] $corner]
+        incr misses
+    }
+}
 if {$misses == 0} {
-    puts "eco: the routed database meets setup, hold, slew, capacitance and the antenna rules, and is kept"
+    puts "eco: the routed database meets setup, hold, slew, capacitance, port hold and the antenna rules, and is kept"
     write_db $build_dir/5_eco.odb
     puts "eco: wrote $build_dir/5_eco.odb"
     exit
@@ -46,6 +63,14 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# Repair the port paths alone to their margin
+# Paths from registers, partitions and SRAMs are set false for hold while it
+# runs, so that only the input paths get delay cells.
+set launchers [concat [all_registers] [get_cells [lmap inst [concat [instances_of l2p_bank] [instances_of $park_sram]] { $inst getName }]]]
+set_false_path -hold -from $launchers
+repair_timing -hold -hold_margin $port_hold_margin -setup_margin 0.0
+unset_path_exceptions -hold -from $launchers
 global_connect
 detailed_placement
 
