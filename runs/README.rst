@@ -266,6 +266,30 @@ left to the clock tree and its repair.
      - 0
      - clean (partition sign-off); trial 0 router violations
      - 217,369 (partition)
+   * - `l2p_engine clock balance and port hold <l2p_engine_clock_hold.rst>`_
+     - Top with spares and the branch point midway, routed and extracted, flat timing (without the stricter antenna stage and the port hold step)
+     - +0.054 at global route, +0.558 extracted, +0.557 final (top), +0.392 flat
+     - 0
+     - final +0.075 (fast, top), flat +0.067 / +0.049
+     - 0
+     - 0 (router)
+     - 1,031,343 (top)
+   * - `stricter antenna stage <antenna_strict_stage.rst>`_
+     - Partition's routed database through the new stage, final GDS and the stricter check; top's stage on a copy of its routed database
+     - +0.676 (partition, final report)
+     - 0
+     - +0.325 / +0.089 (partition)
+     - 0
+     - 0 (router); stricter check clean on the partition
+     - not recorded
+   * - `l2p_bank antenna data in the abstract <l2p_bank_abstract_antenna.rst>`_
+     - Partition abstract with antenna areas; top's check_antennas with and without its input diodes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 2 nets on the routed top, the ones its antenna stage mends
+     - not recorded
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
