@@ -69,105 +69,107 @@ parasitics.
 
 ## What is closed and what is open
 
-Both levels are signed off and release 1.0 is marked on commit 512ca3a. In
-its release build from a fresh clone, the partition's and the top's whole
-sign-off runs end `SIGNOFF PASS` (29 and 30 checks), their runs with the
-release bars end `SIGNOFF PASS` too, every own check passes, and
-`signoff/pending` is empty. The build took 3 h 20 min on 15 cores.
+Both levels are signed off and release 1.0 is marked on commit 512ca3a (tag
+`release-1.0`, which still builds with `make signoff`). In its release build
+from a fresh clone, the partition's and the top's whole sign-off runs end
+`SIGNOFF PASS` (29 and 30 checks), their runs with the release bars end
+`SIGNOFF PASS` too, every own check passes, and `signoff/pending` is empty.
+The build took 3 h 20 min on 15 cores.
 
-Closed:
+### Release 1.1 on main
+
+Main now holds the work for release 1.1: spare cells at both levels, a
+stricter antenna stage, antenna data in the partition's abstract, hand-off
+constraints that stand alone, a balanced top clock and port hold repair. The
+RTL is unchanged. The release build of this work, `make signoff` from a fresh
+clone, has not been run, so release 1.1 is not marked and the table above
+still gives release 1.0's figures. The figures below come from builds of the
+flow on its way there, each named by its record in `runs/`.
+
+| Change | State | Record |
+|---|---|---|
+| Spare cells, 6 groups a partition and 31 at the top, flops on the chains, kept out of the clock strip and channels | Partition with spares built to GDS: `SIGNOFF PASS` (30 checks), every recorded figure within 2% of release 1.0. Top routed with spares; its sign-off was not finished before this text | `spare cells` |
+| Metal-only change through one spare of each kind | Routes clean with no cell moved; the changed netlist shifts every chain; fails on a moved spare | `spare cells` |
+| Stricter antenna stage after the routed ECO of each level | Partition: three SRAM inputs mended, final GDS clean under the stricter deck. Top: converged on a copy of its routed database only | `stricter antenna stage` |
+| Antenna areas in the partition's LEF | Written by `scripts/lef_antenna`; the top keeps its 492 diodes beside the partition inputs | `l2p_bank antenna data in the abstract` |
+| Partition clock pins within 0.1 ns | Routed top: within 0.032 ns at the slow corner (release 1.0: 0.198 ns), skew 0.364 / 0.150 ns | `l2p_engine clock balance and port hold` |
+| Port paths held to 0.15 ns in the top's ECO | Tried on the rebuilt release 1.0 top (23 hold cells, +0.150 ns in the flow's view); not yet through a routed build and flat timing | same |
+| Hand-off SDCs with the budgets as numbers, per corner, and a MANIFEST with commit and run | Partition: 18 of 18 resolved SDCs time as the committed ones | `doc/integration.rst` |
+| Bank clock gate check in the bench | All eleven runs pass and count the idle edges; every run fails with the gate held open | this README, Open |
+| Timing-driven placement of the partition | Cannot serve: every variant stops in the Resizer (RSZ-2008); routability-driven placement with placement-stage repair stays | `l2p_bank timing-driven placement` |
+
+Closed in release 1.0:
 - The partition `l2p_bank` passes its whole sign-off (`SIGNOFF PASS`, 29
   checks) at 52% start utilization: bench, coverage, mutants, gate-level
   simulation, equivalence, structure, crossings, timing in both modes at all
   corners, clocks, electrical, power, IR drop, DRC, LVS and the die-area goal.
   Its own floorplan check passes 55 of 55 items, and its scan shift
   simulation passes through all four chains.
-- The top `l2p_engine` is routed to GDS at full size and meets setup (+0.519
-  ns at the slow corner), hold, slew, capacitance, fanout and the antenna rule
-  on its extraction; its whole sign-off is `SIGNOFF PASS` (30 checks, the partition's whole run on this GDS among them).
-- A second run of each level on the same build with the release bars
-  (`signoff run --release`) also ends `SIGNOFF PASS` (30 checks at the
-  partition, 31 at the top).
-- The release build repeats the stage-by-stage builds exactly: its
-  `--record` runs left `runs/signoff.csv` unchanged, and the top's routing
-  logs match line for line apart from run times.
+- The top `l2p_engine` is routed to GDS at full size and its whole sign-off is
+  `SIGNOFF PASS` (30 checks, the partition's whole run on this GDS among
+  them), and so are both levels' runs with the release bars (30 and 31
+  checks).
 - The project's own checks pass on the final databases and each fails on its
   bad input: flat timing and the flat clock report over both levels (20 of 20
   items), the scan shift simulation through all 20 chains and 15,037 flops of
   both levels, the reset X check, and the floorplan and utilization checks of
   both levels (55 of 55 and 74 of 74 items).
-- Global routing now predicts the extraction from the safe side: +0.056 ns
-  at global route against +0.519 ns extracted at the top, +0.052 against
-  +0.672 ns in the partition, with the calibrated wire load and no
-  single-strength buffers in any repair.
+- Global routing predicts the extraction from the safe side: +0.056 ns at
+  global route against +0.519 ns extracted at the top, +0.052 against +0.672
+  ns in the partition.
 - The top-level bench passes all eleven runs, with 100% line and branch
   coverage, and the mutants meet their bars at both levels (28 of 30 and 20 of
-  20 at the top, 29 of 30 and 18 of 20 at the partition).
+  20 at the top, 29 of 30 and 18 of 20 at the partition, again on main).
 - The reference model's checker runs on the port trace of every bench run
-  (`make bench-check`) and passes all eleven, including its rules for reset
-  edges, the fill port's ready and FLUSH. Each rule fails on a corrupted trace,
-  and an RTL fault that leaves reset one edge late fails both reset runs
-  (`make bench-check-bad`).
-- Run `reset_traffic` resets the engine 16 times with write-backs, fills and
-  requests of both ports in flight, and presents a request on each port in
-  the first cycle after reset.
-- Both Murphi models pass, each one-rule-off variant fails, and each
-  counterexample that the models found is a directed bench test.
-- The fill port's lookup takes two cycles with a compare of its own, so
-  `be_fill_ready` and the fill's state come from registers only (the plan,
-  section Fetch and fill). This change after the RTL freeze at a7db6d3 was
-  made for the routed top's setup miss through the shared compare. The hit
-  latency stays at 10 cycles.
+  (`make bench-check`) and passes all eleven; each rule fails on a corrupted
+  trace, and an RTL fault that leaves reset one edge late fails both reset
+  runs (`make bench-check-bad`). Both Murphi models pass, and each one-rule-off
+  variant fails.
 
 Open:
-- The western partitions' clock pins, behind the park SRAM column, arrive
-  0.14 to 0.20 ns before the eastern ones at the slow corner, above the plan's
-  0.1 ns budget line between the four pins. The specification's limits hold:
-  the skew over all flops of both levels is 0.466 ns against 0.7 ns, and each
-  partition's flops sit within 0.052 ns of its published insertion.
-- Hold at the fast corner is +0.015 ns in flat timing and +0.029 ns at
-  sign-off, a thin margin on the path from the scan input port `scan_in[18]`
-  to the first flop of its chain. The paths across the partition boundary
-  keep +0.279 ns or more.
-- The stricter antenna check (`make antenna-strict`, the kit's antenna deck
-  with a diode or driver credited only on layers that already join it) fails
-  on six SRAM address inputs: `A_ADDR[1]`, `A_ADDR[6]` of the tag SRAM and
-  `A_ADDR[5]` of data way 0 in every partition (225.4, 229.3, 255.5) and
-  `A_ADDR[1]`, `A_ADDR[5]`, `A_ADDR[7]` of the upper park SRAM (227.0,
-  234.1, 213.6), against a cumulative ratio of 200. Each route runs a long
-  Metal3 or Metal4 segment into the pin and reaches its driver only through
-  the layer above. Sign-off's antenna check and the flow's `check_antennas`
-  pass them. It is not in `make signoff` and is left for the next release.
-  Two trials with a diode beside fixed SRAM inputs of the partition (record
-  `l2p_bank diodes at the SRAM address inputs`) cleared the inputs that they
-  protected, but another input then broke the rule (a shared tie net at
-  207.9, then a data input at 202.4). The next release should mend what the
-  stricter check flags on the routed levels in a scripted ECO stage.
-- The partition's LEF carries no antenna values, so sign-off's antenna check
-  sees the nets into the partitions only with the diodes that the flow places
-  beside each partition input. The stricter check above reads the partitions'
-  layout in the top's GDS and finds nothing at their inputs.
-- Timing-driven global placement of the partition stops in its repair with
-  RSZ-2008 on the 52% floorplan, so the partition is placed by routability
-  alone and its timing is repaired at placement (record `l2p_bank floorplan
-  at 52%`).
+- The release 1.1 build has not been run. Until it has, release 1.0's
+  figures stand, and so do its open items below that main mends: the western
+  partitions' clock pins 0.14 to 0.20 ns early, fast hold of +0.015 ns flat
+  and +0.029 ns at sign-off on the `scan_in[18]` port path, six SRAM address
+  inputs at 213.6 to 255.5 under the stricter antenna check, and no antenna
+  values in the partition's LEF.
+- The top's stricter antenna stage has run only on a copy of a routed top; its
+  rounds stream the top without the partitions' layout, so they can add a
+  diode that the full check would not need, and each round takes about 20
+  minutes. The port hold step has not yet been checked by flat timing.
+- The top's `check_antennas` credits the partition's own input diode on every
+  layer, although on 14 inputs it joins the pin only on Metal5, so the top
+  keeps a diode beside every partition input. The partition's own wire on its
+  pin nets is seen only by the stricter check of the top's GDS.
+- Flat setup on the routed top with spares is +0.392 ns against the top's own
+  +0.557 ns, on a port path whose budget counts from a reference register that
+  flat timing finds later. Both are positive.
 - `MISS_ENTRIES` is 16. At 24 the design would be nearer the planned 75,000
   cells (about 74,800), but the top's die would grow by about 130,000 um²,
   beyond its die-area goal of 5,760,000 um². The plan gives both figures.
-- Surviving mutants, each run again on every bench run with the reference
-  model checking its port trace, with no test found that the specification
-  supports: the fetch probe's reload enable stuck on (fetches of different
-  segments leave a cycle later or in another order, and the interface sets no
-  fetch latency or order between them), a bank's replacement bits not cleared
-  by reset (the first two fills install both ways before the bit is read), the
-  bank clock gate held open (it only saves power), the tag-clear walk in
-  another set order (every set is still cleared before `ready` rises), and a
-  partition's FILL_LOW also writing the replacement bit (FILL_HIGH follows in
-  the next cycle with the set locked, so nothing reads the bit between).
+- Surviving mutants, with no test found that the specification supports: the
+  fetch probe's reload enable stuck on (fetches of different segments leave a
+  cycle later or in another order, and the interface sets no fetch latency or
+  order between them), a bank's replacement bits not cleared by reset (the
+  first two fills install both ways before the bit is read), the tag-clear
+  walk in another set order (every set is still cleared before `ready`
+  rises), and a partition's FILL_LOW also writing the replacement bit
+  (FILL_HIGH follows in the next cycle with the set locked, so nothing reads
+  the bit between).
+- The bank clock gate held open also survives sign-off's mutant check,
+  because sign-off's bench may not look inside the design and the gated clock
+  reaches no port. The project's bench build binds a check into each bank that
+  fails a run when the gated clock runs while the bank is idle (no command,
+  credit, response, event, walk or reset for five edges), and `make
+  bench-gate-bad` shows every run failing with the gate held open. The check
+  assumes from the plan that a command leaves the bank within four edges of
+  its credit, which is not proven.
 - The checker does not model hit latency, keeps a failed RELOCATE's segment
   as possibly dirty until the next FLUSH, and does not catch a segment
   written back twice in one walk. Traces are checked on a Verilator build of
   the bench outside `signoff`, with the project's own clock-gate model.
+- The spare plan's review leaves open a delay budget for the spares' reach and
+  a check of the spares on the routed database (design review rows P6 to P8).
 
 ## Building and testing
 
@@ -178,12 +180,13 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the reset X check, the partition through global placement with its floorplan, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about ten minutes. |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about fifteen minutes. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
-| `make antenna-strict` | The stricter antenna check on the top's GDS, partitions included (about 25 minutes). |
-| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks, side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
+| `make antenna-strict` | The stricter antenna check on the top's GDS with the partitions in it and on the partition's GDS alone (about 25 minutes). |
+| `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition, and the scan shift simulation of the changed netlist. |
+| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks (the stricter antenna check and the spare trial among them), side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
 
 `build/` holds every result and is never committed.
