@@ -130,10 +130,20 @@ in the north) are mirrored.
 The layout passes the kit's DRC and antenna rules as sign-off runs them. A
 stricter reading of the antenna rules, which credits a diode or driver only
 on layers that already join it (``make antenna-strict``), flags six SRAM
-address inputs, three in each partition and three in the upper park SRAM,
-with cumulative ratios of 213.6 to 255.5 against 200. If your chip-level
-antenna check reads the rules that way, expect these nets, which are listed
-in record `release 1.0 build`.
+address inputs of release 1.0, three in each partition and three in the upper
+park SRAM, with cumulative ratios of 213.6 to 255.5 against 200. If your
+chip-level antenna check reads the rules that way, expect these nets, which
+are listed in record `release 1.0 build`. From release 1.1 on, each level's
+flow mends what the stricter check flags with a diode beside the input.
+
+The partition's LEF states its antenna areas: ``ANTENNAGATEAREA`` on each
+input, the gates that the pin reaches, and ``ANTENNADIFFAREA`` on each output
+and on each input for the partition's own diode beside the pin, all at
+Metal5, the layer by which every pin has joined its gates and its diode or
+driver. A checker that credits that diode on every layer passes 14 inputs
+that are joined to their gates below Metal5, so place a diode of your own
+beside each partition input if you route to a partition from outside the
+block, as the top does.
 
 Clock
 -----
