@@ -220,6 +220,19 @@ proc insert_spares {block units clock_net chain_ports} {
     return $placed
 }
 
+# Legalize only the spares and their ties
+# Every other cell is locked meanwhile, so the logic stays where global placement left it.
+proc legalize_spares {block} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[string match spare* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+    detailed_placement
+    foreach inst $fixed { $inst setPlacementStatus PLACED }
+}
+
 # Report the spares of each unit and their reach
 # The reach of a unit is the largest distance from one of its logic cells to the nearest spare of each kind in any
 # group, since a fix can take whichever group lies nearest.

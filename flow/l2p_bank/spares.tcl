@@ -15,15 +15,7 @@ set spare_units {{band {*} 6}}
 insert_spares $block $spare_units [[$block findBTerm clk] getNet] [lmap chain {0 1 2 3} { set port scan_in\[$chain\] }]
 
 # Legalize the spares beside their groups
-# Only the new cells may move, so the placement of the logic stays as global placement left it.
-set fixed {}
-foreach inst [$block getInsts] {
-    if {[string match spare* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-}
-detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
+legalize_spares $block
 
 # Report the spares
 file mkdir $build_dir/reports

@@ -23,15 +23,7 @@ set spare_units {
 insert_spares $block $spare_units [$block findNet clk] [lmap chain {16 17 18 19} { set port scan_in\[$chain\] }]
 
 # Legalize the spares beside their groups
-# Only the new cells may move, so the placement of the logic stays as global placement left it.
-set fixed {}
-foreach inst [$block getInsts] {
-    if {[string match spare* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-}
-detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
+legalize_spares $block
 check_placement
 
 # Report the spares
