@@ -374,7 +374,13 @@ that times it against the committed constraints, and ``make views`` stops if
 the worst setup or hold slack of any mode and corner, or the slack at any
 endpoint of a port path, differs by more than 0.1 ps. For the partition, all
 18 checks passed, with 673 endpoints of port paths in each mode and corner
-and no difference above 0.05 ps (``l2p_bank/views_sdc.log``).
+and no difference above 0.05 ps (``l2p_bank/views_sdc.log``). On a routed
+top of the release 1.1 flow (record ``l2p_engine clock balance and port
+hold``), ``scripts/views_sdc`` passed its 18 checks too, with 1,333 endpoints
+of port paths in each. There the function mode's budgets count from a
+register that the clock reaches at 3.380 / 3.736 ns (early / late) at the
+slow corner and 1.469 / 1.624 ns at the fast corner, so a ``host_`` input's
+4.2 ns budget becomes an input delay of 7.936 ns at the slow corner.
 
 To time a level alone, read its netlist, the SPEF and the resolved SDC of one
 corner, and propagate the clock. To budget your side of a port, read the
