@@ -94,7 +94,7 @@ flow on its way there, each named by its record in `runs/`.
 | Antenna areas in the partition's LEF | Written by `scripts/lef_antenna`; the top keeps its 492 diodes beside the partition inputs | `l2p_bank antenna data in the abstract` |
 | Partition clock pins within 0.1 ns | Routed top: within 0.032 ns at the slow corner (release 1.0: 0.198 ns), skew 0.364 / 0.150 ns | `l2p_engine clock balance and port hold` |
 | Port paths held to 0.15 ns in the top's ECO | Tried on the rebuilt release 1.0 top (23 hold cells, +0.150 ns in the flow's view); not yet through a routed build and flat timing | same |
-| Hand-off SDCs with the budgets as numbers, per corner, and a MANIFEST with commit and run | Partition: 18 of 18 resolved SDCs time as the committed ones | `doc/integration.rst` |
+| Hand-off SDCs with the budgets as numbers, per corner, and a MANIFEST with commit and run | 18 of 18 resolved SDCs time as the committed ones, on the partition and on a routed top | `doc/integration.rst` |
 | Bank clock gate check in the bench | All eleven runs pass and count the idle edges; every run fails with the gate held open | this README, Open |
 | Timing-driven placement of the partition | Cannot serve: every variant stops in the Resizer (RSZ-2008); routability-driven placement with placement-stage repair stays | `l2p_bank timing-driven placement` |
 
