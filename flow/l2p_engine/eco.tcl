@@ -33,10 +33,9 @@ incr misses [check_antennas]
 # This session holds both corners and picks one register for both, where
 # sign-off picks one at each corner, and flat timing over both levels also
 # takes the partitions' flops into the mean. On the rebuilt release 1.0 top
-# the scan_in[18] path read +0.059 ns here, +0.021 ns alone at the fast corner
-# and +0.015 ns flat, so the port paths get 0.05 ns more than the 0.1 ns that
-# global routing gives every path.
-set port_hold_margin 0.15
+# the scan_in[18] path read +0.059 ns here and +0.015 ns flat, so the port
+# paths get the 0.1 ns that global routing gives every path, for 0.05 ns flat.
+set port_hold_margin 0.1
 foreach corner {slow fast} {
     set path [lindex [find_timing_paths -from [all_inputs] -path_delay min -scenes $corner -group_path_count 1] 0]
     if {$path ne "" && [get_property $path slack] < $port_hold_margin} {
@@ -66,10 +65,13 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 # Repair the port paths alone to their margin
 # Paths from registers, partitions and SRAMs are set false for hold while it
-# runs, so that only the input paths get delay cells.
+# runs, so that only the input paths get delay cells. Their setup keeps 0.2 ns,
+# because flat timing counts an input's budget from a register 0.165 ns later:
+# a first try with no setup margin left a host_rsp_ready path at +0.107 ns
+# here and -0.060 ns flat.
 set launchers [concat [all_registers] [get_cells [lmap inst [concat [instances_of l2p_bank] [instances_of $park_sram]] { $inst getName }]]]
 set_false_path -hold -from $launchers
-repair_timing -hold -hold_margin $port_hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $port_hold_margin -setup_margin 0.2
 unset_path_exceptions -hold -from $launchers
 global_connect
 detailed_placement
