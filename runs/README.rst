@@ -267,13 +267,13 @@ left to the clock tree and its repair.
      - clean (partition sign-off); trial 0 router violations
      - 217,369 (partition)
    * - `l2p_engine clock balance and port hold <l2p_engine_clock_hold.rst>`_
-     - Top with spares and the branch point midway, routed and extracted, flat timing (without the stricter antenna stage and the port hold step)
-     - +0.054 at global route, +0.558 extracted, +0.557 final (top), +0.392 flat
+     - Top with spares and the branch point midway, routed, extracted and signed off (``SIGNOFF PASS``, 31 checks); its ECO again with the port hold step, flat timing
+     - +0.054 at global route, +0.558 extracted, +0.576 sign-off, +0.392 flat
      - 0
-     - final +0.075 (fast, top), flat +0.067 / +0.049
+     - +0.067 / +0.080 (sign-off), flat +0.067 / +0.049
      - 0
-     - 0 (router)
-     - 1,031,343 (top)
+     - clean (sign-off)
+     - 1,031,397 (top)
    * - `stricter antenna stage <antenna_strict_stage.rst>`_
      - Partition's routed database through the new stage, final GDS and the stricter check; top's stage on a copy of its routed database
      - +0.676 (partition, final report)

@@ -132,10 +132,47 @@ margin of 0.05 ns in the flow's view, so the port path never came up for
 repair.
 
 The top's ECO now checks the paths from the input ports on their own and
-repairs them to 0.15 ns, the 0.1 ns that global routing gives every path and
-0.05 ns for the spread between the sessions above. While it runs, every path
-from a register, a partition or an SRAM is set false for hold, so that only
-the port paths get delay cells. On the rebuilt release 1.0 top this step
-added 23 hold cells and lifted the port paths to +0.150 ns in the flow's
-view. Whether flat timing then keeps 0.1 ns is checked by the release
-build's flat timing.
+repairs them with a margin of their own, with every path from a register, a
+partition or an SRAM set false for hold meanwhile, so that only the port paths
+get delay cells. Both tries below ran the top's ECO, antenna and final stages,
+extraction and flat timing on a copy of the routed top with spares and the
+new branch point (build ``l2p_dev3/l2p_engine``, from its ``5_route.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port hold step
+     - Hold cells of the ECO
+     - Top, final report: setup / fast hold
+     - Flat: setup / fast hold
+     - Flat: worst hold from an input port, shift, fast
+   * - none (the build of the table above)
+     - not counted
+     - +0.557 / +0.075 ns
+     - +0.392 / +0.049 ns
+     - not measured
+   * - 0.15 ns, no setup margin
+     - 4 + 19
+     - +0.107 / +0.074 ns
+     - **-0.060** / +0.049 ns
+     - not measured
+   * - 0.1 ns, 0.2 ns of setup kept
+     - 4 + 0
+     - +0.557 / +0.075 ns
+     - +0.392 / +0.049 ns
+     - +0.18 ns
+
+The first try put a 0.6 ns ``sg13g2_dlygate4sd3_1`` on ``host_req_valid``
+paths, whose setup the flow saw at +0.107 ns and flat timing, with its later
+reference register, at -0.060 ns. The flow now repairs port hold to 0.1 ns and
+keeps 0.2 ns of setup on every path it repairs. On this build the ECO's
+general hold repair (0.05 ns, four cells) had already lifted the one port path
+under 0.1 ns, so the port step found nothing to do, and every path from an
+input port keeps +0.18 ns of hold in flat timing at the fast corner. The flat
+hold of +0.049 ns is on the output port ``rel_rsp_data[38]``, whose budget
+counts from the same reference register.
+
+The top with spares and the new branch point (before the port hold step)
+signed off with ``SIGNOFF PASS`` (31 checks, build ``l2p_dev/l2p_engine``):
+setup +0.576 ns, hold +0.067 ns (+0.080 ns at the fast corner), IR drop
+0.121%, 153.4 mW, every recorded figure within 2% of release 1.0.

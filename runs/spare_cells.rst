@@ -130,5 +130,8 @@ Not run
 
 The trial does not time the changed netlist. Its change lies on a scan path,
 timed only in shift at 40 ns, and a real fix is timed by its own ECO sign-off.
-No XOR of the changed layout against the released one was run. The top was
-not yet built to GDS with its spares when this record was written.
+No XOR of the changed layout against the released one was run.
+
+The top with its spares was later routed and signed off (record
+``l2p_engine clock balance and port hold``): ``SIGNOFF PASS``, 31 checks, with
+structure, equivalence and LVS among them.

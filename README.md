@@ -88,12 +88,12 @@ flow on its way there, each named by its record in `runs/`.
 
 | Change | State | Record |
 |---|---|---|
-| Spare cells, 6 groups a partition and 31 at the top, flops on the chains, kept out of the clock strip and channels | Partition with spares built to GDS: `SIGNOFF PASS` (30 checks), every recorded figure within 2% of release 1.0. Top routed with spares; its sign-off was not finished before this text | `spare cells` |
+| Spare cells, 6 groups a partition and 31 at the top, flops on the chains, kept out of the clock strip and channels | Partition with spares built to GDS: `SIGNOFF PASS` (30 checks), every recorded figure within 2% of release 1.0. Top with spares routed: `SIGNOFF PASS` (31 checks, setup +0.576 ns, hold +0.067 ns, IR 0.121%, 153.4 mW) | `spare cells` |
 | Metal-only change through one spare of each kind | Routes clean with no cell moved; the changed netlist shifts every chain; fails on a moved spare | `spare cells` |
 | Stricter antenna stage after the routed ECO of each level | Partition: three SRAM inputs mended, final GDS clean under the stricter deck. Top: converged on a copy of its routed database only | `stricter antenna stage` |
 | Antenna areas in the partition's LEF | Written by `scripts/lef_antenna`; the top keeps its 492 diodes beside the partition inputs | `l2p_bank antenna data in the abstract` |
-| Partition clock pins within 0.1 ns | Routed top: within 0.032 ns at the slow corner (release 1.0: 0.198 ns), skew 0.364 / 0.150 ns | `l2p_engine clock balance and port hold` |
-| Port paths held to 0.15 ns in the top's ECO | Tried on the rebuilt release 1.0 top (23 hold cells, +0.150 ns in the flow's view); not yet through a routed build and flat timing | same |
+| Partition clock pins within 0.1 ns | Routed top: within 0.032 ns at the slow corner (release 1.0: 0.198 ns), skew 0.364 / 0.150 ns, every flat clock limit kept | `l2p_engine clock balance and port hold` |
+| Port paths held to 0.1 ns in the top's ECO, 0.2 ns of setup kept | Routed top with spares: every input port path keeps +0.18 ns of hold in flat timing at the fast corner, flat timing 20 of 20 (setup +0.392, hold +0.049 ns on an output port). A first try at 0.15 ns without setup margin broke flat setup (-0.060 ns) | same |
 | Hand-off SDCs with the budgets as numbers, per corner, and a MANIFEST with commit and run | 18 of 18 resolved SDCs time as the committed ones, on the partition and on a routed top | `doc/integration.rst` |
 | Bank clock gate check in the bench | All eleven runs pass and count the idle edges; every run fails with the gate held open | this README, Open |
 | Timing-driven placement of the partition | Cannot serve: every variant stops in the Resizer (RSZ-2008); routability-driven placement with placement-stage repair stays | `l2p_bank timing-driven placement` |
@@ -136,7 +136,12 @@ Open:
 - The top's stricter antenna stage has run only on a copy of a routed top; its
   rounds stream the top without the partitions' layout, so they can add a
   diode that the full check would not need, and each round takes about 20
-  minutes. The port hold step has not yet been checked by flat timing.
+  minutes. The top with spares was signed off before this stage and the port
+  hold step were added; both joined it only on a copy of its routed database.
+- Flat fast hold is +0.049 ns on the output port `rel_rsp_data[38]`, whose
+  budget, like every port's, counts from the register nearest the mean clock
+  arrival, which flat timing finds apart from the top's own sessions. The
+  routed ECO's hold margin is 0.05 ns.
 - The top's `check_antennas` credits the partition's own input diode on every
   layer, although on 14 inputs it joins the pin only on Metal5, so the top
   keeps a diode beside every partition input. The partition's own wire on its
