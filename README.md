@@ -185,7 +185,7 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about fifteen minutes. |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about 25 minutes. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
