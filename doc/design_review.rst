@@ -229,8 +229,8 @@ review of the spare-cell plan, made with the requirements and the plan only. Ben
    * - P8
      - The recipe says that no base layer changes but names neither the layers that may change nor a check that proves it. An ordinary reroute breaks it in three ways: antenna repair by diode insertion places cells, a refill of filler cells moves the base layers, and a legalization moves spares. The metal fill over rerouted nets must be redone, and new nets of up to 683 um in the bank are antenna cases. The recipe moves only spare inputs off their ties, and does not say how an existing sink is moved onto a spare output, or that a partition change must keep its pins, abstract and published insertion delay so that the top is unchanged
      - medium
-     - Partly answered. The recipe now states that no diode can be added and that an antenna fault on a changed net is mended by its route alone. The trial checks that no instance moved, was added or changed, which holds every base layer that cells draw, and that the router and the antenna check report nothing. No XOR of the changed GDS against the frozen one is run, and the partition's abstract after a change is not compared
-     - plan, section Metal-only changes; ``make bank-spare-trial``. The layer XOR and the abstract comparison are open
+     - Answered. The recipe now states that no diode can be added and that an antenna fault on a changed net is mended by its route alone. The trial checks that no instance moved, was added or changed, and that the router and the antenna check report nothing. It then streams its layout and XORs it against the frozen GDS with both flattened. The ten base layers (Activ, GatPoly, Cont, pSD, NWell, DigiBnd, SRAM, TEXT, Recog.diode, prBoundary) match exactly, and the change redraws 8 polygons of Metal1, 71 of Metal2, 50 of Metal3, 15 of Metal4 and 1 of Metal5 with 123 via polygons (Metal3 gains 76.5 um² and loses 26.8 um²). Neither GDS holds a metal fill layer, so there is no fill to redo. The trial's abstract matches the frozen one in size, all 337 pins and the obstructions, which are one rectangle per layer over almost the whole outline and so do not change with new wires. A spare moved by its width fails the XOR on Activ, GatPoly, Cont, pSD and NWell, and a pin moved by 2 um fails the abstract comparison. The trial changes no clock net, and the published insertion delay is not measured again after it
+     - plan, section Metal-only changes; ``make bank-spare-trial`` and ``make bank-spare-trial-bad``
    * - P9
      - A group has 22 logic inputs and 6 flop inputs tied low and 2 ``RESET_B`` pins tied high, so the tie rule of eight pins to a cell needs four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The plan gives their 36 um² but not their count, and does not say whether the group's own two tie cells hold inputs or are spare constants. If they held the inputs, one ``sg13g2_tielo`` would take 28 pins. The names give no kind token for the weak and strong inverters and buffers and no unit token at the top except ``miss``, and a used spare keeps its ``spare_`` name. The spare flop is ``sg13g2_sdfrbpq_1`` "as every flop of the design", while section SRAM read path takes ``sg13g2_sdfrbp_1`` as the capture flop
      - low

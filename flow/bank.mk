@@ -180,28 +180,102 @@ bank-picture-routed: $(BANK_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(BANK_FLOW)/picture.py $(BANK_BUILD)/6_final.def runs/l2p_bank_route.png --routed
 
 # Metal-only change through one spare of each kind, on a copy of the routed partition
-# The changed netlist then shifts through the scan chain that the trial extended.
-.PHONY: bank-spare-trial
-bank-spare-trial: $(BANK_BUILD)/6_final.odb
-	@mkdir -p $(BANK_BUILD)/logs
-	set -o pipefail; openroad -no_init -no_splash -exit -threads $(BANK_THREADS) $(BANK_FLOW)/spare_trial.tcl 2>&1 | \
-		tee $(BANK_BUILD)/logs/spare_trial.log
-	scripts/scan_shift_sim $(BANK_BUILD)/spare_trial/l2p_bank_trial.v --chains 4 --out $(BANK_BUILD)/spare_trial/scan
+# The trial's layout is streamed as 6_final.gds is and compared with it layer
+# by layer, its abstract is compared with the frozen one, and the changed
+# netlist then shifts through the scan chain that the trial extended.
+BANK_TRIAL = $(BANK_BUILD)/spare_trial
+BANK_FROZEN_LEF = $(BANK_BUILD)/abstract/l2p_bank_no_antenna.lef
 
-# The same trial with one spare moved by a site must fail its base-layer comparison
-.PHONY: bank-spare-trial-bad
-bank-spare-trial-bad: $(BANK_BUILD)/6_final.odb
+# Each trial folder gets its own layer file, because the file finds its LEFs
+# relative to the DEF's folder and vias go missing without them.
+$(addsuffix /klayout.lyt,$(BANK_TRIAL) $(BANK_TRIAL)_move $(BANK_TRIAL)_pin): $(BANK_PLATFORM)/sg13g2.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(BANK_PLATFORM)/lef/sg13g2_tech.lef $(BANK_PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(foreach name,$(BANK_SRAMS),$(BANK_PLATFORM)/lef/$(name).lef) \
+		--reference-dir $(abspath $(@D)) --map-files $(BANK_PLATFORM)/sg13g2.map
+
+# Run the trial with the fault $(1) and log it under the name $(2)
+bank_trial = SPARE_TRIAL_FAULT=$(1) /usr/bin/time -f "spare_trial: %e s" openroad -no_init -no_splash -exit \
+	-threads $(BANK_THREADS) $(BANK_FLOW)/spare_trial.tcl 2>&1 | tee $(BANK_BUILD)/logs/$(2).log
+
+# Stream the layout of trial folder $(1)
+define bank_trial_gds
+	rm -f $(1)/l2p_bank_trial.gds
+	set -o pipefail; GDS_ALLOW_EMPTY='$(BANK_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=l2p_bank \
+		-rd in_def=$(1)/l2p_bank_trial.def \
+		-rd in_files="$(BANK_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach name,$(BANK_SRAMS),$(BANK_PLATFORM)/gds/$(name).gds)" \
+		-rd seal_file="" -rd out_file=$(1)/l2p_bank_trial.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK_BUILD)/logs/$(notdir $(1))_gds.log
+endef
+
+BANK_TRIAL_XOR = $(PYTHON_EXE) scripts/gds_xor --frozen $(BANK_BUILD)/6_final.gds --threads $(BANK_THREADS) --changed
+BANK_TRIAL_LEF = scripts/lef_compare --macro l2p_bank --frozen $(BANK_FROZEN_LEF) --changed
+
+.PHONY: bank-spare-trial
+bank-spare-trial: $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/abstract/l2p_bank.lef $(BANK_TRIAL)/klayout.lyt
 	@mkdir -p $(BANK_BUILD)/logs
-	@set -o pipefail; if SPARE_TRIAL_FAULT=move openroad -no_init -no_splash -exit -threads $(BANK_THREADS) \
-		$(BANK_FLOW)/spare_trial.tcl 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_bad.log; then \
-		echo "spare_trial passed a moved spare"; exit 1; \
-	fi
-	@grep -q "1 moved, added or changed" $(BANK_BUILD)/logs/spare_trial_bad.log || \
-		{ echo "spare_trial failed, but not on the moved spare"; exit 1; }
-	@echo "spare_trial failed on the moved spare, as it must"
+	set -o pipefail; $(call bank_trial,,spare_trial)
+	$(call bank_trial_gds,$(BANK_TRIAL))
+	set -o pipefail; $(BANK_TRIAL_XOR) $(BANK_TRIAL)/l2p_bank_trial.gds 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_xor.log
+	set -o pipefail; $(BANK_TRIAL_LEF) $(BANK_TRIAL)/l2p_bank_trial.lef 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_lef.log
+	scripts/scan_shift_sim $(BANK_TRIAL)/l2p_bank_trial.v --chains 4 --out $(BANK_TRIAL)/scan
+
+# The trial must fail on each fault, and only on the check that the fault breaks
+# A spare moved by its width fails the placement check and the base-layer
+# XOR, and leaves the abstract as it was. A partition pin moved by 2 um
+# fails the abstract comparison alone, as the pin's Metal3 may differ.
+.PHONY: bank-spare-trial-bad bank-spare-trial-bad-move bank-spare-trial-bad-pin
+bank-spare-trial-bad: bank-spare-trial-bad-move bank-spare-trial-bad-pin
+
+bank-spare-trial-bad-move: $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/abstract/l2p_bank.lef $(BANK_TRIAL)_move/klayout.lyt
+	@mkdir -p $(BANK_BUILD)/logs
+	@set -o pipefail; if $(call bank_trial,move,spare_trial_move); then echo "spare_trial passed a moved spare"; exit 1; fi
+	@grep -q "1 moved, added or changed; 0 routing violations; 0 antenna nets" $(BANK_BUILD)/logs/spare_trial_move.log || \
+		{ echo "spare_trial failed, but not on the moved spare alone"; exit 1; }
+	$(call bank_trial_gds,$(BANK_TRIAL)_move)
+	@set -o pipefail; if $(BANK_TRIAL_XOR) $(BANK_TRIAL)_move/l2p_bank_trial.gds 2>&1 | \
+		tee $(BANK_BUILD)/logs/spare_trial_move_xor.log; then echo "gds_xor passed a moved spare"; exit 1; fi
+	@grep -q "^FAIL  base layer Activ.drawing 1/0" $(BANK_BUILD)/logs/spare_trial_move_xor.log && \
+		! grep "^FAIL" $(BANK_BUILD)/logs/spare_trial_move_xor.log | grep -qv "^FAIL  base layer " || \
+		{ echo "gds_xor failed, but not on the base layers"; exit 1; }
+	set -o pipefail; $(BANK_TRIAL_LEF) $(BANK_TRIAL)_move/l2p_bank_trial.lef 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_move_lef.log
+	@echo "spare_trial and gds_xor failed on the moved spare, as they must"
+
+bank-spare-trial-bad-pin: $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/abstract/l2p_bank.lef $(BANK_TRIAL)_pin/klayout.lyt
+	@mkdir -p $(BANK_BUILD)/logs
+	set -o pipefail; $(call bank_trial,pin,spare_trial_pin)
+	$(call bank_trial_gds,$(BANK_TRIAL)_pin)
+	set -o pipefail; $(BANK_TRIAL_XOR) $(BANK_TRIAL)_pin/l2p_bank_trial.gds 2>&1 | tee $(BANK_BUILD)/logs/spare_trial_pin_xor.log
+	@set -o pipefail; if $(BANK_TRIAL_LEF) $(BANK_TRIAL)_pin/l2p_bank_trial.lef 2>&1 | \
+		tee $(BANK_BUILD)/logs/spare_trial_pin_lef.log; then echo "lef_compare passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL  pin cmd_credit: " $(BANK_BUILD)/logs/spare_trial_pin_lef.log && \
+		! grep "^FAIL" $(BANK_BUILD)/logs/spare_trial_pin_lef.log | grep -qv "^FAIL  pin cmd_credit: \|^FAIL  pin shapes: 336 of 337 " || \
+		{ echo "lef_compare failed, but not on the moved pin alone"; exit 1; }
+	@echo "lef_compare failed on the moved pin, as it must"
 
 # floorplan and scan targets
 BANK_CHECK_ODB ?= $(BANK_BUILD)/3_spares.odb
+
+# The same check on the routed partition
+# Spares may have moved in legalization, and hold repair may have put delay cells on a spare flop's scan link.
+.PHONY: check-floorplan-routed check-floorplan-routed-bad
+check-floorplan-routed: $(BANK_BUILD)/6_final.odb
+	scripts/check_floorplan --odb $(BANK_BUILD)/6_final.odb --start-odb $(BANK_BUILD)/2_1_floorplan.odb \
+		--targets $(BANK_FLOW)/targets.toml --settings $(BANK_FLOW)/settings.tcl
+
+check-floorplan-routed-bad: $(BANK_BUILD)/6_final.odb
+	@mkdir -p $(BANK_BUILD)/checks $(BANK_BUILD)/logs
+	openroad -python -no_splash -exit tests/cases/spare_flop_drives_logic.py $(BANK_BUILD)/6_final.odb \
+		$(BANK_BUILD)/checks/spare_flop_drives_logic.odb spare_band0_flop_0
+	@set -o pipefail; if scripts/check_floorplan --odb $(BANK_BUILD)/checks/spare_flop_drives_logic.odb \
+		--start-odb $(BANK_BUILD)/2_1_floorplan.odb --targets $(BANK_FLOW)/targets.toml \
+		--settings $(BANK_FLOW)/settings.tcl 2>&1 | tee $(BANK_BUILD)/logs/check_floorplan_routed_bad.log; then \
+		echo "check_floorplan passed a spare flop that drives logic"; exit 1; \
+	fi
+	@grep -q "^FAIL  spare ties of band: .*spare_band0_flop_0/Q drives a load" $(BANK_BUILD)/logs/check_floorplan_routed_bad.log || \
+		{ echo "check_floorplan failed, but not on the spare flop's load"; exit 1; }
+	@echo "check_floorplan failed on the spare flop's load, as it must"
 
 check-floorplan: $(BANK_CHECK_ODB)
 	scripts/check_floorplan --odb $(BANK_CHECK_ODB) --start-odb $(BANK_BUILD)/2_1_floorplan.odb \

@@ -10,7 +10,12 @@ read_wire_parasitics
 set_signal_layers
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set trial_dir $build_dir/spare_trial
+
+# Pick the fault, if any, and a folder of its own
+# move shifts one spare by its width after routing, pin shifts one partition pin along the edge.
+set fault [expr {[info exists ::env(SPARE_TRIAL_FAULT)] ? $::env(SPARE_TRIAL_FAULT) : ""}]
+if {$fault ni {"" move pin}} { error "spare_trial: unknown fault $fault" }
+set trial_dir $build_dir/spare_trial[expr {$fault eq "" ? "" : "_$fault"}]
 file mkdir $trial_dir
 
 # Note every instance, its cell, place and orientation
@@ -110,13 +115,21 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $trial_dir/congestion.rpt
 detailed_route -output_drc $trial_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
-# Move one spare by a site where the trial is asked to show its check failing
-if {[info exists ::env(SPARE_TRIAL_FAULT)] && $::env(SPARE_TRIAL_FAULT) eq "move"} {
+# Apply the fault that the trial is asked to show failing
+if {$fault eq "move"} {
     lassign [$spare(inv) getLocation] x y
     $spare(inv) setLocation [expr {$x + [[$spare(inv) getMaster] getWidth]}] $y
 }
+if {$fault eq "pin"} {
+    set box [[lindex [[$block findBTerm cmd_credit] getBPins] 0] getBBox]
+    set width [ord::dbu_to_microns [$box dx]]
+    set height [ord::dbu_to_microns [$box dy]]
+    place_pin -pin_name cmd_credit -layer Metal3 -pin_size [list $width $height] \
+        -location [list [expr {[ord::dbu_to_microns [$box xMin]] + $width / 2}] \
+            [expr {[ord::dbu_to_microns [$box yMin]] + $height / 2 + 2.0}]]
+}
 
-# Compare the base layers
+# Compare the placement
 set after [placement_of $block]
 set changed 0
 dict for {name place} $before {
@@ -134,9 +147,12 @@ if {[file exists $trial_dir/drc.rpt]} {
 }
 set antennas [check_antennas -report_file $trial_dir/antennas.rpt]
 
-# Write the changed netlist for the scan shift simulation
-# The database itself is not kept.
+# Write the changed netlist, layout and abstract
+# They are written before the verdict, so that a failed trial can still be
+# compared with the frozen layout. The database itself is not kept.
 write_verilog $trial_dir/l2p_bank_trial.v -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+write_def $trial_dir/l2p_bank_trial.def
+write_abstract_lef -bloat_occupied_layers $trial_dir/l2p_bank_trial.lef
 puts "spare_trial: [dict size $before] instances, $changed moved, added or changed; $drc routing violations; $antennas antenna nets"
 if {$changed || $drc || $antennas} { error "spare_trial: the change is not metal-only and clean" }
-puts "spare_trial: PASS, wrote $trial_dir/l2p_bank_trial.v"
+puts "spare_trial: PASS, wrote the netlist, DEF and abstract to $trial_dir"
