@@ -219,13 +219,13 @@ review of the spare-cell plan, made with the requirements and the plan only. Ben
    * - P6
      - The reach is the Manhattan distance from a cell to the nearest spare, but a fix inserted into an existing net runs to the spare and back. That adds up to 2 x 341.6 = 683 um of wire in the bank and 2 x 458.4 = 917 um at the top, and the plan gives no slack that this must fit, although the bank's forwarding loop must close in one cycle. The farthest registers at the top lie in the 60 um west of the park SRAM column, which blocks Metal1 to Metal4 over 1,688.96 um of the 1,712.34 um core height. Their fix nets cross it on Metal5, where the column placed 20 um from the partitions overflowed 8 times, or go round through the 120 um gap, so the Manhattan figure understates the route
      - medium
-     - Derive each level's reach from a delay. Give the routed slack of the tightest paths a fix can touch (the forwarding loop in the bank, the fill and router paths at the top) and the delay of twice the reach of Metal2 to Metal4 wire driven by a ``sg13g2_nand2_1`` and by a ``sg13g2_buf_8``. Measure the reach west of the SRAM column along a route that crosses it, or place groups in the about 40 um of rows left there beside the halo
-     - plan, section Placement (measured reach). Timing is open
+     - Answered with data. The plan now gives the delay through a spare with twice the reach of wire and one load at the slow corner, from ``scripts/spare_reach_delay.tcl``: 1.52 ns for a ``sg13g2_nand2_1`` over 700 um and 2.05 ns over 1,000 um, 0.47 and 0.62 ns for a ``sg13g2_buf_8``. It sets these against the routed slack of each register family from ``scripts/endpoint_slack.tcl`` on the release 1.1 build. 100 of the partition's 113 families and 114 of the top's 244 have the slack that a weak gate needs over the full reach. The others, led by the partition's command queue entries (+0.672 ns) and the top's miss notice match (+0.569 ns), take a fix from a nearer group or drive the return wire from the group's ``sg13g2_buf_8``, which fits every family but two at the top. Those two need a group within about 100 um. The route west of the park SRAM column is not measured along its path, and the reach stays a Manhattan figure
+     - plan, sections Placement and Timing of a fix
    * - P7
      - The logic spares are ``dont_touch``, and every spare is legalized among the globally placed logic before repair, the clock tree and detailed placement. The plan does not say what holds the spares in place through those steps, what keeps the spare flops, which are not ``dont_touch`` and drive nothing, from being resized or removed after the clock tree, or at which stage the reach of 341.6 um and 310.9 to 458.4 um and the keep-out check were measured. If they come from the insertion stage, the routed database that a fix starts from is unchecked
      - low
-     - Partly answered. The spare flops now drive the next flop of their chain, so no repair removes them as unloaded. The reach and keep-outs are measured at the insertion stage, later legalization may still move a spare by a few sites, and the routed database is not checked again
-     - plan, section Placement. The routed check is open
+     - Answered. The spare flops drive the next flop of their chain, so no repair removes them as unloaded. The floorplan check now also runs on each level's routed database (``make check-floorplan-routed`` and ``make check-floorplan-engine-routed``), where a spare flop may reach its next chain flop through the delay cells of hold repair. On the release 1.1 build the partition passes 60 of 60 items with a reach of 345.5 um (341.6 um at insertion), and the top 91 of 91 with 290.2 to 473.5 um, as at insertion. A spare flop that drives logic fails the routed check
+     - plan, section Placement; ``make check-floorplan-routed``, ``make check-floorplan-engine-routed`` and their ``-bad`` runs
    * - P8
      - The recipe says that no base layer changes but names neither the layers that may change nor a check that proves it. An ordinary reroute breaks it in three ways: antenna repair by diode insertion places cells, a refill of filler cells moves the base layers, and a legalization moves spares. The metal fill over rerouted nets must be redone, and new nets of up to 683 um in the bank are antenna cases. The recipe moves only spare inputs off their ties, and does not say how an existing sink is moved onto a spare output, or that a partition change must keep its pins, abstract and published insertion delay so that the top is unchanged
      - medium

@@ -1080,13 +1080,91 @@ western partitions and the park SRAM column, which takes no spares.
 
    * - Level
      - Reach
-     - Measured
+     - Measured at insertion
+     - Measured on the routed database
    * - ``l2p_bank``
      - 350 um
      - 341.6 um
+     - 345.5 um
    * - ``l2p_engine``, every unit
      - 500 um
-     - 310.9 to 458.4 um
+     - 290.2 to 473.5 um
+     - 290.2 to 473.5 um
+
+The same check runs on each level's routed database (``make
+check-floorplan-routed`` and ``make check-floorplan-engine-routed``), because
+legalization after insertion may move a spare by a few sites and hold repair
+may put delay cells on a spare flop's scan link. There a spare flop's ``Q``
+may reach the next flop's ``SCD`` through buffers and delay cells, and
+nothing else. Figures of the release 1.1 build.
+
+Timing of a fix
+~~~~~~~~~~~~~~~
+
+A fix that puts a spare into an existing net runs the net out to the spare and
+back, so it adds up to twice the reach of wire. The table gives the delay
+through a spare with that wire and one load at the slow corner, from
+``scripts/spare_reach_delay.tcl`` (OpenSTA, the kit's mean signal wire with
+the flow's slow-corner capacitance). It puts the whole round trip on the
+spare's output, which bounds every fix whose net is driven at least as
+strongly as by the spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare driving the wire
+     - 0 um
+     - 200 um
+     - 700 um (twice the partition's reach)
+     - 1,000 um (twice the top's reach)
+   * - ``sg13g2_nand2_1``
+     - 0.20 ns
+     - 0.62 ns
+     - 1.52 ns
+     - 2.05 ns
+   * - ``sg13g2_inv_1``
+     - 0.18 ns
+     - 0.51 ns
+     - 1.14 ns
+     - 1.53 ns
+   * - ``sg13g2_buf_2``
+     - 0.26 ns
+     - 0.41 ns
+     - 0.78 ns
+     - 1.01 ns
+   * - ``sg13g2_buf_8``
+     - 0.25 ns
+     - 0.30 ns
+     - 0.47 ns
+     - 0.62 ns
+
+The slack that a fix may spend is that of the register it feeds. On the
+routed databases of the release 1.1 build, ``scripts/endpoint_slack.tcl``
+gives the worst setup slack of each register family (a register's name without
+its bit index) at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Families
+     - With a weak gate's slack over the full reach
+     - Tightest families
+   * - ``l2p_bank``
+     - 113
+     - 100 (1.52 ns)
+     - command queue entries +0.672 ns, merge row +0.703 ns, compare rows +0.816 ns
+   * - ``l2p_engine``
+     - 244
+     - 114 (2.05 ns)
+     - miss notice match +0.569 ns, response merge port data +0.619 ns and arbiter +0.621 ns, fill data +0.759 ns, router command +0.772 ns
+
+A fix into a family with less slack takes a group near enough for the weak
+gate's delay to fit, or drives its return wire from the group's
+``sg13g2_buf_8``, which costs 0.47 ns over the partition's reach and 0.62 ns
+over the top's. That serves every family but two at the top (miss notice
+match and response merge port data), where a fix needs a group within about
+100 um. The fix's own sign-off times the result.
 
 Names and ties
 ~~~~~~~~~~~~~~
@@ -1184,6 +1262,20 @@ every logic spare, and joins the flop's ``D`` to the same net, then routes the
 changed nets. It checks that no instance moved, was added or changed, that the
 router and the antenna check report nothing, and the scan shift simulation of
 the changed netlist shifts every chain unchanged.
+
+The trial also streams its changed layout as the partition's GDS is streamed
+and compares it with the frozen GDS layer by layer, both flattened through the
+standard cells and SRAM macros. Metal1 to TopMetal2 and their vias may differ,
+and the report gives their changed polygons and areas. Every other layer is a
+base layer and must match exactly (Activ, GatPoly, Cont, pSD, NWell and five
+more that the cells draw). The trial writes the abstract of the changed
+database as the partition's abstract is written, and its size, pins and
+obstructions must match the frozen abstract exactly. The obstructions are one
+rectangle per layer over almost the whole outline, so a new wire inside the
+partition does not change them. ``make bank-spare-trial-bad`` shows each
+comparison failing once. A spare moved by its own width fails the placement
+check and the XOR on five base layers, and a partition pin moved by 2 um fails
+the abstract comparison alone.
 
 Estimates and what replaces them
 --------------------------------

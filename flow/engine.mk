@@ -110,6 +110,26 @@ check-floorplan-engine-bad: $(ENGINE_CHECK_ODB)
 		{ echo "check_floorplan failed, but not on u_bank0's orientation"; exit 1; }
 	@echo "check_floorplan failed on u_bank0's orientation, as it must"
 
+# The same check on the routed top
+# Spares may have moved in legalization, and hold repair may have put delay cells on a spare flop's scan link.
+.PHONY: check-floorplan-engine-routed check-floorplan-engine-routed-bad
+check-floorplan-engine-routed: $(ENGINE_BUILD)/6_final.odb
+	scripts/check_floorplan --odb $(ENGINE_BUILD)/6_final.odb --start-odb $(ENGINE_BUILD)/floorplan.odb \
+		--targets $(ENGINE_FLOW)/targets.toml --settings $(ENGINE_FLOW)/settings.tcl
+
+check-floorplan-engine-routed-bad: $(ENGINE_BUILD)/6_final.odb
+	@mkdir -p $(ENGINE_BUILD)/checks $(ENGINE_BUILD)/logs
+	openroad -python -no_splash -exit tests/cases/spare_flop_drives_logic.py $(ENGINE_BUILD)/6_final.odb \
+		$(ENGINE_BUILD)/checks/spare_flop_drives_logic.odb spare_router0_flop_0
+	@set -o pipefail; if scripts/check_floorplan --odb $(ENGINE_BUILD)/checks/spare_flop_drives_logic.odb \
+		--start-odb $(ENGINE_BUILD)/floorplan.odb --targets $(ENGINE_FLOW)/targets.toml \
+		--settings $(ENGINE_FLOW)/settings.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/check_floorplan_routed_bad.log; then \
+		echo "check_floorplan passed a spare flop that drives logic"; exit 1; \
+	fi
+	@grep -q "^FAIL  spare ties of router: .*spare_router0_flop_0/Q drives a load" $(ENGINE_BUILD)/logs/check_floorplan_routed_bad.log || \
+		{ echo "check_floorplan failed, but not on the spare flop's load"; exit 1; }
+	@echo "check_floorplan failed on the spare flop's load, as it must"
+
 # placement picture with the trial global route's overflow
 .PHONY: engine-picture
 

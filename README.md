@@ -191,7 +191,8 @@ rumur for the protocol models.
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
 | `make antenna-strict` | The stricter antenna check on the top's GDS with the partitions in it and on the partition's GDS alone (about 25 minutes). |
-| `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition, and the scan shift simulation of the changed netlist. |
+| `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition: the layer XOR of its layout against the frozen GDS, the comparison of its abstract, and the scan shift simulation of the changed netlist. `make bank-spare-trial-bad` shows a moved spare and a moved pin failing. |
+| `make check-floorplan-routed`, `make check-floorplan-engine-routed` | The floorplan check, spares included, on each level's routed database. |
 | `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks (the stricter antenna check and the spare trial among them), side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
 
 `build/` holds every result and is never committed.
