@@ -27,8 +27,9 @@ endef
 
 # List a level's files with the commit and the run that made each
 # Each group is a stage and its files, for example bank-final:l2p_bank.gds+l2p_bank.v
+# The sign-off record under runs/ is left out of the tree's state, because a --record run rewrites it.
 define views_manifest
-	@commit=$$(git rev-parse --short HEAD); tree=$$(test -z "$$(git status --porcelain)" && echo clean || echo dirty); \
+	@commit=$$(git rev-parse --short HEAD); tree=$$(test -z "$$(git status --porcelain -- . ':!runs')" && echo clean || echo dirty); \
 	cd $(1) && for group in $(3); do \
 		for file in $$(echo $${group#*:} | tr + ' '); do \
 			test $$file = MANIFEST && continue; \
