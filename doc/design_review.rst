@@ -109,8 +109,8 @@ review of the spare-cell plan, made with the requirements and the plan only. Ben
    * - R19
      - The western clock pins, at the middle of the band, face the SRAM column, so the western branches end in about 159 um of wire over the SRAM and its halos with no buffer, while the eastern pins face open spine rows. A western pin then sees a slower slew than the ``sg13g2_buf_4`` with which the partition's insertion was measured, which puts the 0.1 ns match between the flat clock report and the published figure at risk. The previous top already had the western branches 0.13 to 0.17 ns late, above the 0.1 ns budget line for skew between the four partition clock pins
      - medium
-     - Measured. The western clock pins arrive 0.14 to 0.20 ns before the eastern ones at the slow corner, above the 0.1 ns budget line, which the plan states. Each partition's flops sit 1.538 ns behind its pin against the published 1.486 ns (0.667 against 0.653 ns fast), within the 0.1 ns allowed, and the skew over all flops is 0.466 ns against 0.7 ns
-     - flat timing in run ``l2p_engine routing at the 52% partition``
+     - Measured, then mended. In release 1.0 the western clock pins arrived 0.14 to 0.20 ns before the eastern ones at the slow corner, above the 0.1 ns budget line. The top's tree now branches midway between the partition clock pins, and in the release 1.1 build the four pins arrive at 2.057 to 2.102 ns (within 0.045 ns) at the slow corner. Each partition's flops sit 1.543 ns behind its pin against the published 1.494 ns (0.671 against 0.658 ns fast), within the 0.1 ns allowed, and the skew over all flops is 0.343 ns against 0.7 ns
+     - flat timing in run ``l2p_engine routing at the 52% partition`` and in record ``release 1.1 build``
    * - R20
      - Several measured figures predate the new layout or are not tied to it. The flat insertion of 3.868 ns, the 0.438 ns skew and the 0.19% top IR drop come from the 1,092 um spine, and the 1,778 signals on 3,088 tracks from the 860 um spine. The plan does not say whether the partition's 1.471 ns, its 0.306 ns spread and its 0.048% IR drop were measured on the re-laid partition, whose tree and grid are new. The reason given for the 1,778 count (spine logic on both sides of the SRAM column) no longer applies to a column against the western partitions
      - medium

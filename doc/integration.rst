@@ -8,16 +8,15 @@ it, four instances of the hardened partition ``l2p_bank`` sit in two columns
 either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
-The views come from the release 1.0 build (commit 512ca3a, record `release
-1.0 build`). That build repeats run `l2p_bank floorplan at 52%` for the
-partition and run `l2p_engine routing at the 52% partition` for the top to
-the last digit, so figures named by those runs hold for the views. The
-partition sign-off and the top sign-off both end SIGNOFF PASS, with and
-without the release bars.
+The views come from the release 1.1 build (commit a08ed31, record `release
+1.1 build`), which ``make signoff`` made in a fresh clone of that commit. The
+partition sign-off ends SIGNOFF PASS, with and without the release bars, and
+the top sign-off ends SIGNOFF PASS too (its run with the release bars was
+still running when this was written).
 Flat timing of both levels from their final netlists and extracted parasitics
-meets setup by 0.557 ns and hold by 0.073 ns at the slow corner and 0.015 ns
+meets setup by 0.411 ns and hold by 0.050 ns at the slow corner and 0.055 ns
 at the fast corner. The README lists whatever is still open. Figures below
-name the run that made them.
+are from that build unless they name another run.
 
 Views
 -----
@@ -39,16 +38,16 @@ of both builds against the checkout and stops if one differs.
      - Made by
    * - ``l2p_engine/l2p_engine.gds``
      - Layout of the top, with the four partitions and all SRAMs merged
-     - run `l2p_engine routing at the 52% partition`
+     - the top's final stage
    * - ``l2p_engine/l2p_engine.lef``
      - Abstract of the top, every layer that the top uses blocked
      - ``make views`` from the top's final database
    * - ``l2p_engine/l2p_engine.v``
      - Final netlist of the top, instantiating ``l2p_bank`` four times
-     - run `l2p_engine routing at the 52% partition`
+     - the top's final stage
    * - ``l2p_engine/l2p_engine_{slow,typ,fast}.spef``
      - Extracted parasitics of the top's own nets
-     - run `l2p_engine routing at the 52% partition`
+     - ``make views`` from the top's final database
    * - ``l2p_engine/l2p_engine_{func,shift}_{slow,typ,fast}.sdc``
      - Constraints of the function and scan shift modes at one corner, with
        the port budgets as numbers (section Budgets in the hand-off constraints)
@@ -60,17 +59,17 @@ of both builds against the checkout and stops if one differs.
      - same
    * - ``l2p_bank/l2p_bank.gds``
      - Layout of the partition
-     - run `l2p_bank floorplan at 52%`
+     - the partition's final stage
    * - ``l2p_bank/l2p_bank.lef``
      - Abstract of the partition, written at the slow corner
-     - run `l2p_bank floorplan at 52%`
+     - the partition's abstract stage
    * - ``l2p_bank/l2p_bank_{slow,typ,fast}.lib``
      - Timing views of the partition, one corner a session, without a driver
        on ``clk``
-     - run `l2p_bank floorplan at 52%`
+     - the partition's abstract stage
    * - ``l2p_bank/abstract_{slow,typ,fast}.log``
      - The published insertion delay of each corner
-     - run `l2p_bank floorplan at 52%`
+     - the partition's abstract stage
    * - ``l2p_bank/l2p_bank_budgets.txt``
      - Pin budgets and published clock latency, written by
        ``scripts/bank_budgets`` from the sign-off configuration, the logs and
@@ -78,7 +77,7 @@ of both builds against the checkout and stops if one differs.
      - ``make views``
    * - ``l2p_bank/l2p_bank.v``, ``l2p_bank/l2p_bank_{slow,typ,fast}.spef``
      - Final netlist and extracted parasitics of the partition
-     - run `l2p_bank floorplan at 52%`
+     - the partition's final stage
    * - ``l2p_bank/l2p_bank_{func,shift}_{slow,typ,fast}.sdc``
      - Constraints the partition was closed to, at one corner, with the pin
        budgets as numbers
@@ -113,28 +112,32 @@ figure here rests on a typical-only SRAM view.
 Outline and layers
 ------------------
 
-The block is 3,311.04 x 1,735.02 um (run `l2p_engine routing at the 52%
-partition`). The host and relocation ports are on the south edge of the
-spine, between x = 1,000 and 2,311 um, and the back-end ports on its north
-edge, between x = 1,319 and 2,146 um. ``clk`` is on the south edge at
-x = 14.88 um, on Metal4, and every other signal pin is on Metal2. The block
-routes signals on Metal1 to TopMetal1 and its supply straps on TopMetal1 and
-TopMetal2, so it uses every routing layer. Route chip-level signals around it.
+The block is 3,311.04 x 1,735.02 um. The host and relocation ports are on
+the south edge of the spine, between x = 1,000 and 2,311 um, and the back-end
+ports on its north edge, between x = 1,319 and 2,146 um. ``clk`` is on the
+south edge at x = 14.88 um, on Metal4, and every other signal pin is on
+Metal2. The block routes signals on Metal1 to TopMetal1 and its supply straps
+on TopMetal1 and TopMetal2, so it uses every routing layer. Route chip-level
+signals around it.
 
-Each partition is 984.96 x 801.36 um (run `l2p_bank floorplan at 52%`),
-routes signals on Metal1 to Metal5, has its grid on Metal5 and TopMetal1 and
-its pins on the edge that faces the spine, with ``clk`` at the middle of that
-edge on Metal5. The western instances (``u_bank0`` in the south, ``u_bank2``
-in the north) are mirrored.
+Each partition is 984.96 x 801.36 um, routes signals on Metal1 to Metal5,
+has its grid on Metal5 and TopMetal1 and its pins on the edge that faces the
+spine, with ``clk`` at the middle of that edge on Metal5. The western
+instances (``u_bank0`` in the south, ``u_bank2`` in the north) are mirrored.
 
 The layout passes the kit's DRC and antenna rules as sign-off runs them. A
 stricter reading of the antenna rules, which credits a diode or driver only
-on layers that already join it (``make antenna-strict``), flags six SRAM
-address inputs of release 1.0, three in each partition and three in the upper
-park SRAM, with cumulative ratios of 213.6 to 255.5 against 200. If your
-chip-level antenna check reads the rules that way, expect these nets, which
-are listed in record `release 1.0 build`. From release 1.1 on, each level's
-flow mends what the stricter check flags with a diode beside the input.
+on layers that already join it (``make antenna-strict``), flagged six SRAM
+address inputs of release 1.0 with cumulative ratios of 213.6 to 255.5 against
+200. From release 1.1 on, each level's flow runs that check on its routed
+layout and places a diode beside every input that it flags. In the release
+1.1 build the partition's stage placed three diodes, at address inputs of its
+tag and data SRAMs, and the top's stage placed 11, nine at inputs of the park
+SRAMs and two at inputs of standard cells. The check then passed at both
+levels. If your chip-level antenna check reads the rules that way, it will
+find no gate of the block over 200, because ``make antenna-strict`` on the
+final layouts of the top and the partition of that build passes with no
+finding.
 
 The partition's LEF states its antenna areas: ``ANTENNAGATEAREA`` on each
 input, the gates that the pin reaches, and ``ANTENNADIFFAREA`` on each output
@@ -153,14 +156,15 @@ and balanced, so you treat the block as one sink whose insertion delay is
 given below. Its timing assumes that ``clk``, like every other input, is
 driven by a ``sg13g2_buf_4``.
 
-The tree has these parts. A trunk of 10 ``sg13g2_buf_16`` runs east along
-the south edge and north up the spine to the branch point. Four branches of
-four ``sg13g2_buf_8`` reach the partition clock pins. The spine's flops hang
-on their own tree, delayed at its root to meet the partitions' sinks, and the
-two park SRAMs take a leaf branch of their own that is set early for their
-input hold. Inside each partition, a free tree clocks the pin registers and
-queue and a second tree behind the clock gate ``u_clock_gate/u_cell`` clocks
-the rest and the three SRAMs.
+The tree has these parts. A trunk of 12 ``sg13g2_buf_16`` runs east along
+the south edge and north up the spine to the branch point, which lies midway
+between the four partition clock pins. Four branches of four ``sg13g2_buf_8``
+reach the partition clock pins. The spine's flops hang on their own tree,
+delayed at its root to meet the partitions' sinks, and the two park SRAMs
+take a leaf branch of their own that is set early for their input hold.
+Inside each partition, a free tree clocks the pin registers and queue and a
+second tree behind the clock gate ``u_clock_gate/u_cell`` clocks the rest and
+the three SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -169,39 +173,38 @@ the rest and the three SRAMs.
      - Slow
      - Fast
    * - End of the trunk, at the branch point
-     - 1.191
-     - 0.511
+     - 1.438
+     - 0.626
    * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 1.778, 1.917, 1.769, 1.966
-     - 0.751, 0.801, 0.751, 0.819
+     - 2.099, 2.057, 2.090, 2.102
+     - 0.889, 0.876, 0.890, 0.893
    * - Skew between the four partition clock pins
-     - 0.198
-     - 0.068
-   * - Spine flops, 7,761 (skew)
-     - 3.127 to 3.313 (0.186)
-     - 1.346 to 1.449 (0.103)
+     - 0.045
+     - 0.017
+   * - Spine flops, 7,823 (skew)
+     - 3.390 to 3.641 (0.251)
+     - 1.473 to 1.626 (0.153)
    * - Park SRAM clock pins
-     - 3.034, 3.038
-     - 1.277, 1.280
-   * - Every flop of both levels, 15,037
-     - 3.127 to 3.593, mean 3.321
-     - 1.339 to 1.542, mean 1.427
+     - 3.308, 3.318
+     - 1.387, 1.395
+   * - Every flop of both levels, 15,147
+     - 3.390 to 3.734, mean 3.580
+     - 1.470 to 1.626, mean 1.547
    * - Skew over every flop of both levels (limit 0.7 at the slow corner)
-     - 0.466
-     - 0.203
+     - 0.343
+     - 0.156
    * - Every SRAM clock pin of both levels, 14
-     - 3.034 to 3.405
-     - 1.277 to 1.446
+     - 3.308 to 3.545
+     - 1.387 to 1.524
 
 These are flat figures with the extracted parasitics of both levels, from
-``make engine-flat`` (``scripts/flat_timing``) on the final netlists of run
-`l2p_engine routing at the 52% partition` and the partition of run `l2p_bank
-floorplan at 52%`. The insertion limit is 5.1 ns at the slow corner. The
-western partitions' clock pins arrive 0.14 to 0.20 ns before the eastern
-ones, and that spread is most of the skew over all flops.
+``scripts/flat_timing`` on the final netlists of both levels. The insertion
+limit is 5.1 ns at the slow corner. The four partition clock pins arrive
+within 0.045 ns of each other at the slow corner, so most of the skew over all
+flops is now the spread of the flops inside each partition, 0.253 ns.
 
 The partition publishes one insertion delay, from its ``clk`` pin to the mean
-of its 1,819 flops, the same for all four instances because the mirrored
+of its 1,831 flops, the same for all four instances because the mirrored
 instances keep the same tree. It is written in the partition's abstract logs,
 and its Liberty gives the earliest and the latest sink as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``.
@@ -214,28 +217,28 @@ and its Liberty gives the earliest and the latest sink as
      - Typical
      - Fast
    * - Published, mean over the flops
-     - 1.486
-     - 0.955
-     - 0.653
+     - 1.494
+     - 0.961
+     - 0.658
    * - Flops, earliest to latest (skew)
-     - 1.321 to 1.571 (0.250)
-     - 0.849 to 1.014 (0.165)
-     - 0.575 to 0.710 (0.135)
+     - 1.330 to 1.579 (0.250)
+     - 0.856 to 1.021 (0.165)
+     - 0.580 to 0.716 (0.135)
    * - SRAM clock pins
-     - 1.356 to 1.387
-     - 0.873 to 0.892
-     - 0.601 to 0.614
+     - 1.360 to 1.394
+     - 0.876 to 0.898
+     - 0.604 to 0.618
    * - Measured flat, in each of the four instances (tolerance 0.1)
-     - 1.537 to 1.538
+     - 1.543 to 1.544
      - not timed
-     - 0.667
+     - 0.671
 
-The published figures are from the abstract logs of run `l2p_bank floorplan
-at 52%`, and the flat ones from ``make engine-flat`` on run `l2p_engine routing
-at the 52% partition`. The flat mean lies 0.052 ns above the published one at
-the slow corner and 0.014 ns above it at the fast corner. The published
-figures are taken without a driver on the partition's ``clk`` pin, and the
-flat figures count from the pin as the top's branch drives it.
+The published figures are from the partition's abstract logs, and the flat
+ones from ``scripts/flat_timing``. The flat mean lies 0.049 to 0.050 ns above
+the published one at the slow corner and 0.013 ns above it at the fast
+corner. The published figures are taken without a driver on the partition's
+``clk`` pin, and the flat figures count from the pin as the top's branch
+drives it.
 
 Reset
 -----
@@ -302,7 +305,7 @@ set of budgets holds for all four instances (``l2p_bank_budgets.txt``):
 The partition was closed to these budgets with a ``sg13g2_buf_4`` on each
 input and 20 fF on each output. Across the boundary, flat timing measures
 these worst hold slacks, register to register, in the function mode
-(``make engine-flat`` on run `l2p_engine routing at the 52% partition`):
+(``scripts/flat_timing``):
 
 .. list-table::
    :header-rows: 1
@@ -311,16 +314,16 @@ these worst hold slacks, register to register, in the function mode
      - Slow
      - Fast
    * - Top to partition
-     - +0.907 ns (``u_bank1``)
-     - +0.300 ns (``u_bank1``)
+     - +1.084 ns (``u_bank1``)
+     - +0.348 ns (``u_bank1``)
    * - Partition to top
-     - +0.939 ns (``u_bank0``)
-     - +0.279 ns (``u_bank0``)
+     - +0.766 ns (``u_bank1``)
+     - +0.224 ns (``u_bank1``)
 
-Hold repair added 687 cells to the partition, 5.2% of its standard-cell area,
-and 470 to the top, 0.8% of the top's own. Over both levels, with the four
-instances counted, they take 2.8% of the cell area against the specification's
-10% (the same run).
+Hold repair added 730 cells to the partition, 5.5% of its standard-cell area,
+and 494 to the top, 0.8% of the top's own. Over both levels, with the four
+instances counted, they take 2.9% of the cell area against the specification's
+10% (the same flat timing run).
 
 Budgets in the hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,37 +360,36 @@ above its published insertion, which is taken from the pin without a driver.
      - Resolved, function mode
    * - ``l2p_bank``, slow
      - 1.694 ns
-     - 1.604 / 1.773 ns
-     - inputs ``-max`` 5.773, outputs ``-max`` 2.227 ns
+     - 1.607 / 1.777 ns
+     - inputs ``-max`` 5.777, outputs ``-max`` 2.223 ns
    * - ``l2p_bank``, typical
      - 1.075 ns
      - 1.021 / 1.128 ns
      - inputs ``-max`` 5.128, outputs ``-max`` 2.872 ns
    * - ``l2p_bank``, fast
      - 0.717 ns
-     - 0.681 / 0.752 ns
-     - inputs ``-max`` 4.752, outputs ``-max`` 3.248 ns
+     - 0.681 / 0.753 ns
+     - inputs ``-max`` 4.753, outputs ``-max`` 3.247 ns
 
-These figures are from ``make views`` on the build of commit bf7642b, which
-repeats the release 1.0 build. Each file then goes through a second session
-that times it against the committed constraints, and ``make views`` stops if
-the worst setup or hold slack of any mode and corner, or the slack at any
-endpoint of a port path, differs by more than 0.1 ps. For the partition, all
-18 checks passed, with 673 endpoints of port paths in each mode and corner
-and no difference above 0.05 ps (``l2p_bank/views_sdc.log``). On a routed
-top of the release 1.1 flow (record ``l2p_engine clock balance and port
-hold``), ``scripts/views_sdc`` passed its 18 checks too, with 1,333 endpoints
-of port paths in each. There the function mode's budgets count from a
-register that the clock reaches at 3.380 / 3.736 ns (early / late) at the
-slow corner and 1.469 / 1.624 ns at the fast corner, so a ``host_`` input's
-4.2 ns budget becomes an input delay of 7.936 ns at the slow corner.
+These figures are from ``make views`` in the release 1.1 build. Each file
+then goes through a second session that times it against the committed
+constraints, and ``make views`` stops if the worst setup or hold slack of any
+mode and corner, or the slack at any endpoint of a port path, differs by more
+than 0.1 ps. For the partition, all 18 checks passed, with 673 endpoints of
+port paths in each mode and corner and no difference above 0.05 ps
+(``l2p_bank/views_sdc.log``). For the top, all 18 checks passed too, with
+1,333 endpoints of port paths in each and no difference above 0.05 ps
+(``l2p_engine/views_sdc.log``). There the function mode's budgets count from
+a register that the clock reaches at 3.356 / 3.709 ns (early / late) at the
+slow corner and 1.460 / 1.614 ns at the fast corner, so a ``host_`` input's
+4.2 ns budget becomes an input delay of 7.909 ns at the slow corner.
 
 To time a level alone, read its netlist, the SPEF and the resolved SDC of one
 corner, and propagate the clock. To budget your side of a port, read the
 numbers as follows, at the slow corner of the partition. An input delay of
-5.773 ns lets data launched at the clock edge reach the pin up to 5.773 ns
+5.777 ns lets data launched at the clock edge reach the pin up to 5.777 ns
 after that edge enters the driver of ``clk``, which is 4.0 ns after the clock
-reaches the reference register. An output delay of 2.227 ns leaves 4.0 ns
+reaches the reference register. An output delay of 2.223 ns leaves 4.0 ns
 from the pin to a register that the clock reaches at the same time as the
 reference register. Both readings assume that the registers at your end are
 clocked when the block's port registers are, so balance your tree to the
@@ -418,27 +420,27 @@ and tell the block owner.
      - Share
      - VDD
      - VSS
-   * - ``l2p_bank``, partition sign-off of run `l2p_bank floorplan at 52%`
+   * - ``l2p_bank``, partition sign-off
      - 1.0%
      - 0.082%
-     - 0.042%
-   * - ``l2p_engine``, top sign-off of run `l2p_engine routing at the 52% partition`
+     - 0.040%
+   * - ``l2p_engine``, top sign-off
      - 2.0%
-     - 0.146%
-     - 0.123%
+     - 0.139%
+     - 0.127%
    * - Sum of both levels
      - 3.0%
-     - 0.228%
-     - 0.165%
+     - 0.222%
+     - 0.167%
 
 Each level's figure is its own sign-off's analysis, with ideal supplies at
 its supply pins (the partition's TopMetal1 pins, the top's TopMetal2 pin
 shapes at the block edge). ``scripts/clock_report`` adds them and judges the
-sum against 3% per rail, and both rails pass.
+sum against 3% per rail, which passes.
 
-The block draws about 153 mW on the testbench's workload run at the typical
-corner (top sign-off, 152.6 mW). This is an estimate, because each partition
-enters at the 17.0 mW of its own sign-off run and the activity comes from a
+The block draws about 153.4 mW on the testbench's workload run at the
+typical corner (top sign-off). This is an estimate, because each partition
+enters at the 17.1 mW of its own sign-off run and the activity comes from a
 simulation without cell delays, which leaves out glitch power.
 
 Scan
@@ -456,7 +458,7 @@ partition's clock gate, so that the gated flops shift.
      - Flops
    * - 0 to 3, through ``u_bank0``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 455, 455, 455, 454
+     - 458, 458, 458, 457
    * - 4 to 7, through ``u_bank1``
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - same
@@ -468,12 +470,11 @@ partition's clock gate, so that the gated flops shift.
      - same
    * - 16 to 19, the top's own flops
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 1,941, 1,940, 1,940, 1,940
+     - 1,956, 1,956, 1,956, 1,955
 
 The lengths are those that ``scripts/scan_shift_sim`` (``make
-scan-shift-engine``) traced and shifted in the final netlists of runs
-`l2p_engine routing at the 52% partition` and `l2p_bank floorplan at 52%`.
-The longest chain needs 1,941 shift cycles, 77.6 us at 25 MHz.
+scan-shift-engine``) traced and shifted in the final netlists of both levels.
+The longest chain needs 1,956 shift cycles, 78.2 us at 25 MHz.
 
 Back-end port rules
 -------------------

@@ -290,6 +290,14 @@ left to the clock tree and its repair.
      - not run
      - 2 nets on the routed top, the ones its antenna stage mends
      - not recorded
+   * - `release 1.1 build <release_1.1.rst>`_
+     - Both levels with spares, the stricter antenna stage and the balanced clock, from a fresh clone to GDS, sign-off with and without the release bars, own checks
+     - +0.037 / +0.672 (partition, global route / sign-off), -0.074 / +0.569 (top), +0.411 flat
+     - 0
+     - +0.309 / +0.088 (partition), +0.050 / +0.068 (top), flat +0.050 / +0.055
+     - 0
+     - clean (both sign-offs); stricter antenna check clean at both levels
+     - 217,385 (partition), 1,033,575 (top)
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data

@@ -1,29 +1,29 @@
 name,figure,value
 l2p_bank,bench_hit_latency_cycles,10
 l2p_bank,bench_lookups_per_cycle,1.719
-l2p_bank,cell_area_um2,214858
+l2p_bank,cell_area_um2,217385
 l2p_bank,core_area_um2,774241
 l2p_bank,die_area_um2,789308
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,0.096457
+l2p_bank,hold_slack_ns,0.088304
 l2p_bank,period_ns,8.333
-l2p_bank,power_mw,16.9968
-l2p_bank,setup_slack_ns,0.672118
+l2p_bank,power_mw,17.1194
+l2p_bank,setup_slack_ns,0.672019
 l2p_bank,synth_cells,8144
-l2p_bank,timed_endpoints,8475
-l2p_bank,wire_length_um,789118
+l2p_bank,timed_endpoints,8499
+l2p_bank,wire_length_um,795665
 l2p_engine,bench_hit_latency_cycles,10
 l2p_engine,bench_lookups_per_cycle,1.719
-l2p_engine,cell_area_um2,1.02243e+06
+l2p_engine,cell_area_um2,1.03357e+06
 l2p_engine,core_area_um2,5.63511e+06
 l2p_engine,die_area_um2,5.74472e+06
 l2p_engine,excepted_endpoints,0
 l2p_engine,exceptions,2
-l2p_engine,hold_slack_ns,0.028593
+l2p_engine,hold_slack_ns,0.050126
 l2p_engine,period_ns,8.333
-l2p_engine,power_mw,152.586
-l2p_engine,setup_slack_ns,0.556678
+l2p_engine,power_mw,153.385
+l2p_engine,setup_slack_ns,0.569184
 l2p_engine,synth_cells,55023
-l2p_engine,timed_endpoints,32888
-l2p_engine,wire_length_um,4.93983e+06
+l2p_engine,timed_endpoints,33012
+l2p_engine,wire_length_um,5.01559e+06
