@@ -11,8 +11,7 @@ connect, constrain and verify the block at the chip level.
 The views come from the release 1.1 build (commit a08ed31, record `release
 1.1 build`), which ``make signoff`` made in a fresh clone of that commit. The
 partition sign-off ends SIGNOFF PASS, with and without the release bars, and
-the top sign-off ends SIGNOFF PASS too (its run with the release bars was
-still running when this was written).
+the top sign-off ends SIGNOFF PASS too, with and without the release bars.
 Flat timing of both levels from their final netlists and extracted parasitics
 meets setup by 0.411 ns and hold by 0.050 ns at the slow corner and 0.055 ns
 at the fast corner. The README lists whatever is still open. Figures below

@@ -8,32 +8,36 @@ partition's abstract, the balanced top clock and the top's port hold step, on
 the RTL of release 1.0. Steps whose inputs were ready ran side by side, at
 most three at once, with every tool's thread count pinned as in release 1.0.
 
-Every step that had ended when this record was written passed; the top's
-run with the release bars was still running. The release script printed:
+Every step passed, and the whole build took 20,271 s (5 h 38 min; release
+1.0: 3 h 20 min). The release script printed this summary:
 
 .. code-block:: text
 
-   xprop-reset: PASS (10 s)
    l2p_bank build: PASS (2261 s)
+   l2p_bank signoff: PASS (SIGNOFF PASS l2p_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0, 1285 s)
+   l2p_bank release: PASS (SIGNOFF PASS l2p_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults, exit 0, 501 s)
    check-floorplan: PASS (11 s)
    scan-shift-bank: PASS (20 s)
    spare-trial: PASS (1244 s)
-   l2p_bank signoff: PASS (SIGNOFF PASS l2p_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0, 1285 s)
-   l2p_bank release: PASS (SIGNOFF PASS l2p_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults, exit 0, 501 s)
    l2p_engine build: PASS (12634 s)
+   l2p_engine signoff: PASS (SIGNOFF PASS l2p_engine: 30 passed; not applicable: frozen, rebuilt, faults, record, exit 0, 3874 s)
+   l2p_engine release: PASS (SIGNOFF PASS l2p_engine: 31 passed; not applicable: frozen, rebuilt, faults, exit 0, 1481 s)
    check-floorplan-engine: PASS (30 s)
    scan-shift-engine: PASS (171 s)
+   xprop-reset: PASS (10 s)
    flat_timing: PASS (191 s)
+   clock_report: PASS (10 s)
    views: PASS (491 s)
    antenna-strict: PASS (1982 s)
-   l2p_engine signoff: PASS (SIGNOFF PASS l2p_engine: 30 passed; not applicable: frozen, rebuilt, faults, record, exit 0, 3874 s)
-   clock_report: PASS (10 s)
+   total: 20271 s
+   release_build: every step passed
 
 The partition took 38 minutes to build (release 1.0: 14), 16 of them in its
 stricter antenna stage, and the top 3 h 31 min (release 1.0: 2 h 1 min), of
 which 58 minutes were its stricter antenna stage and about 80 minutes the
 detailed routing with two rounds of antenna repair. The top's sign-off took 65
-minutes (release 1.0: 46).
+minutes (release 1.0: 46) and its run with the release bars 25 (release 1.0:
+19).
 
 A first build from a fresh clone of commit 6da3fac stopped after 20 minutes in
 the partition's stricter antenna stage: KLayout saves a report path that it
@@ -63,7 +67,7 @@ Each level beside release 1.0 (record `release 1.0 build <release_1.0.rst>`_):
    * - Sign-off, ``--release``
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
-     - running at the time of writing
+     - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
    * - Setup slack, slow corner
      - +0.672 ns

@@ -26,8 +26,7 @@ of runs and a record of each run that decided something.
 
 ## Targets and measured results
 
-Release 1.1 is commit a08ed31 (tag `release-1.1` once its last sign-off run
-passes). Every figure below comes
+Release 1.1 is commit a08ed31 (tag `release-1.1`). Every figure below comes
 from its release build, `make signoff` in a fresh clone with an empty `build/`
 folder (record `release 1.1 build` in `runs/`, which sets each figure beside
 release 1.0's): the whole sign-off run of each level (`SIGNOFF PASS`, recorded
@@ -51,7 +50,7 @@ checks on the final databases of both levels.
 | Top static IR drop | at most 2.0% | 0.139% (VDD), 0.127% (VSS) | top sign-off |
 | Top DRC, LVS, routing, antenna | clean | clean, no net over the antenna ratio | top sign-off |
 | Antenna, stricter deck, partitions included | cumulative ratio at most 200 | met: no gate over 200, top with partitions and partition alone | `make antenna-strict` |
-| Sign-off with the release bars, partition / top | `SIGNOFF PASS` | `SIGNOFF PASS` (30 checks) / running at the time of writing | `signoff run --release` |
+| Sign-off with the release bars, partition / top | `SIGNOFF PASS` | `SIGNOFF PASS` (30 / 31 checks) | `signoff run --release` |
 | Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met | top sign-off |
 | Top die area | at most 5,760,000 um² | 5,744,721 um² | top sign-off |
 | Top power, sustained workload | | 153.4 mW at the typical corner (estimate: each partition counted at its own run's 17.1 mW) | top sign-off |
@@ -71,9 +70,8 @@ parasitics.
 
 ## What is closed and what is open
 
-Both levels are signed off. Release 1.1 is marked on commit a08ed31 (tag
-`release-1.1`) once the top's run with the release bars ends `SIGNOFF PASS`.
-In its release build from a fresh clone, the partition's and the top's whole sign-off runs end `SIGNOFF PASS` (29 and 30 checks), the partition's run with the release bars ends `SIGNOFF PASS` (30 checks), the top's was still running when this was written, every own check passes, and `signoff/pending` is empty. Release
+Both levels are signed off and release 1.1 is marked on commit a08ed31 (tag
+`release-1.1`). In its release build from a fresh clone, the partition's and the top's whole sign-off runs end `SIGNOFF PASS` (29 and 30 checks), their runs with the release bars end `SIGNOFF PASS` too (30 and 31 checks), every own check passes, and `signoff/pending` is empty. The build took 5 h 38 min on 15 cores. Release
 1.0 (commit 512ca3a, tag `release-1.0`) still builds with `make signoff`.
 Commits after a08ed31 change the checks, the spare trial and the documents,
 not the design or its flow stages.
