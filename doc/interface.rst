@@ -169,7 +169,9 @@ The engine sends ``be_fetch_seg`` for a segment that it needs, and the back-end
 answers with one fill, whose ``be_fill_data`` holds entry *k* of the segment
 (LBA ``{seg, k}``) in bits 32k+31 to 32k. A write-back carries a dirty segment
 in the same layout. The engine fetches a segment at most once until its fill
-arrives. It takes a fill that matches no outstanding fetch and drops it.
+arrives. It takes a fill that matches no outstanding fetch and drops it, and
+sets STRAY_FILL in OCCUPANCY (see Registers), because such a fill means that
+the back-end broke its rules.
 
 The engine holds one fill at a time. ``be_fill_ready`` falls at the edge that
 takes a fill and stays low for at least two cycles while the fill is looked up.
@@ -231,7 +233,7 @@ status is BAD_REGISTER.
    * - 0x00
      - ID
      - RO
-     - 0x4C325031
+     - 0x4C325032 (the low byte counts the revision, see below)
    * - 0x01
      - GEOMETRY
      - RO
@@ -251,11 +253,40 @@ status is BAD_REGISTER.
    * - 0x05
      - OCCUPANCY
      - RO
-     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slot that each open entry keeps in advance is not counted)
+     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slot that each open entry keeps in advance is not counted), 31 STRAY_FILL
 
 A write to a read-only register returns BAD_REGISTER and changes nothing.
 Writing a counter sets it. A counter that counts in the same cycle as a write
 takes the written value.
+
+STRAY_FILL is set by every fill that the engine takes and drops because it
+matches no outstanding fetch. A fetch is outstanding from the edge at which
+``be_fetch_valid`` first shows its segment until its fill is taken, so only a
+back-end that breaks its rules sends a fill that the engine drops. A fill that
+matches an outstanding fetch never sets the bit, even where the bank then
+discards its data because the segment is resident. Reset clears the bit.
+
+A CONFIG executes at the edge at which its response enters the engine's
+response queue. That is the second edge after the edge that accepted it when
+nothing is ahead of it on the host port and the queue has room, and a later
+one otherwise. The response carries each register as it was before that edge.
+A read of OCCUPANCY (``lba[31]`` clear and ``lba[30:8]`` zero) is answered OK
+and clears STRAY_FILL at the edge at which it executes. A fill dropped at that
+same edge sets the bit again, so it stays set for the next read. A CONFIG that
+tries to write OCCUPANCY is answered BAD_REGISTER with the register's value and
+changes nothing, the bit included. A CONFIG with any of ``lba[30:8]`` set names
+no register, and is answered BAD_REGISTER with a PPA of 0.
+
+A fill counts as dropped at the second edge after the edge that took it, the
+edge at which ``be_fill_ready`` rises again, and the bit is set there. On an
+otherwise idle engine a read of OCCUPANCY accepted at a later edge than the
+fill therefore returns the bit set, and one accepted at the same edge or
+earlier returns it as it was and leaves it set.
+
+The upper three bytes of ID (0x4C3250) name the engine and the low byte counts
+its revision: 0x31 in releases 1.0 and 1.1, and 0x32 from release 1.2, which
+adds STRAY_FILL. Software finds STRAY_FILL where the low byte is 0x32 or more.
+In releases 1.0 and 1.1 bit 31 of OCCUPANCY reads 0.
 
 Normal operation
 ----------------
@@ -314,7 +345,7 @@ Each row gives the outcome where requests meet on one address or resource.
    * - A fill for a segment that is already resident
      - The bank discards the fill data and keeps its own copy
    * - A fill that matches no outstanding fetch
-     - Taken and dropped
+     - Taken and dropped, and STRAY_FILL is set
    * - FLUSH with misses outstanding
      - The walk starts after every host request accepted before the FLUSH has
        committed, parked ones included, and the response leaves after the
@@ -371,7 +402,8 @@ Scan
 In scan shift (``scan_en`` high, 25 MHz) the 20 chains shift from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 15 are those of the banks, four to each bank
 (``u_bank0`` takes 0 to 3), and chains 16 to 19 are the top's own. In function
-``scan_en`` must be low.
+``scan_en`` must be low. Shifting leaves every register with shifted data,
+STRAY_FILL included, so a reset must follow scan shift before function.
 
 Partition ports of l2p_bank
 ---------------------------

@@ -90,3 +90,49 @@ bench-gate-bad:
 	  grep -q "gated clock ran at an idle edge" $$log || { echo "bench-gate-bad: run $$name failed, but not on the gate check"; exit 1; }; \
 	  echo "bench-gate-bad: run $$name failed on the gate check, as it must"; \
 	done < $(GATE_FAULT_BUILD)/runs.txt
+
+# Formal proof that the bank's gated clock stops within the bench gate check's QUIET_EDGES
+GATE_PROOF_BUILD := $(VERIFY_BUILD)/gate_proof
+GATE_PROOF_JOBS := 2
+
+# Run tasks of the proof; $(1) source root, $(2) work directory prefix, $(3) task names
+gate_proof_run = (cd $(1) && timeout 300 sby -f -j $(GATE_PROOF_JOBS) --prefix $(2) formal/l2p_bank_gate.sby $(3))
+
+.PHONY: gate-proof gate-proof-bad
+
+gate-proof:
+	@check=$$(sed -n 's/^ *localparam int QUIET_EDGES = \([0-9]*\);.*/\1/p' tb/l2p_clock_gate_check.sv); \
+	proof=$$(sed -n 's/^ *parameter int QUIET_EDGES = \([0-9]*\)$$/\1/p' formal/l2p_clock_gate_property.sv); \
+	if [ -z "$$check" ] || [ "$$check" != "$$proof" ]; then \
+	  echo "gate-proof: FAIL, QUIET_EDGES is '$$check' in the bench check and '$$proof' in the proof"; exit 1; fi; \
+	echo "gate-proof: QUIET_EDGES $$check in the bench check and the proof"
+	@rm -rf $(GATE_PROOF_BUILD)
+	@mkdir -p $(GATE_PROOF_BUILD)
+	@echo "gate-proof: proving the bound and reaching its covers, log in $(GATE_PROOF_BUILD)/sby.log"
+	@start=$$SECONDS; \
+	$(call gate_proof_run,.,$(GATE_PROOF_BUILD)/gate,prove cover) > $(GATE_PROOF_BUILD)/sby.log 2>&1; \
+	grep -E "summary: +(successful|reached|unreached|failed|counterexample)|DONE" $(GATE_PROOF_BUILD)/sby.log; \
+	for task in prove cover; do \
+	  status=$$(cut -d' ' -f1 $(GATE_PROOF_BUILD)/gate_$$task/status 2>/dev/null); \
+	  if [ "$$status" != PASS ]; then echo "gate-proof: FAIL, task $$task ended '$${status:-without a status}'"; exit 1; fi; \
+	done; \
+	echo "gate-proof: PASS in $$((SECONDS - start)) s"
+
+# Run the proof on a copy of the RTL whose wr stage holds every command for two edges; it must fail on the bound
+GATE_PROOF_FAULT := $(VERIFY_BUILD)/gate_proof_fault
+gate-proof-bad:
+	@rm -rf $(GATE_PROOF_FAULT)
+	@mkdir -p $(GATE_PROOF_FAULT)
+	@cp -r rtl formal $(GATE_PROOF_FAULT)/
+	patch -s $(GATE_PROOF_FAULT)/rtl/bank/l2p_bank_merge.v < tests/cases/gate_proof_wr_held.diff
+	@echo "gate-proof-bad: proving the bound on the faulty copy"
+	@start=$$SECONDS; \
+	$(call gate_proof_run,$(GATE_PROOF_FAULT),run/gate,prove) > $(GATE_PROOF_FAULT)/sby.log 2>&1; \
+	grep -E "summary: +(successful|failed|counterexample)|DONE" $(GATE_PROOF_FAULT)/sby.log; \
+	status=$$(cut -d' ' -f1 $(GATE_PROOF_FAULT)/run/gate_prove/status 2>/dev/null); \
+	if [ "$$status" != FAIL ]; then echo "gate-proof-bad: the proof ended '$${status:-without a status}' on the faulty copy"; exit 1; fi; \
+	grep -q "counterexample trace \[basecase\]" $(GATE_PROOF_FAULT)/sby.log || \
+	  { echo "gate-proof-bad: the proof failed without a counterexample from reset"; exit 1; }; \
+	grep -q "failed assertion .*gate_held_when_idle" $(GATE_PROOF_FAULT)/sby.log || \
+	  { echo "gate-proof-bad: the proof failed, but not on the bound"; exit 1; }; \
+	echo "gate-proof-bad: the proof failed on the bound with a trace from reset, as it must ($$((SECONDS - start)) s)"

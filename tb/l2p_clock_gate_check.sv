@@ -18,13 +18,16 @@ module l2p_clock_gate_check (
   localparam bit [1:0] CMD_FLUSH = 2'd3;
   localparam bit [1:0] EVT_FLUSH_DONE = 2'd3;
 
-  // A command is still in rd to wr for four edges after its credit pulse, and
-  // the gate's latch takes its enable one edge early.
-  localparam int QUIET_EDGES = 5;
+  // The gated clock passes at most four edges after the last cycle with pin
+  // activity, the fourth ending wr of a FILL_LOW with nothing behind it, so an
+  // edge is idle once four quiet cycles precede it. make gate-proof proves this
+  // on the bank RTL (formal/l2p_bank_gate.sby) with the same counts as below,
+  // so change the two together.
+  localparam int QUIET_EDGES = 4;
 
   string  bank;
   int     queued;
-  bit     walking;
+  int     walks;
   int     quiet;
   bit     idle;
   bit     rose;
@@ -58,23 +61,25 @@ module l2p_clock_gate_check (
     end
     rose = 0;
 
-    // count queued commands and the open flush walk
+    // count queued commands and open flush walks
+    // Walks are counted rather than flagged, so that a FLUSH sent before the
+    // previous walk's FLUSH_DONE keeps the bank busy.
     if (rst_n !== 1'b1 || ready !== 1'b1) begin
       queued = 0;
-      walking = 0;
+      walks = 0;
     end else begin
       if (cmd_valid === 1'b1)
         queued++;
       if (cmd_credit === 1'b1)
         queued--;
       if (cmd_valid === 1'b1 && cmd_kind === CMD_FLUSH)
-        walking = 1;
+        walks++;
       if (evt_valid === 1'b1 && evt_kind === EVT_FLUSH_DONE)
-        walking = 0;
+        walks--;
     end
 
     busy = rst_n !== 1'b1 || ready !== 1'b1 || scan_en !== 1'b0 || cmd_valid !== 1'b0 || cmd_credit !== 1'b0
-           || rsp_valid !== 1'b0 || evt_valid !== 1'b0 || queued != 0 || walking;
+           || rsp_valid !== 1'b0 || evt_valid !== 1'b0 || queued != 0 || walks != 0;
     quiet = busy ? 0 : quiet + 1;
     idle = quiet >= QUIET_EDGES;
   end
