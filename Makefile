@@ -14,6 +14,7 @@ include flow/engine.mk
 -include model/model.mk
 -include flow/verify.mk
 include flow/views.mk
+-include flow/eco.mk
 
 # continuous integration, the README's test command
 ci:

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each row gives a case that failed, its severity, the fix now in the plan (or
 why none was needed) and what covers it. Rows P1 to P10 come from one later
-review of the spare-cell plan, made with the requirements and the plan only. Bench runs are selected with
+review of the spare-cell plan, made with the requirements and the plan only.
+Rows E1 to E14 come from one review of release 1.2's change (STRAY_FILL and
+the revision in ID, made in metal only), made with the requirements, the
+interface and the plan only. Bench runs are selected with
 ``+test=NAME``. The models are run by ``make model``.
 
 .. list-table::
@@ -241,3 +244,73 @@ review of the spare-cell plan, made with the requirements and the plan only. Ben
      - low
      - The floorplan check measures the start utilization on the floorplan database, without the spares, and reports their area beside it (0.49% of the partition's free rows, 0.39% at the top). The gap between the park SRAMs holds rows of logic like the rest of the spine, so a group may sit there
      - plan, section Placement
+   * - E1
+     - The clear term of STRAY_FILL does not name the push of the host's local response queue. If ``occupancy_selected`` were not qualified by a valid CONFIG at the head, a stale OCCUPANCY word at the head would clear the bit in every cycle, and a stray fill would never be reported
+     - high
+     - None needed. The anchor ``host_config`` is a valid head with opcode CONFIG, and ``local_room`` is the push condition of the local queue, so the clear is exactly the RTL's read of OCCUPANCY at execution. The head word leaves at that push
+     - ``config``, ``make eco-verify``, ``equiv`` of ``signoff/l2p_engine_eco.toml``
+   * - E2
+     - The selects of ID and OCCUPANCY must hold only for a valid CONFIG with ``lba[30:8]`` zero. A decode of the register number alone would answer a FLUSH or a bad opcode with a patched PPA, and clear the bit on a CONFIG to 0x00000105. Biased random vectors can match nets that differ only in such states
+     - high
+     - Each anchor in ``eco/stray_fill.toml`` is written with its whole function (valid head, opcode, ``lba[30:8]`` zero). Random vectors only find the nets, and the patched layout is proved equal to the changed RTL's netlist in every state by sign-off's equivalence
+     - ``config`` (read of 0x105, LOOKUPs of LBA 5, bad opcode, write attempts), ``make eco-precheck``, ``equiv``
+   * - E3
+     - The interface gave no PPA for the BAD_REGISTER of a CONFIG with a bit of ``lba[30:8]`` set, such as 0x80000105, which fits both the missing and the read-only case
+     - medium
+     - Such a CONFIG names no register and is answered with a PPA of 0 (Interface of l2p_engine, section Registers)
+     - ``config`` (unknown registers), model tests
+   * - E4
+     - The clearing read was tied to three edges (before the request, executes, answered OK), and the execution edge of a read that waits was undefined
+     - medium
+     - A CONFIG executes at the edge at which its response enters the response queue, the second after acceptance at the earliest. The response carries the registers as they were before that edge, and a read of OCCUPANCY clears the bit there
+     - ``config`` (reads accepted two edges before to three after a stray fill), the trace checker's execution bound (model README)
+   * - E5
+     - A fill sent while ``be_fetch_valid`` shows its segment but before the back-end takes the fetch: the interface did not say whether it matches an outstanding fetch
+     - medium
+     - A fetch is outstanding from the edge at which ``be_fetch_valid`` first shows its segment. The trace checker counts it from the transfer, which differs only for a back-end that breaks its rules
+     - ``config`` (stray fills with no fetch), the trace checker
+   * - E6
+     - The STRAY_FILL input taps the fill path's drop net, which decides ``be_fill_ready``, and the bound of section Timing of a fix covers only the path through a spare, not the extra wire on a tapped net
+     - medium
+     - Every endpoint of both levels is timed flat on the patched layout, and no patch input takes a net past the library's fanout limit of 8. The drop net is taken through its own complement where one exists
+     - ``make eco-flat`` (setup and hold of every endpoint), ``slack`` and ``electrical`` of ``signoff/l2p_engine_eco.toml``
+   * - E7
+     - The plan compares a one-way reach with the round-trip budget, and chains of several weak spares against a one-gate bound. The new flop has no release 1.1 slack
+     - medium
+     - The slack of every patched pin is measured on the extracted layout beside release 1.1's (record ``STRAY_FILL in metal only``)
+     - ``make eco-flat`` (``pins.txt``)
+   * - E8
+     - Equivalence may not pair the RTL's ``u_config.stray_fill`` with ``spare_response3_flop_0``, and a different reset net would make the cones differ
+     - medium
+     - None needed. Sign-off's equivalence matches renamed registers, and the patch takes the RTL register's own reset, ``u_reset.rst_n_q``
+     - ``equiv`` of ``signoff/l2p_engine_eco.toml``, ``make eco-verify``
+   * - E9
+     - The ``[frozen]`` start is the rebuilt base, not the released layout, and no GDS is kept. A rebuild that differs in one wire would be patched and pass every comparison with itself
+     - high
+     - Layer digests of release 1.1's GDS at both levels and the partition views' sha256 are committed in eco/, and the build compares the rebuilt base with them before the patch. The connection changes are committed too, and a rebuilt base must give them again
+     - ``make eco-base-check`` and ``eco-base-check-bad``, ``eco/stray_fill_edits.tcl``
+   * - E10
+     - The routed floorplan check would fail on the used spares, which keep their names, and the reach of the free spares after the change was not stated
+     - medium
+     - The check takes the patch's list of used spares, counts them apart and measures the reach with the free spares only
+     - ``make eco-floorplan``
+   * - E11
+     - ID's low byte counting the revision did not fit a fixed value, and the interface did not say how software finds STRAY_FILL
+     - medium
+     - The upper three bytes name the engine, the low byte counts the revision (0x31 in releases 1.0 and 1.1, 0x32 from 1.2), and software finds STRAY_FILL where it is 0x32 or more
+     - ``config`` (ID), interface section Registers
+   * - E12
+     - After reset the interface gives no edge for ``be_fill_ready`` or for a CONFIG during the tag-clear walk, and nothing required a reset between scan shift and function
+     - low
+     - A reset must now follow scan shift (Interface of l2p_engine, section Scan). The two edges after reset are not stated, which is open
+     - open
+   * - E13
+     - The changed nets run up to several hundred microns into single weak inputs, and no diode can be added
+     - low
+     - None needed. The ECO stage's antenna check and the stricter deck on the patched GDS find no net over the ratio, and a spare buffer as a repeater remains the mend if one does
+     - ``make eco-metal`` (``check_antennas``), ``make eco-antenna-strict``
+   * - E14
+     - The same-edge rules are met only with the fill and the CONFIG placed to the edge, which random traffic seldom does, so mutants that swap set and clear can survive
+     - low
+     - ``config`` places reads from two edges before to three after a stray fill, with the bit clear and set, and three fills before one read. A write attempt at the drop edge is not placed, which is open
+     - ``config``, ``make eco-mutants`` (25 of 28 caught, 3 listed as equivalent)

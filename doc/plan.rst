@@ -152,6 +152,13 @@ either walk runs, and while a command is queued or in any stage. It has
 ``scan_en`` on its test enable. The reset term is needed because the tag-clear
 walk runs on the gated clock and nothing else would start it after power-up.
 
+Once the bank is out of reset, with ``ready`` high, ``scan_en`` low and no
+flush walk open, the gated clock passes at most four edges after the last
+cycle with a command, credit, response or event at the bank's pins. A FILL_LOW
+with nothing behind it uses all four. Its credit pulse comes in its ``rd``
+cycle, and the fourth edge after that ends its ``wr`` cycle, which raises no
+event.
+
 The gate is the kit's latch-based ``sg13g2_lgcp_1`` inside the clock-gate
 wrapper, with ``scan_en`` ORed into its enable ahead of the latch. The flow's
 platform settings list both of the kit's gating cells as do-not-use, which only
@@ -1276,6 +1283,112 @@ partition does not change them. ``make bank-spare-trial-bad`` shows each
 comparison failing once. A spare moved by its own width fails the placement
 check and the XOR on five base layers, and a partition pin moved by 2 um fails
 the abstract comparison alone.
+
+Functional change in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds STRAY_FILL and the metal revision in ID (Interface of
+l2p_engine, section Registers) on the released layout of release 1.1. The
+frozen RTL in rtl/ stays as released, and ``eco/stray_fill.diff`` holds the
+change of the RTL, bench, model and tests, which ``make eco-src`` applies to a
+copy in ``build/eco/src``. The copy has its own design file and sign-off
+configuration (``signoff/l2p_engine_eco.toml``), with the top's limits and a
+``[frozen]`` table whose start is the rebuilt base's final database.
+
+The change, by register
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/eco_diff`` compares the base's synthesized netlist with that of the
+changed RTL, synthesized as the flow synthesizes the top, register by register.
+It simulates both netlists on the same random register and port values,
+65,536 vectors with the CONFIG fields of the host head biased toward the
+register numbers, and matches the registers that synthesis left unnamed or
+merged by the function of their data input. One register is added and six
+change, all in the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Fan-in cone of the changed RTL's netlist
+   * - ``u_config.stray_fill``
+     - Added: set by a dropped fill, cleared by a read of OCCUPANCY, reset
+     - 100 gates, 14 of them with a function that the base lacks
+   * - ``u_rsp_merge.g_port[0].u_local.store[0..1][39]``
+     - Response bit 39 (CONFIG data bit 31) carries STRAY_FILL for OCCUPANCY
+     - 140 to 142 gates, 18 new
+   * - ``u_rsp_merge.g_port[0].u_local.store[0..1][8]`` and ``[9]``
+     - Response bits 8 and 9 carry 0x32 in place of 0x31 for ID
+     - 137 to 139 gates, 16 to 17 new
+
+Copying the new cones would take about 30 gates of kinds that no spare
+group holds (``nand4``, ``nor4`` and others). The patch is therefore written at
+the nets where the change enters: the local queue's data bits 8, 9 and 39, the
+CONFIG decode at the host head, the fill path's drop and the registered
+reset. Each is an existing net, or the AND of two, that ``scripts/eco_patch``
+finds in the base's routed netlist by its function over the registers
+(``eco/stray_fill.toml``), and checks again on vectors of a second seed.
+
+The patch
+^^^^^^^^^
+
+The patch (``eco/stray_fill_patch.v``) is four lines of logic over those
+nets. Yosys maps it with ABC onto the spare kinds alone, every other cell of
+the library being barred, and ``scripts/eco_patch`` then drops each inverter
+on a patch input whose opposite value already exists as a net, and checks the
+mapped gates against the four functions before it picks the spares. It takes
+the free spare of each kind nearest to the pins that the gate joins, working
+from the registers back, never takes a net past the library's fanout limit of
+8, and writes the connection changes for the layout stage. The changes are
+committed (``eco/stray_fill_edits.tcl``), and a rebuilt base must give them
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Reach (farthest pin joined)
+   * - Bit 8: ``word8 & ~id_selected``
+     - ``o21ai`` and ``inv`` of response group 3
+     - 144 to 194 um
+   * - Bit 9: ``word9 | id_selected``
+     - ``a21oi`` and ``inv`` of response group 3, ``inv`` of router group 0
+     - 174 to 322 um
+   * - Bit 39: ``word39 | stray_q & occupancy_selected``
+     - Two ``nor2``, two ``inv`` and a ``nand2`` of response group 6
+     - 28 to 260 um
+   * - STRAY_FILL: ``reset_n & (drop | stray_q & ~(occupancy_selected & local_room & ~write_bit))``
+     - ``sdfrbpq`` of response group 3, ``o21ai`` and ``nand2`` of response group 6 (the
+       group's other ``nand2`` is shared with bit 39), ``a21oi`` of router group 0
+     - 290 to 410 um
+
+In all, 13 logic spares and one spare flop are used, 6 pins of the local
+queue's data muxes move to the patch's outputs, and 26 nets change: 13 new
+ones, the spares' tie nets, the flop's output and the 6 data nets that lose a
+load.
+
+The STRAY_FILL bit takes ``spare_response3_flop_0``, which the base already
+clocks from the tree and shifts on one of the top's chains. Its ``D`` moves
+from its tie to the patch, and its ``Q`` keeps driving the next flop's scan
+input and now also two spares. The flop's ``RESET_B`` stays tied high, as on
+every flop of the design. Its synchronous reset is made as every register's
+is, from the registered reset ``u_reset.rst_n_q``: an existing net with its
+opposite value drives ``B1`` of the ``a21oi`` spare that drives ``D``, so
+``D`` is 0 at every edge at which the reset is low.
+
+Timing and routing
+^^^^^^^^^^^^^^^^^^
+
+The weak gates reach at most 410 um, inside the partition-sized reach of
+section Timing of a fix, and each chain of spares is at most four gates deep.
+The changed nets are routed below TopMetal1: global routing gives TopMetal1 no
+room during the change, so that only Metal2 to Metal5 take new wires, and
+TopMetal2 holds only the supply straps. An antenna fault on a changed net is
+mended by the router alone, with jumpers to a higher metal, since no diode can
+be added. Flat timing of the patched top gives the slack at each patched pin
+beside release 1.1's (record ``STRAY_FILL in metal only`` in runs/).
 
 Estimates and what replaces them
 --------------------------------

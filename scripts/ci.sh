@@ -34,6 +34,17 @@ function_steps() {
     step bench_trace_check make bench-check
     step bench_trace_check_fails_on_bad_input make bench-check-bad
     step clock_gate_check_fails_on_bad_input make bench-gate-bad
+    step clock_gate_proof make gate-proof
+    step clock_gate_proof_fails_on_bad_input make gate-proof-bad
+}
+
+# Function of the release 1.2 change, on the patched copy of the sources
+eco_function_steps() {
+    step eco_function signoff run signoff/l2p_engine_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_eco
+    step eco_xprop_reset scripts/xprop_reset --root build/eco/src --out build/checks/xprop_eco
+    step eco_bench_trace_check make eco-bench-check
+    step eco_mutants make eco-mutants
+    step eco_mutants_fail_on_bad_input make eco-mutants-bad
 }
 
 # Partition through global placement, its targets and early sign-off
@@ -50,9 +61,15 @@ bank_steps() {
 engine_steps() {
     step engine_synth make engine-synth || return
     step engine_early signoff run signoff/l2p_engine.toml --early build/l2p_engine/1_synth.v --out build/ci/so_engine_early
+    step eco_difference make eco-synth eco-diff
+    step eco_difference_fails_on_bad_input make eco-diff-bad
 }
 
+# The patched sources are made once, ahead of the steps that read them
+step eco_sources make eco-src
+
 function_steps &
+eco_function_steps &
 bank_steps &
 engine_steps &
 wait
@@ -70,7 +87,7 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=16
+expected=26
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps ran"
     failed=$((failed + expected - passed - failed))
