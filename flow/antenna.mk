@@ -10,7 +10,7 @@ engine-strict: $(ENGINE_BUILD)/5_3_strict.odb
 
 # diodes at the partition's inputs that the stricter check flags
 $(BANK_BUILD)/strict.hash: $(BANK_BUILD)/5_eco.odb $(BANK_FLOW)/strict_antenna.tcl flow/reroute.tcl scripts/antenna_strict \
-		$(BANK_BUILD)/klayout.lyt $(BANK_COMMON) $(BANK_SDC) bank-always
+		scripts/antenna_strict_parts.rb $(BANK_BUILD)/klayout.lyt $(BANK_COMMON) $(BANK_SDC) bank-always
 	$(bank_hash)
 
 $(BANK_BUILD)/5_3_strict.odb: export GDS_ALLOW_EMPTY = $(BANK_GDS_ALLOW_EMPTY)
@@ -19,7 +19,7 @@ $(BANK_BUILD)/5_3_strict.odb: $(BANK_BUILD)/strict.hash
 
 # diodes at the top's inputs that the stricter check flags
 $(ENGINE_BUILD)/strict.hash: $(ENGINE_BUILD)/5_2_antenna.odb $(ENGINE_FLOW)/strict_antenna.tcl flow/reroute.tcl scripts/antenna_strict \
-		$(ENGINE_BUILD)/klayout.lyt $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
+		scripts/antenna_strict_parts.rb $(ENGINE_BUILD)/klayout.lyt $(ENGINE_LAYOUT) $(ENGINE_SDC) engine-always
 	$(call engine_hash,$(ENGINE_BANK_ROUTED))
 
 $(ENGINE_BUILD)/5_3_strict.odb: export GDS_ALLOW_EMPTY = $(ENGINE_GDS_ALLOW_EMPTY)

@@ -298,6 +298,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs); stricter antenna check clean at both levels
      - 217,385 (partition), 1,033,575 (top)
+   * - `stricter antenna check in parts <antenna_strict_parts.rst>`_
+     - Stricter antenna check of the release 1.1 GDS in 8 processes (top, partition, round 0 of the top's stage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - stricter check as in the release: clean at both levels, 22 gates on round 0
+     - not recorded
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data
