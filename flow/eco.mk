@@ -8,9 +8,10 @@ ECO_SPEC := eco/stray_fill.toml
 ECO_EDITS := eco/stray_fill_edits.tcl
 ECO_PATCHES := $(sort $(wildcard eco/*.diff))
 ECO_THREADS := 8
-ECO_LIBERTY = $(ENGINE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+ECO_CELL_LIBERTY = $(ENGINE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
-	$(ENGINE_PLATFORM)/lib/$(name)_slow_1p08V_125C.lib) $(ECO_BANK)/abstract/l2p_bank_slow.lib
+	$(ENGINE_PLATFORM)/lib/$(name)_slow_1p08V_125C.lib)
+ECO_LIBERTY = $(ECO_CELL_LIBERTY) $(ECO_BANK)/abstract/l2p_bank_slow.lib
 
 # Rewrite a hash only when its content changes, as the stages do
 define eco_hash
@@ -64,7 +65,8 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.hash
 # Logic difference from the base's synthesized netlist, by register
 # It must be the one that the plan's section Functional change in metal only
 # gives: STRAY_FILL added and six response bits of the local queue changed.
-ECO_DIFF_SYNTH = scripts/eco_diff $(addprefix --liberty ,$(ECO_LIBERTY)) --top l2p_engine \
+# Synthesis leaves the partition a black box, so its pins come from its RTL and no partition build is needed.
+ECO_DIFF_SYNTH = scripts/eco_diff $(addprefix --liberty ,$(ECO_CELL_LIBERTY)) --black-box l2p_bank=rtl/bank/l2p_bank.v --top l2p_engine \
 	$(addprefix --bias ,$(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(ECO_SPEC)", "rb"))["bias"]))'))
 ECO_DIFF_EXPECTED = eco_diff: 1 registers added, 0 removed, 6 changed, 0 output ports changed
 

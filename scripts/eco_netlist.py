@@ -48,6 +48,18 @@ def read_liberty(path):
     return cells
 
 
+def read_module_ports(path, module):
+    """A black box's pins from its RTL header, as a cell with no function."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    match = re.search(r"\bmodule\s+" + re.escape(module) + r"\b.*?\((.*?)\);", text, re.S)
+    if not match:
+        raise ValueError(f"{path}: no module {module}")
+    cell = {"inputs": [], "outputs": [], "functions": {}, "flop": None}
+    for direction, name in re.findall(r"\b(input|output)\b[^,;]*?(\w+)\s*(?:,|$)", match.group(1)):
+        cell["inputs" if direction == "input" else "outputs"].append(name)
+    return {module: cell}
+
+
 def compile_function(text, inputs):
     expression = text
     for old, new in FUNCTION_TOKENS:
