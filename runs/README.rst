@@ -306,6 +306,14 @@ left to the clock tree and its repair.
      - not run
      - stricter check as in the release: clean at both levels, 22 gates on round 0
      - not recorded
+   * - `STRAY_FILL in metal only, trial <stray_fill_eco.rst>`_
+     - Four patches on the release 1.1 top, routed in metal only; sign-off of patch 3 (FAIL: equiv, rtl) and patch 4 (28 checks passed, DRC not ended)
+     - +0.571 (patch 3 sign-off), +0.410 flat (patch 4)
+     - 0
+     - +0.050 / +0.068 (patch 3 sign-off), flat +0.051 / +0.056 (patch 4)
+     - 0
+     - patch 3 clean; patch 4 not ended
+     - 1,033,575 (top, unchanged)
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data

@@ -97,7 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     close $source
     puts "eco: antenna round $round, jumpers on [join $faulty {, }]"
-    repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -ratio_margin 10
     foreach name $faulty {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

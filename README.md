@@ -68,13 +68,76 @@ Figures at the top level time the partitions by their abstract views, except
 those of `make engine-flat`, which reads both levels' netlists and extracted
 parasitics.
 
+## Release 1.2, in preparation
+
+Release 1.2 adds STRAY_FILL (OCCUPANCY bit 31, set by a fill that the engine
+drops because it matches no outstanding fetch) and the revision in ID
+(0x4C325032) to the top, in metal only on the release 1.1 layout (Interface
+of l2p_engine, section Registers; plan, section Functional change in metal
+only). The frozen RTL in `rtl/` stays release 1.1's, and `eco/stray_fill.diff`
+holds the change of the RTL, bench, model and tests, which `make eco-src`
+applies to a copy. It is not released yet: the release 1.2 build from a fresh
+clone has not been run.
+
+Done for release 1.2 (commits up to this README's):
+- The interface, the reference model and trace checker, and the bench
+  (`config` run: stray fills with and without reads, reads from two edges
+  before to three after a fill, write attempts, reset with the bit set, ID).
+  On the patched sources all eleven runs pass, coverage is 100% of lines and
+  branches, sign-off's mutants stay at 28 of 30 and 20 of 20 (none drawn in
+  the new logic), and `make eco-mutants` catches 25 of 28 mutants of the new
+  logic, the other 3 being listed as equivalent with their reasons.
+- The review rows E1 to E14 of `doc/design_review.rst`, from one review of the
+  change with the requirements, the interface and the plan.
+- `make gate-proof`: the bank clock-gate check's bound is proved (four quiet
+  edges, shown tight by a cover), and the check now uses that bound.
+- The patch: `make eco-diff` finds the change by register (STRAY_FILL added,
+  six response bits of the host's local queue changed), `scripts/eco_patch`
+  maps it onto 13 spare gates and one spare flop, and the `eco_metal` stage
+  routes the 33 changed nets on the base's routed top with no cell added,
+  removed or moved and nothing on TopMetal2.
+- A trial on the release 1.1 build's databases (record `STRAY_FILL in metal
+  only` in `runs/`). The third of four patches passed 29 sign-off checks,
+  `frozen` among them (0 cells added, removed, resized or moved, 46 nets
+  routed again), with setup +0.571 ns and hold +0.050 ns as in release 1.1,
+  the layer XOR (every base layer and TopMetal2 equal), the floorplan check
+  with the used spares, the scan shift, flat timing and the stricter antenna
+  deck, but failed equivalence and the RTL comparison, because one patch
+  input had been matched by random vectors only. The fourth patch takes nets
+  from buffer and inverter trees alone, and passes equivalence, the RTL
+  comparison, `frozen`, `electrical` and the other checks that had ended when
+  this README was written; its DRC was still running.
+- The build is faster where it can be without changing the base: the
+  stricter antenna check runs in eight KLayout processes with the same
+  findings (15.9 minutes against 28.4 on the top's GDS), and each level's
+  `--record` and `--release` runs go side by side.
+- Releases 1.0 and 1.1 still build with `make signoff` at their commits
+  (512ca3a and a08ed31). A rebuild of the release 1.1 base in another clone
+  gave a partition equal to release 1.1 in every layer digest and view.
+
+Open for release 1.2:
+- The end of the fourth patch's sign-off (DRC) and its run with the release
+  bars, then the release 1.2 build from a fresh clone (`make signoff`), which builds the
+  base, checks it against release 1.1's layer digests (`make
+  eco-base-check`), patches it and signs off both levels.
+- The build time. Release 1.1 took 5 h 38 min; the release 1.2 build adds the
+  patch's layout stage (about 15 minutes) and takes back about 30 minutes in
+  the stricter checks and 25 in the top's release run, which is not enough
+  for the aimed 4 h 30 min. The base's detailed routing (83 minutes) and its
+  thread count are left as they are, because the base must come out equal to
+  release 1.1.
+- A write attempt to OCCUPANCY at the edge of a dropped fill is not placed by
+  the bench, and the edges of `be_fill_ready` and of CONFIG after reset are
+  not stated in the interface (rows E12 and E14).
+
 ## What is closed and what is open
 
 Both levels are signed off and release 1.1 is marked on commit a08ed31 (tag
 `release-1.1`). In its release build from a fresh clone, the partition's and the top's whole sign-off runs end `SIGNOFF PASS` (29 and 30 checks), their runs with the release bars end `SIGNOFF PASS` too (30 and 31 checks), every own check passes, and `signoff/pending` is empty. The build took 5 h 38 min on 15 cores. Release
 1.0 (commit 512ca3a, tag `release-1.0`) still builds with `make signoff`.
-Commits after a08ed31 change the checks, the spare trial and the documents,
-not the design or its flow stages.
+Commits after a08ed31 change the checks, the spare trial, the documents and
+the stricter check's speed, and add release 1.2's change beside the frozen
+design; the design and its flow stages are release 1.1's.
 
 Closed in release 1.1:
 - Spare cells at both levels (6 groups of 16 cells in each partition, 31 at
@@ -134,14 +197,20 @@ Open:
   rises), and a partition's FILL_LOW also writing the replacement bit
   (FILL_HIGH follows in the next cycle with the set locked, so nothing reads
   the bit between).
-- The bank clock gate held open also survives sign-off's mutant check,
-  because sign-off's bench may not look inside the design and the gated clock
-  reaches no port. The project's bench build binds a check into each bank that
-  fails a run when the gated clock runs while the bank is idle (no command,
-  credit, response, event, walk or reset for five edges), and `make
-  bench-gate-bad` shows every run failing with the gate held open. The check
-  assumes from the plan that a command leaves the bank within four edges of
-  its credit, which is not proven.
+- The bank clock gate held open also survives sign-off's mutant check, because
+  sign-off's bench may not look inside the design and the gated clock reaches
+  no port. The project's bench build binds a check into each bank that fails a
+  run when the gated clock runs while the bank is idle (no command, credit,
+  response, event, open walk or reset for four edges), and `make
+  bench-gate-bad` shows every run failing with the gate held open. `make
+  gate-proof` proves on the bank RTL that the gated clock never runs at such
+  an edge, under the interface's ready and command-credit rules, and reaches a
+  FILL_LOW with nothing behind it whose gated clock still runs at the fourth
+  edge after its credit pulse, so the bound cannot be lower. The proof models
+  the latch gate as an enable on the flops that it clocks, treats the SRAM
+  read data and the walk counters as free, and claims nothing before the
+  bank's first reset. `make gate-proof-bad` shows it failing on a bank whose
+  write stage holds each command for one more edge.
 - The checker does not model hit latency, keeps a failed RELOCATE's segment
   as possibly dirty until the next FLUSH, and does not catch a segment
   written back twice in one walk. Traces are checked on a Verilator build of
@@ -153,20 +222,25 @@ Open:
 ## Building and testing
 
 The project needs these tools on the machine: the sign-off command `signoff`,
-OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus
-Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and
-rumur for the protocol models.
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
+(`sby`) and Yices, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
+`$PDK_ROOT`, Python 3 with pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed`, in about 25 minutes. |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants and the difference by register, each check with its bad input). Ends with `N passed, N failed`, in about 40 minutes on a loaded machine. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
+| `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
 | `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
-| `make antenna-strict` | The stricter antenna check on the top's GDS with the partitions in it and on the partition's GDS alone (about 25 minutes). |
+| `make antenna-strict` | The stricter antenna check on the top's GDS with the partitions in it and on the partition's GDS alone, in `ANTENNA_THREADS` (8) KLayout processes (about 20 minutes). |
 | `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition: the layer XOR of its layout against the frozen GDS, the comparison of its abstract, and the scan shift simulation of the changed netlist. `make bank-spare-trial-bad` shows a moved spare and a moved pin failing. |
 | `make check-floorplan-routed`, `make check-floorplan-engine-routed` | The floorplan check, spares included, on each level's routed database. |
-| `make signoff` | Builds every level from a clean checkout, runs `signoff run --record` and then `--release` on each and the project's own checks (the stricter antenna check and the spare trial among them), side by side where their inputs are ready (at most three at once, `RELEASE_JOBS`), and prints one line for each and the total time. |
+| `make eco-src`, `make eco-bench-check`, `make eco-mutants` | The patched copy of the sources in `build/eco/src`, its bench with the trace check, and the mutant check of the new logic (`make eco-mutants-bad` shows it failing on a listed no-op). |
+| `make eco-diff` | The logic difference of the changed RTL from the base, by register; `make eco-diff-bad` shows the expectation failing on the base compared with itself. |
+| `make eco-final eco-views` | The patch (`eco-patch`, checked against `eco/stray_fill_edits.tcl`), its function check before routing (`eco-precheck`), the metal-only stage on the base's routed top, GDS and parasitics, in `build/l2p_engine_eco`. |
+| `make eco-verify`, `eco-xor`, `eco-flat`, `eco-floorplan`, `eco-scan-shift`, `eco-antenna-strict`, `eco-base-check` | The own checks of the patched top: function against the changed RTL's netlist, layer XOR against the base, flat timing with the patched pins, floorplan with the used spares, scan shift, the stricter antenna deck, and the base against release 1.1's digests. Each `-bad` target shows its check failing. |
+| `make signoff` | Builds release 1.2 from a clean checkout: both levels' base, the check against release 1.1, the patch, `signoff run --record` and `--release` side by side for the partition and the patched top (`signoff/l2p_engine_eco.toml`), and the project's own checks, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0 and 1.1 build with `make signoff` at their commits. |
 
 `build/` holds every result and is never committed.
