@@ -175,7 +175,12 @@ eco-base-check-bad: $(ECO_BUILD)/6_final.gds
 		--compare eco/release_1.1_l2p_engine.digest 2>&1 | tee $(ECO_BUILD)/logs/base_check_bad.log; then \
 		echo "layout_digest passed the patched layout as release 1.1's"; exit 1; \
 	fi
-	@grep -q "^FAIL  8/0: " $(ECO_BUILD)/logs/base_check_bad.log || { echo "layout_digest failed, but not on Metal1"; exit 1; }
+	@grep -qE "^FAIL  (8|10|30|50|67|126)/0: " $(ECO_BUILD)/logs/base_check_bad.log || \
+		{ echo "layout_digest failed, but on no metal layer"; exit 1; }
+	@if grep "^FAIL  " $(ECO_BUILD)/logs/base_check_bad.log | grep -v "^FAIL  tree: " | \
+		grep -qvE "^FAIL  (8|10|19|29|30|49|50|66|67|125|126)/"; then \
+		echo "layout_digest failed on a layer that the patch must not change"; exit 1; \
+	fi
 	@echo "layout_digest failed on the patched layout's metal, as it must"
 
 # The patched netlist has the changed RTL's function, register by register
