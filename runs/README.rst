@@ -314,6 +314,15 @@ left to the clock tree and its repair.
      - 0
      - patch 3 clean; patch 4 not ended
      - 1,033,575 (top, unchanged)
+   * - `release 1.2 build <release_1.2.rst>`_
+     - Release 1.1 rebuilt and shown equal by layer digests, STRAY_FILL made in metal only on the top, both levels signed off with and without the release bars, own checks of the patched top
+     - +0.672 (partition), +0.578 (patched top), +0.410 flat
+     - 0
+     - +0.309 / +0.088 (partition), +0.051 / +0.068 (patched top), flat +0.051 / +0.056
+     - 0
+     - clean (both sign-offs); stricter antenna check clean on the patched GDS
+     - 217,385 (partition), 1,033,575 (top, no cell changed)
+
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``
 (``make bank-picture``): cell outlines in blue, Metal5 straps over the data

@@ -27,3 +27,17 @@ l2p_engine,setup_slack_ns,0.569184
 l2p_engine,synth_cells,55023
 l2p_engine,timed_endpoints,33012
 l2p_engine,wire_length_um,5.01559e+06
+l2p_engine_eco,bench_hit_latency_cycles,10
+l2p_engine_eco,bench_lookups_per_cycle,1.719
+l2p_engine_eco,cell_area_um2,1.03357e+06
+l2p_engine_eco,core_area_um2,5.63511e+06
+l2p_engine_eco,die_area_um2,5.74472e+06
+l2p_engine_eco,excepted_endpoints,0
+l2p_engine_eco,exceptions,2
+l2p_engine_eco,hold_slack_ns,0.050706
+l2p_engine_eco,period_ns,8.333
+l2p_engine_eco,power_mw,153.388
+l2p_engine_eco,setup_slack_ns,0.578058
+l2p_engine_eco,synth_cells,55288
+l2p_engine_eco,timed_endpoints,33014
+l2p_engine_eco,wire_length_um,5.01913e+06

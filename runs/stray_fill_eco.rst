@@ -205,3 +205,7 @@ been run. A rebuild of the base in another clone of commit a08ed31 gave a
 partition equal to release 1.1 in every layer digest and view, and a top
 equal in cells, places and connections at global routing; its top had not
 finished detailed routing when this record was written.
+
+The release 1.2 build has since been run (record `release 1.2 build
+<release_1.2.rst>`_). It made patch 4 again from the rebuilt base, and the
+patched top's sign-off passed there, DRC included.

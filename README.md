@@ -68,76 +68,78 @@ Figures at the top level time the partitions by their abstract views, except
 those of `make engine-flat`, which reads both levels' netlists and extracted
 parasitics.
 
-## Release 1.2, in preparation
+## Release 1.2
 
-Release 1.2 adds STRAY_FILL (OCCUPANCY bit 31, set by a fill that the engine
-drops because it matches no outstanding fetch) and the revision in ID
-(0x4C325032) to the top, in metal only on the release 1.1 layout (Interface
-of l2p_engine, section Registers; plan, section Functional change in metal
-only). The frozen RTL in `rtl/` stays release 1.1's, and `eco/stray_fill.diff`
-holds the change of the RTL, bench, model and tests, which `make eco-src`
-applies to a copy. It is not released yet: the release 1.2 build from a fresh
-clone has not been run.
+Release 1.2 is commit aafe493 (tag `release-1.2`). It adds STRAY_FILL
+(OCCUPANCY bit 31, set by a fill that the engine drops because it matches no
+outstanding fetch) and the revision in ID (0x4C325032) to the top, in metal
+only on the release 1.1 layout (Interface of l2p_engine, section Registers;
+plan, section Functional change in metal only). The frozen RTL in `rtl/`
+stays release 1.1's, and `eco/stray_fill.diff` holds the change of the RTL,
+bench, model and tests, which `make eco-src` applies to a copy. The partition
+is not touched.
 
-Done for release 1.2 (commits up to this README's):
-- The interface, the reference model and trace checker, and the bench
-  (`config` run: stray fills with and without reads, reads from two edges
-  before to three after a fill, write attempts, reset with the bit set, ID).
-  On the patched sources all eleven runs pass, coverage is 100% of lines and
-  branches, sign-off's mutants stay at 28 of 30 and 20 of 20 (none drawn in
-  the new logic), and `make eco-mutants` catches 25 of 28 mutants of the new
-  logic, the other 3 being listed as equivalent with their reasons.
-- The review rows E1 to E14 of `doc/design_review.rst`, from one review of the
-  change with the requirements, the interface and the plan.
-- `make gate-proof`: the bank clock-gate check's bound is proved (four quiet
-  edges, shown tight by a cover), and the check now uses that bound.
-- The patch: `make eco-diff` finds the change by register (STRAY_FILL added,
-  six response bits of the host's local queue changed), `scripts/eco_patch`
-  maps it onto 13 spare gates and one spare flop, and the `eco_metal` stage
-  routes the 33 changed nets on the base's routed top with no cell added,
-  removed or moved and nothing on TopMetal2.
-- A trial on the release 1.1 build's databases (record `STRAY_FILL in metal
-  only` in `runs/`). The third of four patches passed 29 sign-off checks,
-  `frozen` among them (0 cells added, removed, resized or moved, 46 nets
-  routed again), with setup +0.571 ns and hold +0.050 ns as in release 1.1,
-  the layer XOR (every base layer and TopMetal2 equal), the floorplan check
-  with the used spares, the scan shift, flat timing and the stricter antenna
-  deck, but failed equivalence and the RTL comparison, because one patch
-  input had been matched by random vectors only. The fourth patch takes nets
-  from buffer and inverter trees alone, and passes equivalence, the RTL
-  comparison, `frozen`, `electrical` and the other checks that had ended when
-  this README was written; its DRC was still running.
-- The build is faster where it can be without changing the base: the
-  stricter antenna check runs in eight KLayout processes with the same
-  findings (15.9 minutes against 28.4 on the top's GDS), and each level's
-  `--record` and `--release` runs go side by side.
-- Releases 1.0 and 1.1 still build with `make signoff` at their commits
-  (512ca3a and a08ed31). A rebuild of the release 1.1 base in another clone
-  gave a partition equal to release 1.1 in every layer digest and view.
+Its release build (record `release 1.2 build` in `runs/`) rebuilt both
+levels of release 1.1 from a fresh clone, found every layer digest of both
+GDS and every partition view equal to release 1.1's, joined 13 logic spares
+and one spare flop by metal, and signed off both levels:
+
+| Figure | Release 1.2 (patched top) | Release 1.1 |
+|---|---|---|
+| Partition sign-off, `--record` / `--release` | `SIGNOFF PASS` (29 / 30 checks), figures unchanged | same |
+| Top sign-off, `--record` / `--release` | `SIGNOFF PASS` (31 / 32 checks, `frozen` among them) | `SIGNOFF PASS` (30 / 31) |
+| Cells added, removed, resized, moved (`frozen`) | 0, 0, 0, 0 | |
+| Nets routed again (`frozen`) | 49 | |
+| Top setup slack, slow | +0.578 ns | +0.569 ns |
+| Top hold slack, slow / fast | +0.051 / +0.068 ns | +0.050 / +0.068 ns |
+| Top static IR drop, power | 0.139%, 153.4 mW | 0.139%, 153.4 mW |
+| Flat setup, hold slow / fast | +0.410, +0.051 / +0.056 ns | +0.411, +0.050 / +0.055 ns |
+| Setup at the patched response bits, slow | +1.129 ns at worst | +2.169 ns |
+| Masks that differ | Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1 | |
+| Spares used, top | 14 of 496 | none |
+| Build time, 15 cores | about 2 h 31 min (see below) | 5 h 38 min |
+
+Every base layer, TopVia2 and TopMetal2 are equal to release 1.1's. The
+patch's wires lie below TopMetal1, and TopMetal1 and TopVia1 lose one wire of
+a base net that the stage routed again. The own checks of the patched top
+pass: the netlist comparison by register with its bad input, flat timing 20
+of 20, the clock report 4 of 4, the scan shift 47 of 47 with the used spare
+flop in its chain, the reset X check, the floorplan check 92 of 92 with the
+used spares, the stricter antenna deck, and `make views` of the patched top.
 
 Open for release 1.2:
-- The end of the fourth patch's sign-off (DRC) and its run with the release
-  bars, then the release 1.2 build from a fresh clone (`make signoff`), which builds the
-  base, checks it against release 1.1's layer digests (`make
-  eco-base-check`), patches it and signs off both levels.
-- The build time. Release 1.1 took 5 h 38 min; the release 1.2 build adds the
-  patch's layout stage (about 15 minutes) and takes back about 30 minutes in
-  the stricter checks and 25 in the top's release run, which is not enough
-  for the aimed 4 h 30 min. The base's detailed routing (83 minutes) and its
-  thread count are left as they are, because the base must come out equal to
-  release 1.1.
+- `make signoff` of commit aafe493 has not run in one piece. Its layout steps
+  ran from a fresh clone of ae7902e, whose patched-top sign-off started before
+  the changed RTL had been synthesized and stopped on the missing netlist. With
+  that step order fixed, the patched top's sign-off steps ran again in the same
+  folder, so the views' MANIFEST names ae7902e. The build would have taken
+  about 2 h 31 min in one piece, against the aimed 4 h 30 min. About 75
+  minutes of the saving over release 1.1 come from the stricter antenna check
+  in eight processes and the partition's two sign-off runs side by side; the
+  rest, mostly detailed routing at the same thread count, came from a less
+  loaded machine.
 - A write attempt to OCCUPANCY at the edge of a dropped fill is not placed by
-  the bench, and the edges of `be_fill_ready` and of CONFIG after reset are
-  not stated in the interface (rows E12 and E14).
+  the release bench, and the edges of `be_fill_ready` and of CONFIG after
+  reset are not stated in the interface (review rows E12 and E14).
+- `make gate-proof` proves the bank clock-gate check's bound (four quiet
+  edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
+  set one edge early; only the bench does.
+- Three mutants of the new logic survive `make eco-mutants` (25 of 28 caught).
+  They are argued to be equivalent in `tests/cases/eco_mutants.toml`, not
+  proved.
 
 ## What is closed and what is open
 
-Both levels are signed off and release 1.1 is marked on commit a08ed31 (tag
+Release 1.2 is marked on commit aafe493 (tag `release-1.2`), with its
+figures in the section above and its open items there. The rest of this
+section is about release 1.1, whose layout release 1.2 keeps. Both levels are
+signed off and release 1.1 is marked on commit a08ed31 (tag
 `release-1.1`). In its release build from a fresh clone, the partition's and the top's whole sign-off runs end `SIGNOFF PASS` (29 and 30 checks), their runs with the release bars end `SIGNOFF PASS` too (30 and 31 checks), every own check passes, and `signoff/pending` is empty. The build took 5 h 38 min on 15 cores. Release
-1.0 (commit 512ca3a, tag `release-1.0`) still builds with `make signoff`.
-Commits after a08ed31 change the checks, the spare trial, the documents and
-the stricter check's speed, and add release 1.2's change beside the frozen
-design; the design and its flow stages are release 1.1's.
+1.0 (commit 512ca3a, tag `release-1.0`) and release 1.1 still build with
+`make signoff` at their commits. Commits after a08ed31 change the checks, the
+spare trial, the documents and the stricter check's speed, and add release
+1.2's change beside the frozen design; the base design and its flow stages
+are release 1.1's.
 
 Closed in release 1.1:
 - Spare cells at both levels (6 groups of 16 cells in each partition, 31 at
