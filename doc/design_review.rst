@@ -302,8 +302,8 @@ interface and the plan only. Bench runs are selected with
    * - E12
      - After reset the interface gives no edge for ``be_fill_ready`` or for a CONFIG during the tag-clear walk, and nothing required a reset between scan shift and function
      - low
-     - A reset must now follow scan shift (Interface of l2p_engine, section Scan). The two edges after reset are not stated, which is open
-     - open
+     - A reset must now follow scan shift (Interface of l2p_engine, section Scan). Section Reset now gives the edge at which ``be_fill_ready`` rises and says that a CONFIG does not wait for the walk. The bench fails a run where ``be_fill_ready`` is high before that edge (shown failing on a copy whose fill path leaves reset early) or low at it (not shown failing on a bad input)
+     - every run's reset checks in the bench. The CONFIG edges after reset are seen in the ``reset`` and ``random`` traces and have no check of their own
    * - E13
      - The changed nets run up to several hundred microns into single weak inputs, and no diode can be added
      - low
@@ -312,5 +312,5 @@ interface and the plan only. Bench runs are selected with
    * - E14
      - The same-edge rules are met only with the fill and the CONFIG placed to the edge, which random traffic seldom does, so mutants that swap set and clear can survive
      - low
-     - ``config`` places reads from two edges before to three after a stray fill, with the bit clear and set, and three fills before one read. A write attempt at the drop edge is not placed, which is open
-     - ``config``, ``make eco-mutants`` (25 of 28 caught, 3 listed as equivalent)
+     - ``config`` places reads and write attempts from two edges before to three after a stray fill, with the bit clear and set, and three fills before one read. A mutant in which a write attempt at the drop edge blocks the set is caught only since the write attempts were placed
+     - ``config``, ``make eco-mutants`` (26 of 29 caught, 3 listed as equivalent)

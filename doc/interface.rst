@@ -389,9 +389,15 @@ while the logic behind it is in reset, and no beat from before a reset leaves
 after it, even when ``rst_n`` is low for a single cycle.
 
 After ``rst_n`` returns high the request ports become ready within 3 cycles,
-and a request can be sent in the first cycle after reset ends. Each bank then
-clears its 256 sets (about 260 cycles), and requests wait in the engine until
-the walk has ended. The first LOOKUP of any LBA after reset misses.
+and a request can be sent in the first cycle after reset ends. ``be_fill_ready``
+rises at the same edge as the request ports' readies, the third edge after the
+first edge at which ``rst_n`` is sampled high, even after a reset of a single
+cycle, and no fill is taken before it. Each bank then clears its 256 sets
+(about 260 cycles), and requests wait in the engine until the walk has ended.
+A CONFIG does not wait for the walk. With nothing ahead of it on the host port
+it executes as at any other time (see Registers), and one behind a LOOKUP or
+UPDATE waits with that request. The first LOOKUP of any LBA after reset
+misses.
 
 The back-end shares ``rst_n`` and must drop the fetches and fills that it
 holds, so that no fill from before a reset arrives after it.

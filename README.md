@@ -118,13 +118,17 @@ Open for release 1.2:
   in eight processes and the partition's two sign-off runs side by side; the
   rest, mostly detailed routing at the same thread count, came from a less
   loaded machine.
-- A write attempt to OCCUPANCY at the edge of a dropped fill is not placed by
-  the release bench, and the edges of `be_fill_ready` and of CONFIG after
-  reset are not stated in the interface (review rows E12 and E14).
+- The release's sign-off ran the bench of commit aafe493. Later commits add
+  write attempts to OCCUPANCY around a dropped fill and a check of the edge at
+  which `be_fill_ready` rises after reset to the patched bench, state that edge
+  and the CONFIG edges after reset in the interface (review rows E12 and E14),
+  and add a mutant of the new logic that only the write attempts catch. Only
+  the CI steps have run on them (function checks, traces, mutants), not the
+  patched top's whole sign-off.
 - `make gate-proof` proves the bank clock-gate check's bound (four quiet
   edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
   set one edge early; only the bench does.
-- Three mutants of the new logic survive `make eco-mutants` (25 of 28 caught).
+- Three mutants of the new logic survive `make eco-mutants` (26 of 29 caught).
   They are argued to be equivalent in `tests/cases/eco_mutants.toml`, not
   proved.
 
