@@ -1362,7 +1362,7 @@ again.
    * - STRAY_FILL: ``reset_n & (drop | stray_q & ~(occupancy_selected & local_room & ~write_bit))``
      - ``sdfrbpq`` of response group 3, ``o21ai`` and ``nand2`` of response group 6 (the
        group's other ``nand2`` is shared with bit 39), ``a21oi`` of router group 0
-     - 290 to 410 um
+     - 290 to 466 um
 
 In all, 13 logic spares and one spare flop are used, 6 pins of the local
 queue's data muxes move to the patch's outputs, and 26 nets change: 13 new
@@ -1381,8 +1381,10 @@ opposite value drives ``B1`` of the ``a21oi`` spare that drives ``D``, so
 Timing and routing
 ^^^^^^^^^^^^^^^^^^
 
-The weak gates reach at most 410 um, inside the partition-sized reach of
-section Timing of a fix, and each chain of spares is at most four gates deep.
+The weak gates reach at most 466 um (the ``a21oi`` of router group 0, whose
+``B1`` takes the inverted reset from the reset tree). That is inside the
+top's reach of 500 um, for which section Timing of a fix gives about 2.05 ns
+through a weak spare, and each chain of spares is at most four gates deep.
 The changed nets are routed below TopMetal1: global routing gives TopMetal1 no
 room during the change, so that only Metal2 to Metal5 take new wires, and
 TopMetal2 holds only the supply straps. An antenna fault on a changed net is
