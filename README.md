@@ -123,8 +123,8 @@ Open for release 1.2:
   which `be_fill_ready` rises after reset to the patched bench, state that edge
   and the CONFIG edges after reset in the interface (review rows E12 and E14),
   and add a mutant of the new logic that only the write attempts catch. Only
-  the CI steps have run on them (function checks, traces, mutants), not the
-  patched top's whole sign-off.
+  the CI steps have run on them (26 passed, 0 failed on commit 22154d5:
+  function checks, traces, mutants), not the patched top's whole sign-off.
 - `make gate-proof` proves the bank clock-gate check's bound (four quiet
   edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
   set one edge early; only the bench does.
@@ -234,7 +234,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants and the difference by register, each check with its bad input). Ends with `N passed, N failed`: 26 passed, 0 failed in 1,183 s on commit ae7902e, from a fresh clone with an empty HOME beside a release build. |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants and the difference by register, each check with its bad input). Ends with `N passed, N failed`: 26 passed, 0 failed in 1,142 s on commit 22154d5 (and in 1,183 s on ae7902e, beside a release build), from a fresh clone with an empty HOME. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
