@@ -302,7 +302,7 @@ interface and the plan only. Bench runs are selected with
    * - E12
      - After reset the interface gives no edge for ``be_fill_ready`` or for a CONFIG during the tag-clear walk, and nothing required a reset between scan shift and function
      - low
-     - A reset must now follow scan shift (Interface of l2p_engine, section Scan). Section Reset now gives the edge at which ``be_fill_ready`` rises and says that a CONFIG does not wait for the walk. The bench fails a run where ``be_fill_ready`` is high before that edge (shown failing on a copy whose fill path leaves reset early) or low at it (not shown failing on a bad input)
+     - A reset must now follow scan shift (Interface of l2p_engine, section Scan). Section Reset now gives the edge at which ``be_fill_ready`` rises and says that a CONFIG does not wait for the walk. The bench fails a run where ``be_fill_ready`` is high before that edge or low at it, and ``make eco-fill-ready-bad`` shows both halves failing on copies whose fill port leaves reset an edge early and an edge late
      - every run's reset checks in the bench. The CONFIG edges after reset are seen in the ``reset`` and ``random`` traces and have no check of their own
    * - E13
      - The changed nets run up to several hundred microns into single weak inputs, and no diode can be added

@@ -20,7 +20,7 @@ define eco_hash
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "eco: inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: eco-diff-bad eco-precheck eco-src eco-synth eco-patch eco-metal eco-final eco-views eco-always eco-bench-check eco-diff eco-diff-bad \
+.PHONY: eco-diff-bad eco-precheck eco-src eco-synth eco-patch eco-metal eco-final eco-views eco-always eco-bench-check eco-fill-ready-bad eco-diff eco-diff-bad \
 	eco-flat eco-scan-shift eco-floorplan eco-xor eco-antenna-strict eco-mutants eco-mutants-bad
 
 eco-src: $(ECO_SRC)/designs/l2p_engine_eco.json
@@ -98,6 +98,25 @@ ECO_VERIFY ?= build/verify_eco
 eco-bench-check: $(ECO_SRC)/designs/l2p_engine_eco.json
 	$(MAKE) bench-traces VERIFY_DESIGN=$(ECO_SRC)/designs/l2p_engine_eco.json VERIFY_BUILD=$(ECO_VERIFY)
 	L2P_TRACES=$(ECO_VERIFY)/traces python3 -m pytest -q $(ECO_SRC)/tests/test_bench_traces.py
+
+# The bench's fill-ready edge check on copies whose fill port leaves reset an edge early or late
+ECO_FILL_FAULT := build/eco/fill_fault
+eco-fill-ready-bad: $(ECO_SRC)/designs/l2p_engine_eco.json
+	@for fault in fill_ready_early fill_ready_late; do \
+	  rm -rf $(ECO_FILL_FAULT)/$$fault && mkdir -p $(ECO_FILL_FAULT) && \
+	  cp -r $(ECO_SRC) $(ECO_FILL_FAULT)/$$fault && \
+	  sed -i 's|$(ECO_SRC)/|$(ECO_FILL_FAULT)/'$$fault'/|g' $(ECO_FILL_FAULT)/$$fault/designs/l2p_engine_eco.json && \
+	  patch -s $(ECO_FILL_FAULT)/$$fault/rtl/top/l2p_fill_path.v < tests/cases/$$fault.diff && \
+	  $(MAKE) --no-print-directory bench-traces VERIFY_DESIGN=$(ECO_FILL_FAULT)/$$fault/designs/l2p_engine_eco.json \
+	    VERIFY_BUILD=$(ECO_FILL_FAULT)/$$fault/verify || exit 1; \
+	done
+	@grep -q "BENCH FAIL" $(ECO_FILL_FAULT)/fill_ready_early/verify/traces/test=reset.log && \
+	  grep -q "be_fill_ready high at edge [012] after the edge that ends reset" $(ECO_FILL_FAULT)/fill_ready_early/verify/traces/test=reset.log || \
+	  { echo "eco-fill-ready-bad: the bench passed a fill port that leaves reset early"; exit 1; }
+	@grep -q "BENCH FAIL" $(ECO_FILL_FAULT)/fill_ready_late/verify/traces/test=reset.log && \
+	  grep -q "be_fill_ready low at edge 3 after the edge that ends reset" $(ECO_FILL_FAULT)/fill_ready_late/verify/traces/test=reset.log || \
+	  { echo "eco-fill-ready-bad: the bench passed a fill port that leaves reset late"; exit 1; }
+	@echo "eco-fill-ready-bad: the bench fails both faults of the fill port's reset edge, as it must"
 
 # The patch in spare cells, from the base's routed netlist
 $(ECO_BUILD)/patch.hash: $(ECO_SPEC) $(dir $(ECO_SPEC))stray_fill_patch.v $(ECO_EDITS) scripts/eco_patch scripts/eco_netlist.py eco-always

@@ -43,6 +43,7 @@ eco_function_steps() {
     step eco_function signoff run signoff/l2p_engine_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_eco
     step eco_xprop_reset scripts/xprop_reset --root build/eco/src --out build/checks/xprop_eco
     step eco_bench_trace_check make eco-bench-check
+    step eco_fill_ready_check_fails_on_bad_input make eco-fill-ready-bad
     step eco_mutants make eco-mutants
     step eco_mutants_fail_on_bad_input make eco-mutants-bad
 }

@@ -125,6 +125,10 @@ Open for release 1.2:
   and add a mutant of the new logic that only the write attempts catch. Only
   the CI steps have run on them (26 passed, 0 failed on commit 22154d5:
   function checks, traces, mutants), not the patched top's whole sign-off.
+  The last commit adds `make eco-fill-ready-bad` (the fill-ready check failing
+  on a fill port that leaves reset an edge early and one that leaves it an
+  edge late) and its CI step. The target passed by itself in a fresh clone;
+  the whole CI has not run on that commit.
 - `make gate-proof` proves the bank clock-gate check's bound (four quiet
   edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
   set one edge early; only the bench does.
