@@ -88,10 +88,14 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=26
-if [ $((passed + failed)) -ne "$expected" ]; then
-    echo "only $((passed + failed)) of $expected steps ran"
-    failed=$((failed + expected - passed - failed))
+expected=27
+ran=$((passed + failed))
+if [ "$ran" -lt "$expected" ]; then
+    echo "only $ran of $expected steps ran"
+    failed=$((failed + expected - ran))
+elif [ "$ran" -gt "$expected" ]; then
+    echo "$ran steps ran, $expected expected: the list above and the count disagree"
+    failed=$((failed + ran - expected))
 fi
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]:-steps that did not run}"
