@@ -15,6 +15,7 @@ include flow/engine.mk
 -include flow/verify.mk
 include flow/views.mk
 -include flow/eco.mk
+-include flow/eco_proof.mk
 
 # continuous integration, the README's test command
 ci:

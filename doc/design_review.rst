@@ -313,4 +313,4 @@ interface and the plan only. Bench runs are selected with
      - The same-edge rules are met only with the fill and the CONFIG placed to the edge, which random traffic seldom does, so mutants that swap set and clear can survive
      - low
      - ``config`` places reads and write attempts from two edges before to three after a stray fill, with the bit clear and set, and three fills before one read. A mutant in which a write attempt at the drop edge blocks the set is caught only since the write attempts were placed
-     - ``config``, ``make eco-mutants`` (26 of 29 caught, 3 listed as equivalent)
+     - ``config``, ``make eco-mutants`` (26 of 29 caught, 3 listed as equivalent), ``make eco-mutant-proof`` (the 3 proved equal to the patched top)

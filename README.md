@@ -132,9 +132,19 @@ Open for release 1.2:
 - `make gate-proof` proves the bank clock-gate check's bound (four quiet
   edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
   set one edge early; only the bench does.
-- Three mutants of the new logic survive `make eco-mutants` (26 of 29 caught).
-  They are argued to be equivalent in `tests/cases/eco_mutants.toml`, not
-  proved.
+- Three mutants of the new logic survive `make eco-mutants` (26 of 29 caught),
+  and `make eco-mutant-proof` proves each of them equal to the patched top.
+  The proof compares two copies of the whole top at every port, every pin
+  into a partition or park SRAM and every register, by k-induction. The four
+  partitions and two park SRAMs are black boxes whose outputs are free and the
+  same in both copies, so the proof holds whatever they answer, as long as
+  equal inputs give equal outputs. It starts at the first edge that samples
+  the port reset low, with both copies in the same power-up state, and takes
+  the top's reset pipeline from the RTL. STRAY_FILL may differ while the top
+  is in reset, and the host's local response queue only in slots that hold
+  no response. `make eco-mutant-proof-bad` shows the proof failing on
+  `set_never` with a trace from reset. The whole CI has not run with these
+  two targets.
 
 ## What is closed and what is open
 
@@ -248,6 +258,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 | `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition: the layer XOR of its layout against the frozen GDS, the comparison of its abstract, and the scan shift simulation of the changed netlist. `make bank-spare-trial-bad` shows a moved spare and a moved pin failing. |
 | `make check-floorplan-routed`, `make check-floorplan-engine-routed` | The floorplan check, spares included, on each level's routed database. |
 | `make eco-src`, `make eco-bench-check`, `make eco-mutants` | The patched copy of the sources in `build/eco/src`, its bench with the trace check, and the mutant check of the new logic (`make eco-mutants-bad` shows it failing on a listed no-op). |
+| `make eco-mutant-proof` | Proves with SymbiYosys that each mutant listed as equivalent in `tests/cases/eco_mutants.toml` equals the patched top at its ports and partition pins (about 2.5 minutes). `make eco-mutant-proof-bad` shows the proof failing on `set_never`. |
 | `make eco-diff` | The logic difference of the changed RTL from the base, by register; `make eco-diff-bad` shows the expectation failing on the base compared with itself. |
 | `make eco-final eco-views` | The patch (`eco-patch`, checked against `eco/stray_fill_edits.tcl`), its function check before routing (`eco-precheck`), the metal-only stage on the base's routed top, GDS and parasitics, in `build/l2p_engine_eco`. |
 | `make eco-verify`, `eco-xor`, `eco-flat`, `eco-floorplan`, `eco-scan-shift`, `eco-antenna-strict`, `eco-base-check` | The own checks of the patched top: function against the changed RTL's netlist, layer XOR against the base, flat timing with the patched pins, floorplan with the used spares, scan shift, the stricter antenna deck, and the base against release 1.1's digests. Each `-bad` target shows its check failing. |
