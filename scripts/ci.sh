@@ -46,6 +46,8 @@ eco_function_steps() {
     step eco_fill_ready_check_fails_on_bad_input make eco-fill-ready-bad
     step eco_mutants make eco-mutants
     step eco_mutants_fail_on_bad_input make eco-mutants-bad
+    step eco_mutant_proof make eco-mutant-proof
+    step eco_mutant_proof_fails_on_bad_input make eco-mutant-proof-bad
 }
 
 # Partition through global placement, its targets and early sign-off
@@ -88,7 +90,7 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=27
+expected=29
 ran=$((passed + failed))
 if [ "$ran" -lt "$expected" ]; then
     echo "only $ran of $expected steps ran"
