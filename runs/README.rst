@@ -315,7 +315,7 @@ left to the clock tree and its repair.
      - patch 3 clean; patch 4 not ended
      - 1,033,575 (top, unchanged)
    * - `release 1.2 build <release_1.2.rst>`_
-     - Release 1.1 rebuilt and shown equal by layer digests, STRAY_FILL made in metal only on the top, both levels signed off with and without the release bars, own checks of the patched top
+     - ``make signoff`` of commit 1100198 in one piece (2 h 10 min): release 1.1 rebuilt and shown equal by layer digests, STRAY_FILL made in metal only on the top, both levels signed off with and without the release bars, own checks of the patched top, pictures of the patch
      - +0.672 (partition), +0.578 (patched top), +0.410 flat
      - 0
      - +0.309 / +0.088 (partition), +0.051 / +0.068 (patched top), flat +0.051 / +0.056

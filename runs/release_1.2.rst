@@ -3,62 +3,58 @@ Release 1.2 build
 
 Release 1.2 is release 1.1's layout with STRAY_FILL (OCCUPANCY bit 31) and
 the revision 0x32 in ID, made in metal only at the top (plan, section
-Functional change in metal only). The build ran ``make signoff`` in a fresh
-clone of commit ae7902e with an empty ``build/``, on 15 cores, with at most
-four steps side by side and every tool's thread count pinned. It rebuilt both
-levels of release 1.1 from the frozen RTL and flow, showed them equal to
-release 1.1, patched the routed top and signed off both levels.
-
-One step order was wrong in that commit. The patched top's sign-off started
-when the ECO build had ended, but nothing had synthesized the changed RTL yet
-(``files.synth``), so its ``size``, ``equiv`` and ``gatesim`` checks stopped
-with "there is no file build/l2p_engine_eco/1_synth.v"; ``eco verify``, which
-ran beside it, made the file 32 s later. The same step's digest check on its
-bad input also failed, because it still expected the patched layout to differ
-on Metal1, which this patch leaves alone in the top cell. That run was
-stopped, commit aafe493 adds ``eco-synth`` to the ECO build step and makes the
-bad input's expectation any metal or via layer and no other, and
-``scripts/release_build --only`` then ran the ECO build (up to date, 10 s),
-``eco verify``, both sign-off runs of the patched top and the clock report
-again in the same build folder. Nothing of the layout was made again. Release
-1.2 is marked on commit aafe493.
+Functional change in metal only). The build ran ``make signoff`` in one piece
+in a fresh clone of commit 1100198 with an empty ``build/``, on 15 cores, with
+at most four steps side by side and every tool's thread count pinned. It
+rebuilt both levels of release 1.1 from the frozen RTL and flow, showed them
+equal to release 1.1, patched the routed top in metal only and signed off
+both levels. Every step passed in 7,814 s (2 h 10 min).
 
 .. code-block:: text
 
-   l2p_bank build: PASS (991 s)
-   l2p_bank release: PASS (SIGNOFF PASS l2p_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults, exit 0, 321 s)
-   l2p_bank signoff: PASS (SIGNOFF PASS l2p_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0, 451 s)
-   spare-trial: PASS (792 s)
-   l2p_engine build: PASS (4874 s)
+   l2p_bank build: PASS (780 s)
+   l2p_bank signoff: PASS (SIGNOFF PASS l2p_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0, 311 s)
+   l2p_bank release: PASS (SIGNOFF PASS l2p_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults, exit 0, 251 s)
+   check-floorplan: PASS (10 s)
+   check-floorplan-routed: PASS (10 s)
+   scan-shift-bank: PASS (20 s)
+   spare-trial: PASS (601 s)
+   l2p_engine build: PASS (4152 s)
    base equals release 1.1: PASS (20 s)
-   eco build: PASS (460 s)
-   eco floorplan: PASS (21 s)
+   check-floorplan-engine: PASS (10 s)
+   xprop-reset: PASS (10 s)
+   eco build: PASS (440 s)
+   eco verify: PASS (40 s)
+   l2p_engine_eco signoff: PASS (SIGNOFF PASS l2p_engine_eco: 31 passed; not applicable: rebuilt, faults, record, exit 0, 1741 s)
+   l2p_engine_eco release: PASS (SIGNOFF PASS l2p_engine_eco: 32 passed; not applicable: rebuilt, faults, exit 0, 671 s)
+   eco xor: PASS (661 s)
+   eco floorplan: PASS (20 s)
    eco scan-shift: PASS (70 s)
-   eco flat_timing: PASS (160 s)
-   eco views: PASS (260 s)
-   eco antenna-strict: PASS (461 s)
-   eco xor: PASS (782 s)
-   --- after commit aafe493, same build folder
-   eco build: PASS (10 s)
-   eco verify: PASS (50 s)
-   l2p_engine_eco signoff: PASS (SIGNOFF PASS l2p_engine_eco: 31 passed; not applicable: rebuilt, faults, record, exit 0, 1941 s)
+   eco flat_timing: PASS (131 s)
    eco clock_report: PASS (10 s)
-   l2p_engine_eco release: PASS (SIGNOFF PASS l2p_engine_eco: 32 passed; not applicable: rebuilt, faults, exit 0, 720 s)
+   eco views: PASS (241 s)
+   eco antenna-strict: PASS (370 s)
+   total: 7814 s
+   release_build: every step passed
 
-The partition's steps, the floorplan checks, the scan shift of the partition
-and the reset X checks passed as well (``check-floorplan``,
-``check-floorplan-routed``, ``scan-shift-bank``, ``check-floorplan-engine``,
-``xprop-reset``, 10 to 20 s each).
+Both ``--record`` runs left ``runs/signoff.csv`` as it was, so every recorded
+figure of both levels repeats the earlier build's to the last digit.
+
+An earlier build of commit ae7902e made the same layout but stopped in the
+patched top's sign-off, because its ECO build step did not synthesize the
+changed RTL before the sign-off read it (``files.synth``). Commit aafe493
+fixed the step order, and the patched top's sign-off steps then ran in that
+build's folder with the same figures as below. The build of commit 1100198 is
+the one that this record gives. Its commit also carries the bench's write
+attempts to OCCUPANCY around a dropped fill and its check of the edge at
+which ``be_fill_ready`` rises after reset, so the sign-off's bench ran them.
 
 Duration
 --------
 
-The first run took 6,355 s from its start to the start of the patched top's
-sign-off, and its last layout check ended at 7,137 s. The second run took
-2,671 s. Had the first run synthesized the changed RTL in its ECO build
-step (about 30 s), the whole build would have taken about 9,050 s (2 h 31 min),
-against 5 h 38 min for release 1.1 and the aimed 4 h 30 min. The stage times,
-beside release 1.1's:
+The partition's build, the top's build, the ECO build and the patched top's
+two sign-off runs lie on the critical path and took 7,784 of the 7,814 s.
+The stage times, beside release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -67,43 +63,44 @@ beside release 1.1's:
      - Release 1.2 build
      - Release 1.1 build
    * - Partition build
-     - 991 s (detailed route 365, stricter antenna stage 338)
+     - 780 s (detailed route 294, stricter antenna stage 258)
      - 2,261 s (stricter antenna stage 946)
    * - Top build
-     - 4,874 s
+     - 4,152 s
      - 12,634 s
+   * - Top placement with spares, clock tree, global route
+     - 278, 171, 108 s
+     - not recorded
    * - Top detailed route and its antenna repair
-     - 2,175 s
+     - 1,878 s
      - about 4,800 s
    * - Top routed ECO (hold and antenna)
-     - 755 s
+     - 694 s
      - not recorded
    * - Top stricter antenna stage
-     - 915 s
+     - 855 s
      - 3,477 s
-   * - Top placement, tree, global route
-     - 297 + 109 + 216 + 170 s
-     - not recorded
    * - Metal-only stage with GDS and parasitics
-     - 460 s (``eco_metal`` 370)
+     - 440 s
      - not in 1.1
    * - Partition sign-off, ``--record`` / ``--release``
-     - 451 / 321 s, side by side
+     - 311 / 251 s, side by side
      - 1,285 / 501 s, one after the other
    * - Top sign-off, ``--record`` / ``--release``
-     - 1,941 / 720 s, one after the other (patched top)
+     - 1,741 / 671 s, one after the other (patched top)
      - 3,874 / 1,481 s (base top)
    * - Stricter antenna check of the final top GDS
-     - 461 s (eight processes)
+     - 370 s (eight processes, beside the sign-off)
      - 1,982 s
 
-The stricter deck in eight processes accounts for about 55 minutes of the
-saving (the top's stage and the final check), and the partition's two
-sign-off runs side by side for about 20. The rest, mostly in detailed
-routing (36 against about 80 minutes at the same thread count and with the
-same result, since the layer digests are equal), comes from the machine: the
-release 1.1 build ran beside other work, and this one ran beside a CI run
-only. That part is not a fix and should not be counted on.
+The stricter deck in eight processes saves about 55 minutes (the top's stage
+and the final check, the latter now off the critical path), and the
+partition's two sign-off runs side by side about 20. Detailed routing took
+31 minutes against about 80 in release 1.1 at the same thread count and with
+the same result, since the layer digests are equal. That part comes from the
+machine's load, not from a change of the flow: release 1.1's build ran beside
+other work, this one beside two CI runs and a short proof. It should not be
+counted on. The aim was 4 h 30 min.
 
 Base equals release 1.1
 -----------------------
@@ -177,7 +174,7 @@ release 1.1's cells.
 Masks that differ
 -----------------
 
-The layer XOR of the patched GDS against the base's (``make eco-xor``, 772 s)
+The layer XOR of the patched GDS against the base's (``make eco-xor``, 661 s)
 finds every one of the 14 base layers and the held layers TopMetal2 and
 TopVia2 equal. The patch changed these routing layers:
 
@@ -223,9 +220,12 @@ TopVia2 equal. The patch changed these routing layers:
 
 The patch's own wires stay below TopMetal1. One net of the base that the
 stage routed again left TopMetal1 for lower layers, so TopMetal1 and TopVia1
-lose one wire and its vias. The top cell's own Metal1 shapes are equal (its
-layer digest), so the 30 Metal1 polygons that differ in the flat XOR lie in
-cells that the top references, which this record has not traced further.
+lose one wire and its vias. The top cell's own 886 Metal1 shapes are equal.
+The Metal1 that differs lies in the router's via cells: the patched top places
+14 more Via1 vias (``VIA_Via1_YY`` 113,812 to 113,824, ``VIA_Via1_XY``
+83,506 to 83,508), each with two Metal1 shapes, which are the 28 Metal1 and
+28 Via1 polygons that the flat counts gain. No standard cell's Metal1
+changed.
 
 The patch
 ---------
@@ -298,13 +298,26 @@ Own checks on the patched top
    * - Stricter antenna deck on the patched GDS (``make eco-antenna-strict``)
      - no gate over a limit
    * - Hand-off views (``make views`` of the patched top)
-     - MANIFEST "ae7902e clean build/l2p_engine_eco+build/l2p_bank"
+     - MANIFEST "1100198 clean build/l2p_engine_eco+build/l2p_bank", 241 s
 
-Not done
+Pictures
 --------
 
-``make signoff`` of commit aafe493 has not run from an empty folder in one
-piece: its layout steps ran at ae7902e, whose scripts differ from aafe493's
-only in the two lines named above, and the patched top's sign-off steps ran
-at aafe493 in the same folder. The views' MANIFEST names ae7902e for that
-reason.
+``make eco-picture`` draws the patch on the patched top of this build: its 26
+nets in red, widened by 1.5 um so that they show at the die's scale, and the
+14 spares that it takes boxed in blue, over the partitions, the park SRAMs and
+Metal5 drawn pale. The patch lies in the spine south of the die's middle,
+over 583 by 761 um.
+
+.. image:: l2p_engine_eco.png
+
+.. image:: l2p_engine_eco_patch.png
+
+Not checked here
+----------------
+
+``make eco-mutant-proof``, which proves the three mutants of the new logic
+that ``make eco-mutants`` lists as equivalent, came after commit 1100198. It
+runs in CI, not in this build. The trace checker alone does not catch a
+STRAY_FILL set one edge early, because the edge at which a CONFIG executes
+is not seen at the ports; the bench checks that edge on its own.

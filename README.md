@@ -70,7 +70,7 @@ parasitics.
 
 ## Release 1.2
 
-Release 1.2 is commit aafe493 (tag `release-1.2`). It adds STRAY_FILL
+Release 1.2 is commit 1100198 (tag `release-1.2`). It adds STRAY_FILL
 (OCCUPANCY bit 31, set by a fill that the engine drops because it matches no
 outstanding fetch) and the revision in ID (0x4C325032) to the top, in metal
 only on the release 1.1 layout (Interface of l2p_engine, section Registers;
@@ -79,10 +79,13 @@ stays release 1.1's, and `eco/stray_fill.diff` holds the change of the RTL,
 bench, model and tests, which `make eco-src` applies to a copy. The partition
 is not touched.
 
-Its release build (record `release 1.2 build` in `runs/`) rebuilt both
-levels of release 1.1 from a fresh clone, found every layer digest of both
-GDS and every partition view equal to release 1.1's, joined 13 logic spares
-and one spare flop by metal, and signed off both levels:
+`make signoff` ran in one piece in a fresh clone of commit 1100198 with an
+empty `build/` and passed every step in 2 h 10 min (record `release 1.2
+build` in `runs/`). It rebuilt both levels of release 1.1, found every layer
+digest of both GDS and every partition view equal to release 1.1's, joined 13
+logic spares and one spare flop by metal, and signed off both levels. An
+earlier build of commit ae7902e, marked on aafe493 after a step-order fix, gave
+the same layout and figures.
 
 | Figure | Release 1.2 (patched top) | Release 1.1 |
 |---|---|---|
@@ -97,41 +100,35 @@ and one spare flop by metal, and signed off both levels:
 | Setup at the patched response bits, slow | +1.129 ns at worst | +2.169 ns |
 | Masks that differ | Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1 | |
 | Spares used, top | 14 of 496 | none |
-| Build time, 15 cores | about 2 h 31 min (see below) | 5 h 38 min |
+| Build time, 15 cores | 2 h 10 min | 5 h 38 min |
 
 Every base layer, TopVia2 and TopMetal2 are equal to release 1.1's. The
 patch's wires lie below TopMetal1, and TopMetal1 and TopVia1 lose one wire of
-a base net that the stage routed again. The own checks of the patched top
-pass: the netlist comparison by register with its bad input, flat timing 20
-of 20, the clock report 4 of 4, the scan shift 47 of 47 with the used spare
-flop in its chain, the reset X check, the floorplan check 92 of 92 with the
-used spares, the stricter antenna deck, and `make views` of the patched top.
+a base net that the stage routed again. Metal1 differs only in the router's
+via cells, by the lower shapes of 14 added Via1 vias. The own checks of the
+patched top pass: the netlist comparison by register with its bad input, flat
+timing 20 of 20, the clock report 4 of 4, the scan shift 47 of 47 with the
+used spare flop in its chain, the reset X check, the floorplan check 92 of 92
+with the used spares, the stricter antenna deck, and `make views` of the
+patched top (MANIFEST "1100198 clean").
+
+![Patch on the routed top](runs/l2p_engine_eco_patch.png)
+
+The patch's 26 nets (red, widened to show) and its 14 spares (blue boxes) in
+the spine of the release 1.2 build, over 583 by 761 um; the whole die is in
+`runs/l2p_engine_eco.png`.
 
 Open for release 1.2:
-- `make signoff` of commit aafe493 has not run in one piece. Its layout steps
-  ran from a fresh clone of ae7902e, whose patched-top sign-off started before
-  the changed RTL had been synthesized and stopped on the missing netlist. With
-  that step order fixed, the patched top's sign-off steps ran again in the same
-  folder, so the views' MANIFEST names ae7902e. The build would have taken
-  about 2 h 31 min in one piece, against the aimed 4 h 30 min. About 75
-  minutes of the saving over release 1.1 come from the stricter antenna check
-  in eight processes and the partition's two sign-off runs side by side; the
-  rest, mostly detailed routing at the same thread count, came from a less
-  loaded machine.
-- The release's sign-off ran the bench of commit aafe493. Later commits add
-  write attempts to OCCUPANCY around a dropped fill and a check of the edge at
-  which `be_fill_ready` rises after reset to the patched bench, state that edge
-  and the CONFIG edges after reset in the interface (review rows E12 and E14),
-  and add a mutant of the new logic that only the write attempts catch. Only
-  the CI steps have run on them (26 passed, 0 failed on commit 22154d5:
-  function checks, traces, mutants), not the patched top's whole sign-off.
-  The last commit adds `make eco-fill-ready-bad` (the fill-ready check failing
-  on a fill port that leaves reset an edge early and one that leaves it an
-  edge late) and its CI step. The target passed by itself in a fresh clone;
-  the whole CI has not run on that commit.
-- `make gate-proof` proves the bank clock-gate check's bound (four quiet
-  edges, tight by a cover). The trace checker alone does not catch a STRAY_FILL
-  set one edge early; only the bench does.
+- The build took 2 h 10 min against the aimed 4 h 30 min. About 75 minutes of
+  the saving over release 1.1 come from the stricter antenna check in eight
+  processes and the partition's two sign-off runs side by side. Most of the
+  rest is detailed routing (31 against about 80 minutes at the same thread
+  count and with the same layout), which depends on the machine's load and
+  should not be counted on.
+- The trace checker alone does not catch a STRAY_FILL set one edge early,
+  because the edge at which a CONFIG executes is not seen at the ports; only
+  the bench checks that edge. `make gate-proof` proves the bank clock-gate
+  check's bound (four quiet edges, tight by a cover).
 - Three mutants of the new logic survive `make eco-mutants` (26 of 29 caught),
   and `make eco-mutant-proof` proves each of them equal to the patched top.
   The proof compares two copies of the whole top at every port, every pin
@@ -143,11 +140,12 @@ Open for release 1.2:
   the top's reset pipeline from the RTL. STRAY_FILL may differ while the top
   is in reset, and the host's local response queue only in slots that hold
   no response. `make eco-mutant-proof-bad` shows the proof failing on
-  `set_never` with a trace from reset. Both run in CI.
+  `set_never` with a trace from reset. Both run in CI; the proof came after
+  commit 1100198, so the release build did not run it.
 
 ## What is closed and what is open
 
-Release 1.2 is marked on commit aafe493 (tag `release-1.2`), with its
+Release 1.2 is marked on commit 1100198 (tag `release-1.2`), with its
 figures in the section above and its open items there. The rest of this
 section is about release 1.1, whose layout release 1.2 keeps. Both levels are
 signed off and release 1.1 is marked on commit a08ed31 (tag
@@ -260,7 +258,8 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 | `make eco-mutant-proof` | Proves with SymbiYosys that each mutant listed as equivalent in `tests/cases/eco_mutants.toml` equals the patched top at its ports and partition pins (about 2.5 minutes). `make eco-mutant-proof-bad` shows the proof failing on `set_never`. |
 | `make eco-diff` | The logic difference of the changed RTL from the base, by register; `make eco-diff-bad` shows the expectation failing on the base compared with itself. |
 | `make eco-final eco-views` | The patch (`eco-patch`, checked against `eco/stray_fill_edits.tcl`), its function check before routing (`eco-precheck`), the metal-only stage on the base's routed top, GDS and parasitics, in `build/l2p_engine_eco`. |
+| `make eco-picture` | The pictures of the patch on the patched top in `runs/` (its nets and used spares over the die and over the patch's region). |
 | `make eco-verify`, `eco-xor`, `eco-flat`, `eco-floorplan`, `eco-scan-shift`, `eco-antenna-strict`, `eco-base-check` | The own checks of the patched top: function against the changed RTL's netlist, layer XOR against the base, flat timing with the patched pins, floorplan with the used spares, scan shift, the stricter antenna deck, and the base against release 1.1's digests. Each `-bad` target shows its check failing. |
-| `make signoff` | Builds release 1.2 from a clean checkout: both levels' base, the check against release 1.1, the patch, `signoff run --record` and `--release` side by side for the partition and the patched top (`signoff/l2p_engine_eco.toml`), and the project's own checks, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0 and 1.1 build with `make signoff` at their commits. |
+| `make signoff` | Builds release 1.2 from a clean checkout: both levels' base, the check against release 1.1, the patch, `signoff run --record` and `--release` for the partition side by side and for the patched top one after the other (`signoff/l2p_engine_eco.toml`, whose `--release` run compares with the record that `--record` writes), and the project's own checks, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0 and 1.1 build with `make signoff` at their commits. |
 
 `build/` holds every result and is never committed.
