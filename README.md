@@ -232,9 +232,10 @@ Open:
   as possibly dirty until the next FLUSH, and does not catch a segment
   written back twice in one walk. Traces are checked on a Verilator build of
   the bench outside `signoff`, with the project's own clock-gate model.
-- The spare trial does not time its changed netlist (its change lies on a
-  scan path), and the published insertion delay is not measured again after
-  it.
+- The partition's spare trial does not time its changed netlist (its change
+  lies on a scan path), and the published insertion delay is not measured
+  again after it. Release 1.2's patch at the top is timed: flat timing gives
+  the slack of each patched pin at both corners beside release 1.1's.
 
 ## Building and testing
 
