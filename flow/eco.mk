@@ -21,7 +21,7 @@ define eco_hash
 endef
 
 .PHONY: eco-diff-bad eco-precheck eco-src eco-synth eco-patch eco-metal eco-final eco-views eco-always eco-bench-check eco-fill-ready-bad eco-diff eco-diff-bad \
-	eco-flat eco-picture eco-scan-shift eco-floorplan eco-xor eco-antenna-strict eco-mutants eco-mutants-bad
+	eco-flat eco-net-diff eco-picture eco-scan-shift eco-floorplan eco-xor eco-antenna-strict eco-mutants eco-mutants-bad
 
 eco-src: $(ECO_SRC)/designs/l2p_engine_eco.json
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -229,6 +229,10 @@ eco-xor: $(ECO_BUILD)/6_final.gds
 eco-flat: $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)/patch/edits.tcl
 	ENGINE_BUILD=$(ECO_BUILD) scripts/flat_timing --out $(ECO_BUILD)/flat --pins $(ECO_BUILD)/patch/pins.txt
 	ENGINE_BUILD=$(ECO_BASE) scripts/flat_timing --out $(ECO_BUILD)/flat_base --pins $(ECO_BUILD)/patch/pins.txt
+
+# Nets that the patch added or whose wires changed
+eco-net-diff: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/patch/edits.tcl
+	scripts/def_net_diff $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def --edits $(ECO_BUILD)/patch/edits.tcl
 
 # Pictures of the patch for runs/
 eco-picture: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/patch/edits.tcl

@@ -237,6 +237,24 @@ on the routed database counts 14 spares as used (12 of the response groups'
 112, 2 of the router's 80; release 1.1: none used of 496) and every logic
 cell still within 473.5 um of a free spare of each kind (92 of 92 items).
 
+Sign-off's ``frozen`` check counts 49 nets routed again. ``make eco-net-diff``
+(a comparison of each net's connections and wires in the base's and the
+patched top's DEF) gives the same 49: the patch's 13 new nets, the 13 nets of
+the base that it joins to the spares, 7 tie nets that let go of spare inputs,
+and 16 nets whose wires the detailed router moved beside the patch without a
+change of connection. Three of the 16 are clock nets of the spine's tree
+(``clknet_2_0_0_clk_spine_net_0`` to ``clknet_2_2_0_clk_spine_net_0``). The
+``frozen`` check's clock_tree item passes with these wires moved, and flat
+timing on the patched top puts the partition clock pins within 0.003 ns of the
+base's and the skew at 0.344 against 0.343 ns.
+
+.. code-block:: text
+
+   nets: 57059 base, 57072 changed, 13 added, 0 removed
+   nets of the base with other connections: 20
+   nets of the base with other wires: 36
+   nets added or with other wires: 49
+
 Slack at the patched pins, flat over both levels (``make eco-flat``), slow
 corner, beside the same pins of the base:
 
