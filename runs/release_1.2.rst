@@ -237,9 +237,9 @@ on the routed database counts 14 spares as used (12 of the response groups'
 112, 2 of the router's 80; release 1.1: none used of 496) and every logic
 cell still within 473.5 um of a free spare of each kind (92 of 92 items).
 
-Sign-off's ``frozen`` check counts 49 nets routed again. ``make eco-net-diff``
-(a comparison of each net's connections and wires in the base's and the
-patched top's DEF) gives the same 49: the patch's 13 new nets, the 13 nets of
+Sign-off's ``frozen`` check counts 49 nets routed again. ``make eco-net-diff``,
+run in this build's folder after the build (a comparison of each net's connections and wires in the base's and the
+patched top's DEF), gives the same 49: the patch's 13 new nets, the 13 nets of
 the base that it joins to the spares, 7 tie nets that let go of spare inputs,
 and 16 nets whose wires the detailed router moved beside the patch without a
 change of connection. Three of the 16 are clock nets of the spine's tree
@@ -321,7 +321,8 @@ Own checks on the patched top
 Pictures
 --------
 
-``make eco-picture`` draws the patch on the patched top of this build: its 26
+``make eco-picture``, run in this build's folder after the build, draws the
+patch on the patched top: its 26
 nets in red, widened by 1.5 um so that they show at the die's scale, and the
 14 spares that it takes boxed in blue, over the partitions, the park SRAMs and
 Metal5 drawn pale. The patch lies in the spine south of the die's middle,
