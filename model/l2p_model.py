@@ -454,6 +454,25 @@ class _History:
         return bool(matching), seen, states, new_base
 
 
+class _Segment:
+    """The writes that can have dirtied one segment since it was last clean.
+
+    A write is an [operation, answer serial] pair, and one that failed its
+    compare is dropped. It does not count when it was answered before
+    horizon, or when it was taken on the host port before host_after. Nothing
+    counts while the segment is evicted, until its next fetch.
+    """
+
+    __slots__ = ("writes", "horizon", "host_after", "evicted", "written_back")
+
+    def __init__(self):
+        self.writes = []
+        self.horizon = 0
+        self.host_after = 0
+        self.evicted = False
+        self.written_back = None
+
+
 class Checker:
     """Judges the transfers seen at the engine's ports.
 
@@ -491,8 +510,9 @@ class Checker:
         self.last_fill = {}
         self.installed = {}
         self.set_members = {}
-        self.maybe_dirty = set()
-        self.relocated = {}
+        self.segments = {}
+        self.flush_floor = 0
+        self.flush_answered = 0
         self.requested = set()
         self.bank_busy = 0
         self.configs = []
@@ -564,7 +584,7 @@ class Checker:
             for config in self.configs:
                 config.peak = max(config.peak, self.bank_busy)
             if opcode != LOOKUP:
-                self.maybe_dirty.add(segment_of(lba))
+                self._segment(segment_of(lba)).writes.append([operation, None])
             self._history(lba).append(operation)
         elif kind == "flush":
             for segment, armed in self.installed.items():
@@ -665,8 +685,8 @@ class Checker:
             history.base[port] = new_base
             history.refresh()
             self.bank_busy -= 1
-            if operation.opcode == RELOCATE and status == OK:
-                self.relocated[segment_of(operation.lba)] = self.serial
+            if operation.opcode != LOOKUP:
+                self._answered(operation, status == COMPARE_FAIL)
 
         return problems, commit
 
@@ -696,7 +716,8 @@ class Checker:
 
         def commit():
             self.open_flushes.remove(operation)
-            self._walked_clean(operation)
+            self.flush_floor = operation.serial
+            self.flush_answered = self.serial
             for lba, history in self.histories.items():
                 if lba in pruned:
                     history.states = pruned[lba]
@@ -716,16 +737,74 @@ class Checker:
 
         return problems, commit
 
-    def _walked_clean(self, flush):
-        # A segment is clean after the walk unless a write can have committed after its step
-        for segment in list(self.maybe_dirty):
-            if self.relocated.get(segment, 0) > flush.serial:
+    # Dirty segments
+
+    def _segment(self, segment):
+        state = self.segments.get(segment)
+        if state is None:
+            state = self.segments[segment] = _Segment()
+        return state
+
+    def _answered(self, operation, failed):
+        state = self.segments.get(segment_of(operation.lba))
+        if state is None or not any(write[0] is operation for write in state.writes):
+            return
+        writes = [write for write in state.writes if write[0] is not operation]
+
+        # Keep one answered write of the port, because the newest counts whenever an older one would
+        if not failed:
+            writes = [write for write in writes if write[1] is None or write[0].port != operation.port
+                      or write[0].serial > operation.serial]
+            writes.append([operation, self.serial])
+        state.writes = writes
+
+    def _dirtying(self, segment):
+        """Return the writes that can have committed to segment since it was last clean.
+
+        The clean points are reset, the fetch, every earlier write-back and
+        every FLUSH answered since. An answered write committed before its
+        answer, a host write accepted before a FLUSH committed before its walk,
+        and a host write behind a FLUSH still open has not committed.
+        """
+        state = self.segments.get(segment)
+        if state is None or state.evicted:
+            return []
+        horizon = max(state.horizon, self.flush_floor)
+
+        # Drop the writes that can never count again
+        live = []
+        counted = []
+        for write in state.writes:
+            operation, answer = write
+            if answer is not None and answer < horizon:
                 continue
-            if any(operation.kind == "data" and operation.opcode != LOOKUP and segment_of(operation.lba) == segment
-                   and (operation.port == REL or operation.serial > flush.serial)
-                   for port_list in self.outstanding for operation in port_list):
+            if operation.port == HOST and operation.serial < self.flush_floor:
                 continue
-            self.maybe_dirty.discard(segment)
+            live.append(write)
+            if operation.port == HOST and operation.serial < state.host_after:
+                continue
+            if operation.gate is None or operation.gate.answered:
+                counted.append(operation)
+        state.writes = live
+        return counted
+
+    def _written_back(self, segment):
+        """Move the clean point of segment to a write-back just taken.
+
+        With no FLUSH open the write-back is an eviction, and the segment can
+        be written again only after its next fetch. With a FLUSH open it may
+        be a step of the oldest open FLUSH's walk, which starts after that
+        FLUSH was accepted, so only a write answered after that or a host
+        write accepted after it can have committed since.
+        """
+        state = self._segment(segment)
+        if self.open_flushes:
+            accepted = self.open_flushes[0].serial
+            state.horizon = max(state.horizon, accepted)
+            state.host_after = max(state.host_after, accepted)
+        else:
+            state.evicted = True
+        state.written_back = (self.serial, self.cycle)
 
     def _counter_range(self, number, accepted, answered):
         value, after, before, from_reset, in_flight = self.bases[number]
@@ -824,9 +903,14 @@ class Checker:
 
         self.fetching.add(segment)
         self.events["fetch"].append(self.serial)
-        if not any(operation.kind == "data" and operation.opcode != LOOKUP and segment_of(operation.lba) == segment
-                   for port_list in self.outstanding for operation in port_list):
-            self.maybe_dirty.discard(segment)
+
+        # Restart the clean point at the fetch
+        # An earlier write-back with a FLUSH open can have been an eviction before the walk, so host_after is cleared.
+        state = self._segment(segment)
+        state.horizon = self.serial
+        state.host_after = 0
+        state.evicted = False
+        state.written_back = None
         return self._report(problems)
 
     def fill(self, segment, data, cycle=None):
@@ -876,13 +960,14 @@ class Checker:
         self.events["writeback"].append(self.serial)
         if segment in self.fetching:
             problems.append(f"write-back of segment {segment:#010x} taken after its fetch was issued")
+        stepped = True
         if segment not in self.installed:
             problems.append(f"write-back of segment {segment:#010x}, which no fill since reset installed")
         elif not self.open_flushes and self.last_fill.get(key) == segment:
             problems.append(f"write-back of segment {segment:#010x} with no FLUSH open and no later fill to its set")
-        if segment not in self.maybe_dirty and segment not in self.fetching:
-            problems.append(f"write-back of segment {segment:#010x}, which no UPDATE or RELOCATE made dirty "
-                            f"since its fetch or the last FLUSH")
+            stepped = False
+        if segment not in self.fetching and not self._dirtying(segment):
+            problems.append(self._clean_write_back(segment))
 
         # Every entry must carry a PPA that it held since the segment's fetch
         for lba, ppa in zip(segment_lbas(segment), entries):
@@ -895,7 +980,24 @@ class Checker:
                 problems.append(f"write-back carries {ppa:#010x} for lba {lba:#010x}, which it did not hold "
                                 f"since its segment was fetched")
         self.backend.write_segment(segment, entries)
+
+        # A write-back that neither a fill nor a FLUSH explains leaves the clean point where it was
+        if stepped:
+            self._written_back(segment)
         return self._report(problems)
+
+    def _clean_write_back(self, segment):
+        state = self.segments.get(segment)
+        earlier = state.written_back if state is not None else None
+        if earlier is None or earlier[0] < self.flush_answered:
+            return (f"write-back of segment {segment:#010x}, which no UPDATE or RELOCATE made dirty "
+                    f"since its fetch or the last FLUSH")
+        where = "" if earlier[1] is None else f" at cycle {earlier[1]}"
+        if state.evicted:
+            return (f"write-back of segment {segment:#010x}, evicted by its write-back{where} with no FLUSH open "
+                    f"and not fetched since")
+        return (f"write-back of segment {segment:#010x}, already written back{where}, and no UPDATE or RELOCATE "
+                f"can have committed since")
 
     def channels(self, cycle, wb_valid, wb_ready, fill_valid, fill_ready):
         """Sample the be_wb and be_fill handshakes; a sample holds until the next."""

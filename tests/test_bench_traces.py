@@ -67,6 +67,10 @@ def test_bench_trace(run):
                                    "host_req_ready high at cycle 552, in reset"]),
     ("trace_ready_late", ["rel_req_ready not high by cycle 555"]),
     ("trace_fetch_stale", ["fetch of segment 0x000a3a3f, which no request accepted since reset names"]),
+    ("trace_writeback_twice", ["cycle 2400: write-back of segment 0x20089a29, already written back at cycle 2150, "
+                               "and no UPDATE or RELOCATE can have committed since"]),
+    ("trace_writeback_failed_relocate", ["cycle 2400: write-back of segment 0x0008c263, which no UPDATE or "
+                                         "RELOCATE made dirty since its fetch or the last FLUSH"]),
     ("trace_flush_rewrite", ["write-back of segment 0x20089a29, which no UPDATE or RELOCATE made dirty since its "
                              "fetch or the last FLUSH"]),
     ("trace_fill_ready_dropped_late", ["be_fill_ready low at cycle 40378, three cycles after the dropped fill"]),

@@ -801,6 +801,218 @@ def test_checker_flush_leaves_segments_clean():
     assert checker.ok
 
 
+def dirty_resident(checker, lba, ppa, tag=1):
+    """Make the segment of lba resident and dirty with ppa, and return its data."""
+    segment = m.segment_of(lba)
+    data = checker.backend.read_segment(segment)
+    checker.accept(m.HOST, tag, m.UPDATE, lba, ppa)
+    fill_resident(checker, segment)
+    checker.respond(m.HOST, tag, data[m.entry_of(lba)], m.OK)
+    data[m.entry_of(lba)] = ppa
+    return segment, data
+
+
+def test_checker_second_write_back_needs_a_write():
+    lba = 0xA00
+
+    # twice in one walk
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xB1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    found = checker.writeback(segment, data)
+    assert found and "already written back, and no UPDATE or RELOCATE can have committed since" in found[0]
+
+    # a host write accepted before the FLUSH committed before its walk, and one behind it waits
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xB1)
+    checker.accept(m.HOST, 2, m.UPDATE, lba + 1, 0xB2)
+    checker.accept(m.HOST, 3, m.FLUSH)
+    data[1] = 0xB2
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.HOST, 2, content(lba + 1), m.OK) == []
+    checker.accept(m.HOST, 4, m.UPDATE, lba + 2, 0xB4)
+    found = checker.writeback(segment, data)
+    assert found and "already written back" in found[0]
+
+    # a RELOCATE answered before the FLUSH was accepted committed before its walk
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xB1)
+    checker.accept(m.REL, 2, m.RELOCATE, lba + 3, 0xB3, content(lba + 3))
+    checker.respond(m.REL, 2, content(lba + 3), m.OK)
+    data[3] = 0xB3
+    checker.accept(m.HOST, 3, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    found = checker.writeback(segment, data)
+    assert found and "already written back" in found[0]
+
+    # twice on eviction without a fetch between
+    first, second, third = same_set(3)
+    checker = m.Checker(content=content)
+    first, data = dirty_resident(checker, lba_of(first), 0xB1)
+    for tag, segment in ((2, second), (3, third)):
+        checker.accept(m.REL, tag, m.LOOKUP, lba_of(segment))
+        fill_resident(checker, segment)
+    assert checker.writeback(first, data) == []
+    found = checker.writeback(first, data)
+    assert found and "evicted by its write-back with no FLUSH open and not fetched since" in found[0]
+
+    # evicted again after a fetch that only a LOOKUP followed
+    checker.violations.clear()
+    checker.accept(m.HOST, 4, m.LOOKUP, lba_of(first))
+    fill_resident(checker, first)
+    checker.respond(m.HOST, 4, 0xB1, m.OK)
+    checker.accept(m.REL, 5, m.LOOKUP, lba_of(second))
+    fill_resident(checker, second)
+    found = checker.writeback(first, data)
+    assert found and "no UPDATE or RELOCATE made dirty since its fetch" in found[0]
+
+    # a FLUSH that found the segment clean, because the RELOCATE before it was written back by the one before
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xB1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xB3, 0xB1)
+    checker.respond(m.REL, 3, 0xB1, m.OK)
+    data[0] = 0xB3
+    assert checker.writeback(segment, data) == []
+    checker.respond(m.HOST, 2, 0, m.OK)
+    checker.accept(m.HOST, 4, m.FLUSH)
+    checker.respond(m.HOST, 4, 0, m.OK)
+    checker.accept(m.HOST, 5, m.FLUSH)
+    found = checker.writeback(segment, data)
+    assert found and "no UPDATE or RELOCATE made dirty since its fetch or the last FLUSH" in found[0]
+
+
+def test_checker_failed_relocate_leaves_segment_clean():
+    lba = 0xA40
+    segment = m.segment_of(lba)
+    data = [content(x) for x in m.segment_lbas(segment)]
+
+    # the only write since the fetch failed
+    checker = m.Checker(content=content)
+    checker.accept(m.REL, 1, m.RELOCATE, lba, 0xC1, 0x77)
+    fill_resident(checker, segment)
+    assert checker.respond(m.REL, 1, content(lba), m.COMPARE_FAIL) == []
+    checker.accept(m.HOST, 2, m.FLUSH)
+    found = checker.writeback(segment, data)
+    assert found and "no UPDATE or RELOCATE made dirty since its fetch or the last FLUSH" in found[0]
+
+    # the only write since the last FLUSH failed
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xC1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    checker.writeback(segment, data)
+    checker.respond(m.HOST, 2, 0, m.OK)
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xC3, 0x77)
+    assert checker.respond(m.REL, 3, 0xC1, m.COMPARE_FAIL) == []
+    checker.accept(m.HOST, 4, m.FLUSH)
+    found = checker.writeback(segment, data)
+    assert found and "no UPDATE or RELOCATE made dirty since its fetch or the last FLUSH" in found[0]
+
+
+def test_checker_second_write_back_after_a_write():
+    lba = 0xA80
+
+    # a RELOCATE accepted before the first write-back and answered after it
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xD1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xD3, 0xD1)
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.REL, 3, 0xD1, m.OK) == []
+    assert checker.writeback(segment, [0xD3] + data[1:]) == []
+    assert checker.respond(m.HOST, 2, 0, m.OK) == []
+    assert checker.ok, checker.violations
+
+    # a RELOCATE accepted after the first write-back, and a host UPDATE after the FLUSH answer
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xD1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xD3, 0xD1)
+    checker.respond(m.REL, 3, 0xD1, m.OK)
+    data[0] = 0xD3
+    assert checker.writeback(segment, data) == []
+    checker.respond(m.HOST, 2, 0, m.OK)
+    checker.accept(m.HOST, 4, m.UPDATE, lba + 1, 0xD4)
+    checker.respond(m.HOST, 4, content(lba + 1), m.OK)
+    data[1] = 0xD4
+    checker.accept(m.HOST, 5, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.HOST, 5, 0, m.OK) == []
+    assert checker.ok, checker.violations
+
+    # a RELOCATE still unanswered may commit, even if it fails later
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xD1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    checker.accept(m.REL, 3, m.RELOCATE, lba, 0xD3, 0x77)
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.REL, 3, 0xD1, m.COMPARE_FAIL) == []
+
+    # a failed RELOCATE leaves a dirty segment dirty
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xD1)
+    checker.accept(m.REL, 2, m.RELOCATE, lba, 0xD2, 0x77)
+    checker.respond(m.REL, 2, 0xD1, m.COMPARE_FAIL)
+    checker.accept(m.HOST, 3, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.HOST, 3, 0, m.OK) == []
+    assert checker.ok, checker.violations
+
+
+def test_checker_write_back_after_a_refill():
+    first, second, third = same_set(3)
+
+    # evicted, fetched and written again before the next eviction
+    checker = m.Checker(content=content)
+    first, data = dirty_resident(checker, lba_of(first), 0xE1)
+    for tag, segment in ((2, second), (3, third)):
+        checker.accept(m.REL, tag, m.LOOKUP, lba_of(segment))
+        fill_resident(checker, segment)
+    assert checker.writeback(first, data) == []
+    checker.accept(m.HOST, 4, m.UPDATE, lba_of(first, 1), 0xE4)
+    fill_resident(checker, first)
+    checker.respond(m.HOST, 4, content(lba_of(first, 1)), m.OK)
+    data[1] = 0xE4
+    checker.accept(m.REL, 5, m.LOOKUP, lba_of(second))
+    fill_resident(checker, second)
+    assert checker.writeback(first, data) == []
+    assert checker.ok, checker.violations
+
+    # a host UPDATE accepted before the FLUSH misses on a segment that was evicted during it
+    checker = m.Checker(content=content)
+    first, data = dirty_resident(checker, lba_of(first), 0xE1)
+    checker.accept(m.REL, 2, m.LOOKUP, lba_of(second))
+    fill_resident(checker, second)
+    checker.accept(m.REL, 3, m.LOOKUP, lba_of(third))
+    checker.accept(m.HOST, 4, m.UPDATE, lba_of(first, 1), 0xE4)
+    checker.accept(m.HOST, 5, m.FLUSH)
+    fill_resident(checker, third)
+    assert checker.writeback(first, data) == []
+    fill_resident(checker, first)
+    checker.respond(m.HOST, 4, content(lba_of(first, 1)), m.OK)
+    data[1] = 0xE4
+    assert checker.writeback(first, data) == []
+    assert checker.respond(m.HOST, 5, 0, m.OK) == []
+    assert checker.ok, checker.violations
+
+    # reset forgets the first write-back
+    lba = 0xAC0
+    checker = m.Checker(content=content)
+    segment, data = dirty_resident(checker, lba, 0xE1)
+    checker.accept(m.HOST, 2, m.FLUSH)
+    checker.writeback(segment, data)
+    checker.reset()
+    checker.release()
+    segment, data = dirty_resident(checker, lba, 0xE1, tag=3)
+    checker.accept(m.HOST, 4, m.FLUSH)
+    assert checker.writeback(segment, data) == []
+    assert checker.respond(m.HOST, 4, 0, m.OK) == []
+    assert checker.ok, checker.violations
+
+
 def test_checker_back_end_rules_1_and_2():
     checker = m.Checker(content=content, stall_limit=50)
     segment = 0x42
