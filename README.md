@@ -228,10 +228,14 @@ Open:
   read data and the walk counters as free, and claims nothing before the
   bank's first reset. `make gate-proof-bad` shows it failing on a bank whose
   write stage holds each command for one more edge.
-- The checker does not model hit latency, keeps a failed RELOCATE's segment
-  as possibly dirty until the next FLUSH, and does not catch a segment
-  written back twice in one walk. Traces are checked on a Verilator build of
-  the bench outside `signoff`, with the project's own clock-gate model.
+- The checker does not model hit latency. It cannot tell whether a RELOCATE
+  answered during a FLUSH, or one not yet answered, committed before or after
+  a write-back of its segment taken during that FLUSH, so it passes a second
+  write-back of that segment in this case. Any other write-back of a clean
+  segment (twice in one walk, twice on eviction without a fetch between, or
+  after only a failed RELOCATE) fails the check. Traces are checked on a
+  Verilator build of the bench outside `signoff`, with the project's own
+  clock-gate model.
 - The partition's spare trial does not time its changed netlist (its change
   lies on a scan path), and the published insertion delay is not measured
   again after it. Release 1.2's patch at the top is timed: flat timing gives
