@@ -250,7 +250,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants, the proof of the mutants listed as equivalent and the difference by register, each check with its bad input). Ends with `N passed, N failed`: 29 passed, 0 failed in 1,224 s on commit 5b3ceeb, from a fresh clone with an empty HOME (27 passed in 1,069 s on 1100198, beside the release 1.2 build). |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants, the proof of the mutants listed as equivalent and the difference by register, each check with its bad input). Ends with `N passed, N failed`: 29 passed, 0 failed in 1,394 s on commit c6d0b9e, from a fresh clone with an empty HOME (27 passed in 1,069 s on 1100198, beside the release 1.2 build). |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
