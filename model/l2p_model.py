@@ -29,7 +29,8 @@ REG_HITS = 0x02
 REG_MISSES = 0x03
 REG_WRITEBACKS = 0x04
 REG_OCCUPANCY = 0x05
-ID_VALUE = 0x4C325031
+ID_VALUE = 0x4C325032
+STRAY_FILL = 1 << 31
 READ_ONLY = (REG_ID, REG_GEOMETRY, REG_OCCUPANCY)
 COUNTERS = (REG_HITS, REG_MISSES, REG_WRITEBACKS)
 
@@ -185,7 +186,8 @@ class Engine:
     A miss fetches, fills (evicting and writing back a dirty victim) and
     replays at once, so the result is the one outcome of that serial order.
     The back-end traffic is appended to traffic as ("fetch", seg),
-    ("fill", seg, entries) and ("writeback", seg, entries).
+    ("fill", seg, entries) and ("writeback", seg, entries). A fill that the
+    back-end sends with no fetch goes through stray_fill.
     """
 
     def __init__(self, miss_entries=MISS_ENTRIES, content=None, backend=None):
@@ -200,6 +202,7 @@ class Engine:
         self.ways = [[[Way() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
         self.evict = [[0] * SETS for _ in range(BANKS)]
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.stray = False
 
     # Cache lookup
 
@@ -256,6 +259,11 @@ class Engine:
         self._touch(segment, number)
         return number
 
+    def stray_fill(self, segment, data):
+        # Drop a fill that answers no fetch and flag it in OCCUPANCY
+        self.traffic.append(("fill", segment, unpack_segment(data)))
+        self.stray = True
+
     # Requests
 
     def submit(self, request):
@@ -309,7 +317,7 @@ class Engine:
         if number == REG_GEOMETRY:
             return geometry(self.miss_entries)
         if number == REG_OCCUPANCY:
-            return 0
+            return STRAY_FILL if self.stray else 0
         return self.counters[number]
 
     def _config(self, field, value):
@@ -318,6 +326,8 @@ class Engine:
             return 0, BAD_REGISTER
         before = self.register(number)
         if not field >> 31:
+            if number == REG_OCCUPANCY:
+                self.stray = False
             return before, OK
         if number in READ_ONLY:
             return before, BAD_REGISTER
@@ -339,7 +349,7 @@ class CheckerLimit(RuntimeError):
 
 class _Operation:
     __slots__ = ("serial", "port", "tag", "opcode", "lba", "new", "old", "kind", "index", "gate",
-                 "answered", "peak", "busy")
+                 "answered", "peak", "busy", "window", "stray_answer")
 
     def __init__(self, serial, request, kind, gate):
         self.serial = serial
@@ -355,6 +365,8 @@ class _Operation:
         self.answered = False
         self.peak = 0
         self.busy = 0
+        self.window = None
+        self.stray_answer = None
 
     def describe(self):
         name = OPCODE_NAMES.get(self.opcode, f"opcode {self.opcode}")
@@ -519,6 +531,13 @@ class Checker:
         self.events = {"bank": [], "fetch": [], "writeback": []}
         self.bases = {number: (0, self.serial, self.serial, True, 0) for number in COUNTERS}
 
+        # STRAY_FILL since reset: edges at which dropped fills set it, edges at which the last read that
+        # cleared it can have executed, and the OCCUPANCY CONFIGs still to judge, in acceptance order
+        self.stray_edges = []
+        self.clear_edges = [self.cycle if self.cycle is not None else 2 * self.serial]
+        self.stray_reads = []
+        self.response_edge = None
+
     def _report(self, problems):
         where = "" if self.cycle is None else f"cycle {self.cycle}: "
         problems = [where + text for text in problems]
@@ -598,6 +617,11 @@ class Checker:
             operation.peak = self.bank_busy
             operation.busy = self.bank_busy
             self.configs.append(operation)
+
+            # The earliest edge at which the CONFIG can execute is the second after the one that took it
+            if lba & 0x7FFFFFFF == REG_OCCUPANCY:
+                operation.window = cycle + 2 if cycle is not None else 2 * self.serial + 1
+                self.stray_reads.append(operation)
         return []
 
     # Response ports
@@ -614,10 +638,13 @@ class Checker:
             return self._report(problems)
 
         # Take the oldest request with this tag that the response fits
+        # A response comes from a register, so its CONFIG executed at the edge before at the latest
+        self.response_edge = cycle - 1 if cycle is not None else 2 * self.serial - 1
         verdicts = [(operation, self._judge(operation, ppa, status)) for operation in candidates]
         fitting = [verdict for operation, verdict in verdicts if not verdict[0]]
         found, commit = (fitting or [verdicts[0][1]])[0]
         commit()
+        found += self._judge_stray()
         return self._report(problems + found)
 
     def allowed(self, port, tag, ppa, status):
@@ -845,7 +872,7 @@ class Checker:
                 problems.append(f"{name} answered {status_name(status)}")
             entries = ppa & 0xFF
             slots = ppa >> 16 & 0x1FF
-            if ppa & 0xFE00FF00:
+            if ppa & 0x7E00FF00:
                 problems.append(f"{name} answered {ppa:#010x} with unused bits set")
             if entries > min(self.miss_entries, operation.peak):
                 problems.append(f"{name} shows {entries} miss entries with at most {operation.peak} "
@@ -866,8 +893,68 @@ class Checker:
             self.configs.remove(operation)
             if commit_base is not None:
                 self.bases[number] = commit_base
+            if operation.window is not None:
+                operation.stray_answer = (ppa >> 31, status == OK and not write, self.response_edge)
 
         return problems, commit
+
+    def _judge_stray(self):
+        # Judge answered OCCUPANCY CONFIGs in acceptance order, which is the order in which they execute
+        problems = []
+        while self.stray_reads and self.stray_reads[0].stray_answer is not None:
+            problems += self._stray_step(self.stray_reads.pop(0))
+        return problems
+
+    def _stray_step(self, operation):
+        """Judge the STRAY_FILL bit of one OCCUPANCY CONFIG.
+
+        The execution edge e is not seen at the ports. It lies from the second
+        edge after the one that took the CONFIG to the edge before the one
+        that took its response, and after the execution of the read that last
+        cleared the bit. The answer shows the bit before e, which is set when
+        a dropped fill set it at or after that read's edge and before e.
+        """
+        low = operation.window
+        bit, clearing, high = operation.stray_answer
+        name = f"CONFIG tag {operation.tag:#04x} register {REG_OCCUPANCY:#04x}"
+        if high < low:
+            return [f"{name} answered before it can execute: edges {low} to {high}"]
+        edges = self.clear_edges
+        sets = self.stray_edges
+
+        def fits(previous, edge):
+            # Whether a read executed at edge after a clear at previous sees bit
+            index = bisect.bisect_left(sets, previous)
+            seen = index < len(sets) and sets[index] < edge
+            return seen == bool(bit)
+
+        problems = []
+        if clearing:
+            # Keep the execution edges that some earlier clearing edge explains
+            kept = []
+            for edge in range(max(low, edges[0] + 1), high + 1):
+                newest = bisect.bisect_left(sets, edge) - 1
+                if bit:
+                    explained = newest >= 0 and edges[0] <= sets[newest]
+                else:
+                    after = bisect.bisect_right(edges, sets[newest]) if newest >= 0 else 0
+                    explained = after < len(edges) and edges[after] < edge
+                if explained:
+                    kept.append(edge)
+        else:
+            # A write attempt leaves the bit alone, so only the earlier clearing edge narrows
+            kept = [edge for edge in edges if max(low, edge + 1) <= high
+                    and fits(edge, high if bit else max(low, edge + 1))]
+        if not kept:
+            state = "set" if bit else "clear"
+            shown = ", ".join(str(edge) for edge in sets if edge >= edges[0] and edge < high) or "none"
+            problems.append(f"{name} answered STRAY_FILL {state}, which no execution at edges {low} to {high} "
+                            f"explains (dropped fills set it at edges {shown}, last clear at edges {edges[0]} "
+                            f"to {edges[-1]})")
+            kept = list(range(low, high + 1)) if clearing else edges
+        self.clear_edges = kept
+        self.stray_edges = [edge for edge in sets if edge >= kept[0]]
+        return problems
 
     # Back-end ports
 
@@ -937,8 +1024,12 @@ class Checker:
                         self._arm(other)
             members.add(segment)
             self.installed[segment] = False
-        elif segment in self.stale_fetches:
-            problems.append(f"back-end rule 3: fill of segment {segment:#010x} answers a fetch from before reset")
+        else:
+            if segment in self.stale_fetches:
+                problems.append(f"back-end rule 3: fill of segment {segment:#010x} answers a fetch from before reset")
+
+            # A dropped fill sets STRAY_FILL at the edge at which be_fill_ready rises again
+            self.stray_edges.append(cycle + 2 if cycle is not None else 2 * self.serial)
         return self._report(problems)
 
     def _arm(self, segment):

@@ -54,6 +54,8 @@ module l2p_backend_model (
   longint     cycle;
   int         fetches;
   int         fills;
+  int         stray_fills;
+  longint     fill_taken_cycle;
   int         writebacks;
   int         errors;
   int         fetch_stall;
@@ -129,6 +131,7 @@ module l2p_backend_model (
       outstanding.delete();
       resident.delete();
       fill_busy = 0;
+      stray_fills = 0;
     end else begin
 
       // a fetch may not be shown while a write-back of its segment waits at be_wb
@@ -161,7 +164,10 @@ module l2p_backend_model (
       // only fills evict, so the last segment filled into a set stays resident until the next fill there
       if (fill_valid && fill_ready) begin
         fills++;
-        if (!current.spurious) begin
+        fill_taken_cycle = cycle;
+        if (current.spurious)
+          stray_fills++;
+        else begin
           outstanding.delete(current.seg);
           resident[set_key(current.seg)] = current.seg;
         end

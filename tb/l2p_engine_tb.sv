@@ -17,7 +17,7 @@ module l2p_engine_tb;
   localparam int HOST = 0;
   localparam int REL = 1;
 
-  localparam bit [31:0] REG_ID = 32'h4C32_5031;
+  localparam bit [31:0] REG_ID = 32'h4C32_5032;
   localparam bit [31:0] REG_GEOMETRY = {16'd256, 8'd4, 8'd16};
 
   // clock and reset
@@ -375,7 +375,7 @@ module l2p_engine_tb;
         fail($sformatf("write to ID answered PPA 0x%08x, expected 0x%08x", ppa, REG_ID));
       if (field[30:8] == 0 && number == 1 && ppa != REG_GEOMETRY)
         fail($sformatf("write to GEOMETRY answered PPA 0x%08x, expected 0x%08x", ppa, REG_GEOMETRY));
-      if (field[30:8] == 0 && number == 5 && (ppa[7:0] > REG_GEOMETRY[7:0] || ppa[31:25] != 0 || ppa[15:8] != 0))
+      if (field[30:8] == 0 && number == 5 && (ppa[7:0] > REG_GEOMETRY[7:0] || ppa[30:25] != 0 || ppa[15:8] != 0))
         fail($sformatf("write to OCCUPANCY answered PPA 0x%08x, not an occupancy", ppa));
     end else begin
       if (status != ST_OK)
@@ -384,9 +384,13 @@ module l2p_engine_tb;
         fail($sformatf("ID reads 0x%08x, expected 0x%08x", ppa, REG_ID));
       if (number == 1 && ppa != REG_GEOMETRY)
         fail($sformatf("GEOMETRY reads 0x%08x, expected 0x%08x", ppa, REG_GEOMETRY));
-      if (number == 5 && (ppa[7:0] > REG_GEOMETRY[7:0] || ppa[24:16] > 256 || ppa[15:8] != 0 || ppa[31:25] != 0))
+      if (number == 5 && (ppa[7:0] > REG_GEOMETRY[7:0] || ppa[24:16] > 256 || ppa[15:8] != 0 || ppa[30:25] != 0))
         fail($sformatf("OCCUPANCY reads 0x%08x, outside the table and store sizes", ppa));
     end
+
+    // only a fill that matches no fetch sets STRAY_FILL, and reset clears it
+    if (field[30:8] == 0 && number == 5 && ppa[31] && backend.stray_fills == 0)
+      fail($sformatf("OCCUPANCY reads 0x%08x, with STRAY_FILL set and no stray fill since reset", ppa));
   endfunction
 
   // a response beat
@@ -703,6 +707,13 @@ module l2p_engine_tb;
         if (since_reset == 5 && !ready_seen[p])
           fail($sformatf("%s request port not ready within 3 cycles of reset", p == HOST ? "host" : "rel"));
       end
+
+      // fill port ready from the third edge after reset ends, never before
+      if (since_reset <= 3 && be_fill_ready === 1'b1)
+        fail($sformatf("be_fill_ready high at edge %0d after the edge that ends reset, where no fill may be taken before edge 3",
+                       since_reset - 1));
+      if (since_reset == 4 && be_fill_ready !== 1'b1)
+        fail("be_fill_ready low at edge 3 after the edge that ends reset, where the first fill may be taken");
 
       // output channels hold a beat until it is taken
       if (prev_rst_n) begin
@@ -2627,6 +2638,175 @@ module l2p_engine_tb;
     verify_all();
   endtask
 
+  // read OCCUPANCY on an idle engine, where only STRAY_FILL can be set
+  task automatic expect_stray(bit value, string what);
+    int id;
+    id = config_read(5);
+    expect_status(id, ST_OK, what);
+    if (ops[id].rsp_ppa != {value, 31'd0})
+      fail($sformatf("%s: OCCUPANCY reads 0x%08x, expected 0x%08x", what, ops[id].rsp_ppa, {value, 31'd0}));
+  endtask
+
+  function automatic bit [127:0] stray_data(int k);
+    return {4{16'h5EED, k[15:0]}};
+  endfunction
+
+  task automatic wait_stray_fills(int count, string what);
+    int n;
+    n = 0;
+    while (backend.stray_fills < count) begin
+      @(posedge clk);
+      n++;
+      if (n > 200) begin
+        fail($sformatf("%s: stray fill not taken within 200 cycles", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // send a fill that matches no fetch and wait until it is taken
+  task automatic send_stray(bit [29:0] seg, int k);
+    int count;
+    count = backend.stray_fills;
+    backend.inject_fill(seg, stray_data(k));
+    wait_stray_fills(count + 1, $sformatf("stray fill of segment 0x%08x", seg));
+  endtask
+
+  // a CONFIG of OCCUPANCY taken offset edges after a stray fill, before it when offset is negative
+  task automatic stray_at_offset(bit [29:0] seg, int offset, bit earlier, bit write = 0);
+    int       id;
+    int       strays;
+    bit       first;
+    bit [7:0] status;
+    string    what;
+    what = $sformatf("taken %0d edges after a stray fill, STRAY_FILL %0d before", offset, earlier);
+    what = write ? {"write attempt ", what} : {"read ", what};
+    wait_idle();
+    wait_cycles(8);
+    strays = backend.stray_fills;
+    if (offset >= 0) begin
+      backend.inject_fill(seg, stray_data(100 + offset));
+      repeat (offset) @(posedge clk);
+      id = write ? config_write(5, 32'h0) : config_read(5);
+    end else begin
+      id = write ? config_write(5, 32'h0) : config_read(5);
+      repeat (-offset) @(posedge clk);
+      backend.inject_fill(seg, stray_data(100 + offset));
+    end
+    wait_op(id);
+    wait_stray_fills(strays + 1, what);
+    if (ops[id].accept_cycle - backend.fill_taken_cycle != offset)
+      fail($sformatf("%s: taken %0d edges after it instead", what, ops[id].accept_cycle - backend.fill_taken_cycle));
+
+    // check that a later CONFIG shows the fill and an earlier one the bit as it was
+    first = offset > 0 ? 1'b1 : earlier;
+    status = write ? ST_BAD_REGISTER : ST_OK;
+    if (ops[id].rsp_status != status || ops[id].rsp_ppa != {first, 31'd0})
+      fail($sformatf("%s: OCCUPANCY reads 0x%08x status 0x%02x, expected 0x%08x status 0x%02x", what,
+                     ops[id].rsp_ppa, ops[id].rsp_status, {first, 31'd0}, status));
+
+    // check that a read clears the bit unless the fill came at its edge or later, and a write attempt never does
+    if (write) begin
+      expect_stray(1, $sformatf("%s, next read", what));
+      expect_stray(0, $sformatf("%s, read after the next", what));
+    end else begin
+      expect_stray(offset <= 0, $sformatf("%s, next read", what));
+    end
+  endtask
+
+  // STRAY_FILL in OCCUPANCY, and the ID that announces it
+  task automatic config_stray_fill();
+    bit [29:0] spare[$];
+    bit [29:0] hot[$];
+    bit [31:0] x;
+    bit [31:0] v;
+    int        id;
+
+    for (int i = 0; i < 20; i++)
+      spare.push_back(seg_at(i % 4, 60 + 3 * i, 1130 + i));
+    for (int i = 20; i < 32; i++)
+      spare.push_back(seg_at(i % 4, 60 + 3 * i, 1150 + i));
+    hot.push_back(seg_at(0, 200, 1160));
+    warm(hot);
+    x = lba_at(hot[0], 1);
+    v = fresh_ppa();
+    id = update(x, v);
+    wait_op(id);
+    $display("[cycle %0d] config: ID and STRAY_FILL before any stray fill", cycle);
+    expect_register(0, REG_ID, "ID of release 1.2");
+    expect_stray(0, "OCCUPANCY before any stray fill");
+    id = config_write(5, 32'h8000_0000);
+    expect_status(id, ST_BAD_REGISTER, "write of STRAY_FILL to OCCUPANCY");
+    expect_value(id, 0, "write of STRAY_FILL to OCCUPANCY");
+    expect_stray(0, "OCCUPANCY after a write of STRAY_FILL");
+
+    // one stray fill, then CONFIG and other requests that must leave the bit set
+    $display("[cycle %0d] config: one stray fill, then 200 cycles of requests that keep STRAY_FILL", cycle);
+    send_stray(spare[0], 0);
+    id = config_write(5, 32'h0);
+    expect_status(id, ST_BAD_REGISTER, "write to OCCUPANCY with STRAY_FILL set");
+    expect_value(id, 32'h8000_0000, "write to OCCUPANCY with STRAY_FILL set");
+    id = send(HOST, OP_CONFIG, 32'h0000_0105);
+    expect_status(id, ST_BAD_REGISTER, "read of OCCUPANCY with LBA bit 8 set");
+    expect_value(id, 0, "read of OCCUPANCY with LBA bit 8 set");
+    for (int number = 0; number < 5; number++)
+      void'(config_read(number));
+    void'(lookup(HOST, 32'h0000_0005));
+    void'(send(HOST, 4'd9, 32'h0000_0005));
+    void'(lookup(REL, 32'h0000_0005));
+    wait_idle();
+    wait_cycles(200);
+    expect_stray(1, "OCCUPANCY after one stray fill and 200 cycles of other requests");
+    expect_stray(0, "OCCUPANCY after the read that showed STRAY_FILL");
+
+    // several stray fills before one read
+    $display("[cycle %0d] config: three stray fills before one read", cycle);
+    for (int i = 1; i <= 3; i++) begin
+      send_stray(spare[i], i);
+      wait_cycles(5);
+    end
+    expect_stray(1, "OCCUPANCY after three stray fills");
+    expect_stray(0, "OCCUPANCY after the read that showed three stray fills");
+    id = lookup(HOST, lba_at(spare[2], 0));
+    expect_value(id, backend.value(lba_at(spare[2], 0)), "LOOKUP of a segment after a stray fill for it");
+
+    // a fill for a resident segment with no fetch out is a stray fill too
+    $display("[cycle %0d] config: stray fill for a resident segment", cycle);
+    send_stray(hot[0], 4);
+    expect_stray(1, "OCCUPANCY after a stray fill for a resident segment");
+    id = lookup(REL, x);
+    expect_value(id, v, "LOOKUP of a resident segment after a stray fill for it");
+    expect_stray(0, "OCCUPANCY after the read that showed it");
+
+    // reads taken around the edge of a stray fill, with the bit clear and with it set before
+    $display("[cycle %0d] config: reads taken -2 to 3 edges from a stray fill", cycle);
+    for (int offset = -2; offset <= 3; offset++)
+      stray_at_offset(spare[7 + offset], offset, 0);
+    for (int offset = -1; offset <= 1; offset++) begin
+      send_stray(spare[14 + 2 * offset], 200 + offset);
+      stray_at_offset(spare[15 + 2 * offset], offset, 1);
+    end
+
+    // write attempts taken around the edge of a stray fill, which must leave the bit for the next read
+    $display("[cycle %0d] config: write attempts taken -2 to 3 edges from a stray fill", cycle);
+    for (int offset = -2; offset <= 3; offset++)
+      stray_at_offset(spare[22 + offset], offset, 0, 1);
+    for (int offset = -1; offset <= 1; offset++) begin
+      send_stray(spare[28 + 2 * offset], 300 + offset);
+      stray_at_offset(spare[29 + 2 * offset], offset, 1, 1);
+    end
+
+    // reset clears the bit
+    $display("[cycle %0d] config: reset with STRAY_FILL set", cycle);
+    send_stray(spare[18], 18);
+    wait_cycles(20);
+    pulse_reset(2);
+    wait_ready_after_reset();
+    expect_stray(0, "OCCUPANCY after reset with STRAY_FILL set");
+    expect_register(0, REG_ID, "ID after reset");
+    wait_idle();
+  endtask
+
   // registers, opcodes, RELOCATE outcomes
   task automatic test_config();
     bit [29:0] s0;
@@ -2801,6 +2981,7 @@ module l2p_engine_tb;
     if (backend.writebacks != writebacks + 1)
       fail($sformatf("%0d write-backs after one committed RELOCATE, expected 1", backend.writebacks - writebacks));
     verify_all();
+    config_stray_fill();
   endtask
 
   // S1: RELOCATE and a second request to a missing segment with a dirty flush step between them

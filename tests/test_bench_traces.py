@@ -75,6 +75,8 @@ def test_bench_trace(run):
                              "fetch or the last FLUSH"]),
     ("trace_fill_ready_dropped_late", ["be_fill_ready low at cycle 40378, three cycles after the dropped fill"]),
     ("trace_fill_ready_early", ["be_fill_ready high at cycle 40376, within two cycles of the fill"]),
+    ("trace_stray_fill_clear", ["cycle 6745: CONFIG tag 0x62 register 0x05 answered STRAY_FILL clear"]),
+    ("trace_stray_fill_after_reset", ["cycle 6931: CONFIG tag 0x71 register 0x05 answered STRAY_FILL set"]),
 ])
 def test_trace_check_fails_on_bad_case(name, texts):
     count, checker = check(CASES / f"{name}.log")

@@ -51,6 +51,10 @@ def replay(engine, checker, requests):
             checker.reset()
             checker.release()
             continue
+        if isinstance(item, tuple) and item[0] == "stray":
+            engine.stray_fill(item[1], item[2])
+            checker.fill(item[1], item[2])
+            continue
         checker.accept(item.port, item.tag, item.opcode, item.lba, item.new, item.old)
         start = len(engine.traffic)
         response = engine.submit(item)
@@ -240,7 +244,7 @@ def test_replay_does_not_count_as_hit():
 def test_identity_and_geometry():
     for entries, expected in ((32, 0x01000420), (16, 0x01000410), (48, 0x01000430)):
         engine = m.Engine(miss_entries=entries)
-        assert run(engine, m.HOST, m.CONFIG, m.REG_ID) == m.Response(1, 0x4C325031, m.OK)
+        assert run(engine, m.HOST, m.CONFIG, m.REG_ID) == m.Response(1, 0x4C325032, m.OK)
         assert run(engine, m.HOST, m.CONFIG, m.REG_GEOMETRY) == m.Response(1, expected, m.OK)
     with pytest.raises(ValueError):
         m.Engine(miss_entries=8)
@@ -270,6 +274,34 @@ def test_config_errors():
     for field in (0x06, 0xFF, 0x100, 0x40000002, 0x80000100, 0x80000006):
         assert run(engine, m.HOST, m.CONFIG, field, 5) == m.Response(1, 0, m.BAD_REGISTER)
     assert [engine.register(number) for number in m.COUNTERS] == [0, 0, 0]
+
+
+def test_stray_fill_flag():
+    engine = m.Engine(content=content)
+    occupancy = m.REG_OCCUPANCY
+    assert run(engine, m.HOST, m.CONFIG, occupancy) == m.Response(1, 0, m.OK)
+
+    # set by a dropped fill, kept by a write attempt and a malformed read
+    engine.stray_fill(0x1234, [1, 2, 3, 4])
+    engine.stray_fill(0x1235, [5, 6, 7, 8])
+    assert run(engine, m.HOST, m.CONFIG, m.config_field(occupancy, True), 0) == \
+        m.Response(1, m.STRAY_FILL, m.BAD_REGISTER)
+    assert run(engine, m.HOST, m.CONFIG, 0x105) == m.Response(1, 0, m.BAD_REGISTER)
+    for number in (m.REG_ID, m.REG_GEOMETRY, m.REG_HITS, m.REG_MISSES, m.REG_WRITEBACKS):
+        assert run(engine, m.HOST, m.CONFIG, number).status == m.OK
+
+    # cleared by the read that shows it
+    assert run(engine, m.HOST, m.CONFIG, occupancy) == m.Response(1, m.STRAY_FILL, m.OK)
+    assert run(engine, m.HOST, m.CONFIG, occupancy) == m.Response(1, 0, m.OK)
+    assert run(engine, m.HOST, m.CONFIG, m.config_field(occupancy, True), m.STRAY_FILL) == \
+        m.Response(1, 0, m.BAD_REGISTER)
+    assert engine.register(occupancy) == 0
+
+    # the dropped fill installs nothing, and reset clears the flag
+    assert run(engine, m.HOST, m.LOOKUP, lba_of(0x1234, 1)) == m.Response(1, content(lba_of(0x1234, 1)), m.OK)
+    engine.stray_fill(0x1236, [0] * 4)
+    engine.reset()
+    assert run(engine, m.HOST, m.CONFIG, occupancy) == m.Response(1, 0, m.OK)
 
 
 # Reset
@@ -667,6 +699,108 @@ def test_checker_config_errors_and_occupancy():
     assert checker.respond(m.HOST, 6, 0x00020001, m.OK) == []
     checker.accept(m.HOST, 8, 9, 0x10)
     assert checker.respond(m.HOST, 8, 0, m.BAD_OPCODE) == []
+
+
+def test_checker_stray_fill_in_transfer_order():
+    engine = m.Engine(content=content)
+    checker = m.Checker(content=content)
+    occupancy = m.REG_OCCUPANCY
+    write = m.config_field(occupancy, True)
+    responses = replay(engine, checker, [
+        request(m.HOST, 1, m.LOOKUP, 0x40),
+        ("stray", 0x10, [0] * 4),
+        ("stray", m.segment_of(0x40), [7] * 4),
+        request(m.HOST, 2, m.CONFIG, write, 0),
+        request(m.HOST, 3, m.CONFIG, 0x105),
+        request(m.HOST, 4, m.CONFIG, occupancy),
+        request(m.HOST, 5, m.CONFIG, occupancy),
+        ("stray", 0x11, [0] * 4),
+        "reset",
+        request(m.HOST, 6, m.CONFIG, occupancy),
+    ])
+    assert [response.ppa for response in responses] == [content(0x40), m.STRAY_FILL, 0, m.STRAY_FILL, 0, 0]
+    assert checker.ok, checker.violations
+
+    # a read that misses a dropped fill before it, or shows one that never came
+    checker.fill(0x12, [0] * 4)
+    checker.accept(m.HOST, 7, m.CONFIG, occupancy)
+    assert not checker.allowed(m.HOST, 7, 0, m.OK)
+    assert checker.respond(m.HOST, 7, m.STRAY_FILL, m.OK) == []
+    checker.accept(m.HOST, 8, m.CONFIG, occupancy)
+    found = checker.respond(m.HOST, 8, m.STRAY_FILL, m.OK)
+    assert found and "answered STRAY_FILL set" in found[0]
+
+    # a write attempt that cleared the bit
+    checker.violations.clear()
+    checker.fill(0x13, [0] * 4)
+    checker.accept(m.HOST, 9, m.CONFIG, write, 0)
+    assert checker.respond(m.HOST, 9, m.STRAY_FILL, m.BAD_REGISTER) == []
+    checker.accept(m.HOST, 10, m.CONFIG, occupancy)
+    found = checker.respond(m.HOST, 10, 0, m.OK)
+    assert found and "answered STRAY_FILL clear" in found[0]
+
+
+def test_checker_stray_fill_edges():
+    occupancy = m.REG_OCCUPANCY
+
+    def read(checker, tag, accepted, answered, bit):
+        checker.accept(m.HOST, tag, m.CONFIG, occupancy, cycle=accepted)
+        return checker.respond(m.HOST, tag, bit << 31, m.OK, cycle=answered)
+
+    # a read taken after the fill shows it, a read taken with it or before it leaves it for the next
+    checker = m.Checker()
+    checker.reset(cycle=1)
+    checker.release(cycle=5)
+    checker.fill(0x20, [0] * 4, cycle=100)
+    assert read(checker, 1, 101, 104, 1) == []
+    assert read(checker, 2, 120, 123, 0) == []
+    checker.fill(0x21, [0] * 4, cycle=200)
+    found = read(checker, 3, 200, 203, 1)
+    assert found and "answered STRAY_FILL set, which no execution at edges 202 to 202" in found[0]
+    checker = m.Checker()
+    checker.fill(0x21, [0] * 4, cycle=200)
+    assert read(checker, 3, 200, 203, 0) == []
+    found = read(checker, 4, 210, 213, 0)
+    assert found and "answered STRAY_FILL clear" in found[0]
+    checker = m.Checker()
+    checker.accept(m.HOST, 5, m.CONFIG, occupancy, cycle=299)
+    checker.fill(0x22, [0] * 4, cycle=300)
+    assert checker.respond(m.HOST, 5, 0, m.OK, cycle=302) == []
+    assert read(checker, 6, 310, 313, 1) == []
+    assert read(checker, 7, 320, 323, 0) == []
+    checker = m.Checker()
+    checker.fill(0x22, [0] * 4, cycle=300)
+    found = read(checker, 5, 301, 304, 0)
+    assert found and "answered STRAY_FILL clear" in found[0]
+
+    # with a late answer either value fits, and the next read must agree with it
+    for first, second, good in ((0, 1, True), (0, 0, False), (1, 0, True), (1, 1, False)):
+        checker = m.Checker()
+        checker.fill(0x23, [0] * 4, cycle=400)
+        assert read(checker, 8, 400, 410, first) == []
+        assert (read(checker, 9, 420, 423, second) == []) == good, (first, second)
+
+    # a response before the CONFIG can execute
+    checker = m.Checker()
+    found = read(checker, 10, 500, 502, 0)
+    assert found and "answered before it can execute" in found[0]
+
+    # reset clears the bit, even one set by a fill just before it
+    checker = m.Checker()
+    checker.fill(0x24, [0] * 4, cycle=600)
+    checker.reset(cycle=601)
+    checker.release(cycle=604)
+    found = read(checker, 11, 610, 613, 1)
+    assert found and "answered STRAY_FILL set" in found[0]
+    assert read(checker, 12, 620, 623, 0) == []
+
+    # a fill that matches its fetch sets nothing
+    checker = m.Checker()
+    checker.accept(m.HOST, 13, m.LOOKUP, 0x100, cycle=700)
+    checker.fetch(0x40, cycle=702)
+    checker.fill(0x40, [0] * 4, cycle=710)
+    found = read(checker, 14, 720, 723, 1)
+    assert found and "answered STRAY_FILL set" in found[0]
 
 
 def test_checker_reset_drops_everything():

@@ -19,7 +19,8 @@ module l2p_config #(
     input  wire        writeback,
 
     input  wire [7:0]  entries_used,
-    input  wire [8:0]  parked_used
+    input  wire [8:0]  parked_used,
+    input  wire        stray
 );
 
 localparam REG_ID = 8'h00;
@@ -32,13 +33,15 @@ localparam REG_OCCUPANCY = 8'h05;
 localparam STATUS_OK = 8'h00;
 localparam STATUS_BAD_REGISTER = 8'h81;
 
-localparam [31:0] ID_VALUE = 32'h4C325031;
+// The low byte counts the metal revision (0x31 for releases 1.0 and 1.1)
+localparam [31:0] ID_VALUE = 32'h4C325032;
 localparam [7:0]  ENTRIES = MISS_ENTRIES;
 
 reg  [31:0] hit_count;
 reg  [31:0] miss_count;
 reg  [31:0] writeback_count;
 reg  [31:0] selected;
+reg         stray_fill;
 wire [7:0]  index;
 wire        write;
 wire        exists;
@@ -59,7 +62,7 @@ always @(*) begin
         REG_HITS: selected = hit_count;
         REG_MISSES: selected = miss_count;
         REG_WRITEBACKS: selected = writeback_count;
-        REG_OCCUPANCY: selected = {7'd0, parked_used, 8'd0, entries_used};
+        REG_OCCUPANCY: selected = {stray_fill, 6'd0, parked_used, 8'd0, entries_used};
         default: selected = 32'd0;
     endcase
 end
@@ -112,6 +115,21 @@ always @(posedge clk) begin
         writeback_count <= value;
     end else if (writeback_q) begin
         writeback_count <= writeback_count + 32'd1;
+    end
+end
+
+// STRAY_FILL: set by every dropped fill, cleared by a read of OCCUPANCY that
+// is answered OK. A fill dropped at the same edge as that read wins, so the
+// bit stays set for the next read.
+wire occupancy_read = execute & ~write & allowed & (index == REG_OCCUPANCY);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        stray_fill <= 1'b0;
+    end else if (stray) begin
+        stray_fill <= 1'b1;
+    end else if (occupancy_read) begin
+        stray_fill <= 1'b0;
     end
 end
 

@@ -103,6 +103,7 @@ wire         fetch_probe_blocked;
 wire [7:0]   entries_used;
 wire [8:0]   parked_used;
 wire         notice_taken;
+wire         stray_fill;
 
 wire [3:0]   bank_ready;
 wire [3:0]   cmd_valid;
@@ -269,7 +270,8 @@ l2p_miss_unit #(
     .be_fill_data        (be_fill_data),
     .entries_used        (entries_used),
     .parked_used         (parked_used),
-    .notice_taken        (notice_taken)
+    .notice_taken        (notice_taken),
+    .stray_fill          (stray_fill)
 );
 
 // Route commands to the banks
@@ -560,7 +562,8 @@ l2p_config #(
     .miss         (notice_taken),
     .writeback    (wb_taken),
     .entries_used (entries_used),
-    .parked_used  (parked_used)
+    .parked_used  (parked_used),
+    .stray        (stray_fill)
 );
 
 // Answer CONFIG, FLUSH and bad opcodes locally

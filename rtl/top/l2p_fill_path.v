@@ -31,7 +31,10 @@ module l2p_fill_path #(
     // progress of the matched entry
     output wire                   low_taken,
     output wire                   high_taken,
-    output reg  [INDEX_BITS-1:0]  fill_index
+    output reg  [INDEX_BITS-1:0]  fill_index,
+
+    // a fill dropped at this edge
+    output wire                   stray
 );
 
     reg          held;
@@ -66,6 +69,8 @@ module l2p_fill_path #(
     wire drop      = searched & ~hit;
     wire vacate    = drop | high_taken;
     wire held_next = accept | (held & ~vacate);
+
+    assign stray = drop;
 
     always @(posedge clk) begin
         if (!rst_n) begin

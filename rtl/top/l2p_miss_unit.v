@@ -72,7 +72,8 @@ module l2p_miss_unit #(
     // status
     output wire [7:0]              entries_used,
     output wire [8:0]              parked_used,
-    output wire                    notice_taken
+    output wire                    notice_taken,
+    output wire                    stray_fill
 );
 
     localparam INDEX_BITS = $clog2(MISS_ENTRIES);
@@ -303,7 +304,8 @@ module l2p_miss_unit #(
         .fill_ready    (fill_ready),
         .low_taken     (low_taken),
         .high_taken    (high_taken),
-        .fill_index    (fill_index)
+        .fill_index    (fill_index),
+        .stray         (stray_fill)
     );
 
     l2p_replay_engine #(
