@@ -244,9 +244,10 @@ Reset
 
 ``rst_n`` is sampled at every rising edge of ``clk``. Hold it low for at least
 one cycle. The outgoing readies and valids are low from the first edge that
-samples it low, and the request ports are ready again within three cycles
-after it returns high. ``rst_n`` is registered at the port and again in each
-partition, and it is timed like a host input (4.2 ns outside). The back-end
+samples it low. The request ports and ``be_fill_ready`` are ready again at the
+second edge after the first edge that samples it high, so the first request or
+fill can be taken at the third. ``rst_n`` is registered at the port and again
+in each partition, and it is timed like a host input (4.2 ns outside). The back-end
 must see the same ``rst_n`` and drop what it holds.
 
 Port timing
@@ -485,4 +486,7 @@ take a fill, and it shares ``rst_n`` and drops what it holds when reset is
 asserted. The second rule matters most, because a back-end that holds
 ``be_wb_ready`` low until its fill is taken hangs both sides.
 
+On the host side, the consumer of one response port must not wait for the
+other response port, because a response port held not ready can stop the
+requests of both ports (Interface of l2p_engine, section Normal operation).
 Use the block's testbench as a model of a compliant host and back-end.

@@ -253,7 +253,7 @@ status is BAD_REGISTER.
    * - 0x05
      - OCCUPANCY
      - RO
-     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slot that each open entry keeps in advance is not counted), 31 STRAY_FILL
+     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slot that each open entry keeps in advance is not counted), 31 STRAY_FILL, other bits read 0
 
 A write to a read-only register returns BAD_REGISTER and changes nothing.
 Writing a counter sets it. A counter that counts in the same cycle as a write
@@ -317,6 +317,12 @@ neither, and HITS plus MISSES can be less than the number of requests.
 With both request ports loaded with lookups that hit, spread uniformly over
 the banks, the engine sustains at least 1.6 lookups per cycle.
 
+A response port held not ready can stop the requests of both ports. Each bank
+takes its command queue in order, and the command at its head waits until the
+bank holds a response credit for that command's own port, so the other port's
+commands behind it wait too. The consumer of one response port must therefore
+not wait for the other response port.
+
 Ordering and contention
 -----------------------
 
@@ -328,8 +334,10 @@ Each row gives the outcome where requests meet on one address or resource.
    * - Case
      - Outcome
    * - Requests to one LBA from one port
-     - They commit in arrival order, each seeing the result of those before it,
-       and their responses leave in that order
+     - LOOKUP, UPDATE and RELOCATE commit in arrival order, each seeing the
+       result of those before it, and their responses leave in that order. A
+       request answered BAD_OPCODE changes nothing and is answered at the head
+       of its port, so its response can leave before those of earlier requests
    * - Requests to one LBA from both ports
      - The order between the ports is free unless one was answered before the
        other was accepted. Each commits as if it came first or second, and a RELOCATE compares against whatever that order stored, so a
@@ -357,8 +365,9 @@ Each row gives the outcome where requests meet on one address or resource.
      - Wait until the FLUSH is answered
    * - CONFIG with traffic in flight
      - Done when it reaches the head of the host port, in order with other host
-       requests entering banks. A counter read gives a count at that moment, so
-       whether requests still in flight are counted is free
+       requests entering banks, and answered there, so its response can leave
+       before those of earlier requests. A counter read gives a count at that
+       moment, so whether requests still in flight are counted is free
    * - Two fills in a row for one bank
      - The second enters the bank only after the replays of the first have issued
 
@@ -388,12 +397,12 @@ From the first edge at which ``rst_n`` is sampled low, ``host_req_ready``,
 while the logic behind it is in reset, and no beat from before a reset leaves
 after it, even when ``rst_n`` is low for a single cycle.
 
-After ``rst_n`` returns high the request ports become ready within 3 cycles,
-and a request can be sent in the first cycle after reset ends. ``be_fill_ready``
-rises at the same edge as the request ports' readies, the third edge after the
-first edge at which ``rst_n`` is sampled high, even after a reset of a single
-cycle, and no fill is taken before it. Each bank then clears its 256 sets
-(about 260 cycles), and requests wait in the engine until the walk has ended.
+``host_req_ready``, ``rel_req_ready`` and ``be_fill_ready`` rise at the second
+edge after the first edge at which ``rst_n`` is sampled high, even after a
+reset of a single cycle, so the first request or fill can be taken at the
+third. A request or fill can be offered in the first cycle after reset ends
+and waits for its ready. Each bank then clears its 256 sets (about 260
+cycles), and requests wait in the engine until the walk has ended.
 A CONFIG does not wait for the walk. With nothing ahead of it on the host port
 it executes as at any other time (see Registers), and one behind a LOOKUP or
 UPDATE waits with that request. The first LOOKUP of any LBA after reset

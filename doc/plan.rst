@@ -349,9 +349,11 @@ Reset
 readies drop at the first edge that samples ``rst_n`` low, and every queue,
 counter and entry is cleared. The top's own reset is held one edge longer than
 the banks' reset, so that after a reset of a single cycle the top never takes
-an output that a bank registered before its own reset. The request ports are
-therefore ready two cycles after ``rst_n`` returns high. The banks then run their tag-clear walks, and the
-router holds requests until each bank's ``ready`` is high.
+an output that a bank registered before its own reset. The request ports'
+readies and ``be_fill_ready`` therefore rise at the second edge after the first
+edge that samples ``rst_n`` high, so the first request or fill is taken at the
+third. The banks then run their tag-clear walks, and the router holds requests
+until each bank's ``ready`` is high.
 
 Memories
 --------
@@ -421,37 +423,39 @@ The design keeps the following rules, which the message model checks.
 Latency and throughput
 ----------------------
 
-An unloaded hit takes 10 cycles from the edge that accepts the request to the
-edge that shows the response, which is the limit. The port register costs one
-of them, and it is needed because the 4.2 ns input budget leaves no room for
-the miss-table compare in front of a register. No further cycle can be added
-on the hit path.
+An unloaded hit is shown on its response port at the ninth edge after the edge
+that accepts the request, and can leave at the tenth, which is the limit of 10
+cycles. The port register costs one of them, and it is needed because the
+4.2 ns input budget leaves no room for the miss-table compare in front of a
+register. No further cycle can be added on the hit path.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
-     - Register
-   * - 1
+   * - Edge (0 accepts the request)
+     - Register loaded
+   * - 0
      - Port register (or skid register) behind the input
-   * - 2
+   * - 1
      - Ingress head register, with the bank number and the miss-table match bits
-   * - 3
+   * - 2
      - Router register at the bank pins
-   * - 4
+   * - 3
      - Bank ``in``
-   * - 5
+   * - 4
      - ``rd``
-   * - 6
+   * - 5
      - ``cmp``
-   * - 7
+   * - 6
      - ``mrg``
-   * - 8
+   * - 7
      - ``wr``, response registered at the bank pins
-   * - 9
+   * - 8
      - Response merge queue
+   * - 9
+     - Response port register, response shown
    * - 10
-     - Response port register
+     - Response leaves
 
 With both ports loaded with lookups that hit, each port's head goes to a
 uniformly chosen bank. Both heads issue unless they name the same bank, which
@@ -730,16 +734,34 @@ Clocking
 
 ``clk`` enters at the southwest corner. A top-level trunk runs east along the
 clock strip at the south core edge (20 um in the estimate, 51.66 um in the
-floorplan of section "Top level") to the spine (1,108 um in the estimate, about
-1,350 um in the built floorplan) and north up the
-spine to the branch point midway between the pin bands of the south and north
-banks (1,075 um). Four equal branches of about 755 um in the estimate (525
-north or south and 230 east or west, about 1,071 um in the built floorplan)
-reach the partition clock pins at the middle of their pin
-bands. The spine's own sinks are balanced to the partitions' sink arrivals, so
-the spine flops near the branch point are delayed to match. The SRAM clock pins
-take their own leaf branch, so that their arrival can be set against their
-input hold and their read path.
+floorplan of section "Top level") to the middle of the spine, and north up the
+spine to the branch point, which lies midway between the four partition clock
+pins, across and in height. Four equal branches run north or south to the
+height of a partition clock pin and then east or west to the pin, at the
+middle of its pin band. The western branches cross the park SRAM column on
+their last stage, over the SRAMs' halo. The spine's own sinks are balanced to
+the partitions' sink arrivals, so the spine flops near the branch point are
+delayed to match. The SRAM clock pins take their own leaf branch, so that
+their arrival can be set against their input hold and their read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route to a partition clock pin
+     - Estimate
+     - Built floorplan
+   * - Trunk, east along the strip
+     - 1,108 um
+     - about 1,635 um
+   * - Trunk, north up the spine
+     - 1,075 um
+     - about 860 um
+   * - Each branch
+     - 755 um (525 north or south, 230 east or west)
+     - 1,068 um
+   * - In all
+     - 2.94 mm
+     - about 3.56 mm
 
 .. list-table::
    :header-rows: 1
@@ -767,29 +789,28 @@ input hold and their read path.
      - 0.7 ns
 
 The insertion margin is 0.5 ns. The estimate's rate of 0.885 ns/mm over the
-route of the built floorplan (about 3.57 mm to a partition clock pin, with the
-turn at mid-spine) would leave none of it. The routed trees measure far less,
-as the figures below show, so the estimate's rate is pessimistic. Every
-partition sink lies in a window 0.4 ns wide, and the spine sinks are balanced
-into the same window, which leaves 0.3 ns for spine sinks that land outside
-it. The partition publishes one insertion delay with its abstract, the same
-for all four instances because the mirrored instances keep the same tree, and
-the flat clock report must match it within 0.1 ns.
+route of the built floorplan would leave none of it. The routed trees measure
+far less, as the figures below show, so the estimate's rate is pessimistic.
+Every partition sink lies in a window 0.4 ns wide, and the spine sinks are
+balanced into the same window, which leaves 0.3 ns for spine sinks that land
+outside it. The partition publishes one insertion delay with its abstract, the
+same for all four instances because the mirrored instances keep the same tree,
+and the flat clock report must match it within 0.1 ns.
 
-The routed partition at 52% publishes 1.486 ns slow, 0.955 ns typical and
-0.653 ns fast without a driver on its clock pin, over flops spread from 1.321
-to 1.571 ns at the slow corner (run ``l2p_bank floorplan at 52%`` in runs/).
+The trunk is 12 ``sg13g2_buf_16`` cells and each branch four ``sg13g2_buf_8``
+cells, the last beside its pin. The trunk passes under the southern park
+SRAM's halo on its way along the strip. The spine's flops
+have their own tree, rooted at the branch point and delayed there so that they
+land on the partitions' pin arrival plus the published insertion, and the park
+SRAM clock pins take their own leaf, set early.
+
+The figures below are those of the release 1.1 build (record ``release 1.1
+build`` in runs/), which the hand-off views come from. The routed partition
+publishes 1.494 ns slow, 0.961 ns typical and 0.658 ns fast without a driver
+on its clock pin, over flops spread from 1.330 to 1.579 ns at the slow corner.
 Its SRAM clock pins, set early on purpose for their input hold, arrive at
-1.356 to 1.387 ns.
-
-At the top, a trunk of ``sg13g2_buf_16`` cells runs from the southwest corner
-along the south strip, passes under the southern park SRAM's halo and turns up
-the spine to the branch point, and four branches of ``sg13g2_buf_8`` cells
-reach the partition clock pins. The spine's flops have their own tree, delayed
-at its root so that they land on the partitions' pin arrival plus the
-published insertion, and the park SRAM clock pins take their own leaf early.
-Flat timing of the final netlists of both levels with extracted parasitics
-(``make engine-flat``, run ``l2p_engine routing at the 52% partition``) gives:
+1.360 to 1.394 ns. Flat timing of the final netlists of both levels with
+extracted parasitics (``make engine-flat``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -798,32 +819,35 @@ Flat timing of the final netlists of both levels with extracted parasitics
      - Slow
      - Fast
      - Limit
-   * - Insertion over the 15,037 flops of both levels
-     - 3.127 to 3.593 ns
-     - 1.339 to 1.542 ns
+   * - Insertion over the 15,147 flops of both levels
+     - 3.390 to 3.734 ns
+     - 1.470 to 1.626 ns
+     - 5.1 ns
+   * - Insertion over the 14 SRAM clock pins of both levels
+     - 3.308 to 3.545 ns
+     - 1.387 to 1.524 ns
      - 5.1 ns
    * - Skew over the flops of both levels
-     - 0.466 ns
-     - 0.203 ns
+     - 0.343 ns
+     - 0.156 ns
      - 0.7 ns
    * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 1.778, 1.917, 1.769, 1.966 ns
-     - 0.751, 0.801, 0.751, 0.819 ns
+     - 2.099, 2.057, 2.090, 2.102 ns
+     - 0.889, 0.876, 0.890, 0.893 ns
      -
-   * - Partition flops behind their pin, against the published figure
-     - 1.538 against 1.486 ns
-     - 0.667 against 0.653 ns
-     - within 0.1 ns
+   * - Partition flops behind their pin, mean
+     - 1.543 to 1.544 ns
+     - 0.671 ns
+     - published figure within 0.1 ns
    * - Hold slack over both levels
-     - +0.073 ns
-     - +0.015 ns
+     - +0.050 ns
+     - +0.055 ns
      - 0
 
-The western partitions' clock pins lie behind the park SRAM column, and their
-branches arrive 0.14 to 0.20 ns before the eastern ones at the slow corner,
-more than the 0.1 ns budget line between the four pins. That spread is most of
-the 0.466 ns skew and stays inside the 0.7 ns limit. Hold cells take 0.8% of
-the top's cell area and 5.2% of the partition's.
+The four partition clock pins arrive within 0.045 ns of each other at the slow
+corner, inside the 0.1 ns budget line, so most of the skew over all flops is
+the spread of the flops inside each partition. Hold cells take 0.8% of the
+top's cell area and 5.5% of the partition's.
 
 SRAM read path
 ~~~~~~~~~~~~~~
