@@ -8,14 +8,16 @@ it, four instances of the hardened partition ``l2p_bank`` sit in two columns
 either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
-The views come from the release 1.1 build (commit a08ed31, record `release
-1.1 build`), which ``make signoff`` made in a fresh clone of that commit. The
-partition sign-off ends SIGNOFF PASS, with and without the release bars, and
-the top sign-off ends SIGNOFF PASS too, with and without the release bars.
-Flat timing of both levels from their final netlists and extracted parasitics
-meets setup by 0.411 ns and hold by 0.050 ns at the slow corner and 0.055 ns
-at the fast corner. The README lists whatever is still open. Figures below
-are from that build unless they name another run.
+The views come from the release 1.3 build, in which both levels are laid out
+from ``rtl/`` by the normal flow. ``make signoff`` makes that build in a fresh
+clone and collects the views, and ``make views`` builds and collects them
+alone. The figures in this note are from the release 1.1 build (commit
+a08ed31, record `release 1.1 build`) unless they name another run. In that
+build the partition sign-off ends SIGNOFF PASS, with and without the release
+bars, and the top sign-off ends SIGNOFF PASS too, with and without the release
+bars. Flat timing of both levels from their final netlists and extracted
+parasitics meets setup by 0.411 ns and hold by 0.050 ns at the slow corner and
+0.055 ns at the fast corner. The README lists whatever is still open.
 
 Views
 -----
