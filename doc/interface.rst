@@ -233,7 +233,7 @@ status is BAD_REGISTER.
    * - 0x00
      - ID
      - RO
-     - 0x4C325032 (the low byte counts the revision, see below)
+     - 0x4C325033 (the low byte counts the revision, see below)
    * - 0x01
      - GEOMETRY
      - RO
@@ -253,7 +253,7 @@ status is BAD_REGISTER.
    * - 0x05
      - OCCUPANCY
      - RO
-     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slot that each open entry keeps in advance is not counted), 31 STRAY_FILL, other bits read 0
+     - bits 7:0 miss-table entries in use, 24:16 requests held in the park store (the empty slots kept in advance are not counted), 31 STRAY_FILL, other bits read 0
 
 A write to a read-only register returns BAD_REGISTER and changes nothing.
 Writing a counter sets it. A counter that counts in the same cycle as a write
@@ -284,8 +284,10 @@ fill therefore returns the bit set, and one accepted at the same edge or
 earlier returns it as it was and leaves it set.
 
 The upper three bytes of ID (0x4C3250) name the engine and the low byte counts
-its revision: 0x31 in releases 1.0 and 1.1, and 0x32 from release 1.2, which
-adds STRAY_FILL. Software finds STRAY_FILL where the low byte is 0x32 or more.
+its revision: 0x31 in releases 1.0 and 1.1, 0x32 in release 1.2, which
+adds STRAY_FILL, and 0x33 from release 1.3, in which hits go on while misses
+wait for an entry. Software finds STRAY_FILL where the low byte is 0x32 or
+more.
 In releases 1.0 and 1.1 bit 31 of OCCUPANCY reads 0.
 
 Normal operation
@@ -304,15 +306,23 @@ Each set keeps one replacement bit. A hit by any request, first pass or
 replay, and the install of a fill make the other way the next victim. A fill
 takes an invalid way (way 0 first), else the way that the bit names.
 
-The park store has 256 slots. Each open entry keeps one of them empty in
-advance, and a request is admitted only while a pair of free slots remains for
-it and for every request still in flight, so a store filled by requests to open
-entries holds 255 requests less one for each open entry (251 with four
-entries).
+Misses to more segments than the miss table has entries do not stop the
+hits. A miss that finds no free entry waits in the park store, in arrival
+order, and is sent to its bank again once an entry is free. Until no request
+waits any more, a request whose segment may be among the waiting ones is held
+at its port, and a small map of segment bits decides this, so some requests
+to other segments are held too.
 
-HITS counts requests that hit on their first pass and MISSES the miss notices,
-so a request that the router parks at once behind an open entry counts in
-neither, and HITS plus MISSES can be less than the number of requests.
+The park store has 256 slots. Each open entry keeps one of them empty in
+advance, and so does the list of waiting requests once a request has waited.
+A request is admitted only while a pair of free slots remains for it and for
+every request still in flight, so a store filled by requests to open entries
+holds 255 requests less one for each open entry (251 with four entries).
+
+HITS counts requests that hit on their first pass and MISSES the miss notices
+of first passes, so a request that the router parks at once behind an open
+entry counts in neither, a request that waited for an entry counts once in
+MISSES, and HITS plus MISSES can be less than the number of requests.
 
 With both request ports loaded with lookups that hit, spread uniformly over
 the banks, the engine sustains at least 1.6 lookups per cycle.
@@ -343,7 +353,11 @@ Each row gives the outcome where requests meet on one address or resource.
        other was accepted. Each commits as if it came first or second, and a RELOCATE compares against whatever that order stored, so a
        RELOCATE that loses to a host UPDATE answers COMPARE_FAIL
    * - Requests to one segment while its fetch is outstanding
-     - Parked behind the first miss in arrival order, and replayed in that order
+     - Parked behind the first miss in arrival order, and replayed in that
+       order. Hits to other segments of that bank go on meanwhile
+   * - Misses while every miss-table entry waits for a fill
+     - Wait in arrival order and are sent to their bank again as entries free.
+       Hits go on, except those held because their segment may be waiting
    * - Requests to one segment after its fill was sent to the bank
      - Held at the router until the last replay has issued, then served in the
        bank as hits, after the replays

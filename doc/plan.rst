@@ -209,22 +209,43 @@ while the router holds a command credit for it. The router counts, for each
 bank, the first-pass requests that it has issued and whose response or miss
 notice has not yet come back. A bank with no such request is called quiet.
 
-Admission. A port head with no miss-table entry issues to its bank only while
-the miss unit can take a miss notice for every first-pass request in flight,
-this one included. The miss unit reports that room as the smaller of the free
-entries and half the free park slots, because a miss that opens a new entry
-takes two slots. When both heads want to issue and there is room for only one,
-they take turns.
+Admission. A port head issues to its bank while the park store keeps two free
+slots for every first-pass request in flight, this one included, because a
+miss notice takes at most two slots. Free entries are not counted, so hits go
+on with every entry waiting for a fill. When both heads want to issue and
+there is room for only one, they take turns.
 
 Parking. A head whose CAM search finds an open entry (fetch pending, list not
 closed) is parked into that entry directly, but only into a free slot and only
-while its bank is quiet. A park takes room exactly as an issue does, and a park
-and an issue in one cycle need room for two. Without that, a park can take the
-slot that a request already in flight needs for a new entry, and the bank then
-waits for ever for its fill (the message model finds this deadlock). A head whose entry is closed is held until the entry
-is freed. A quiet bank holds no earlier request of that segment, because a
-segment maps to one bank, so a parked request can never overtake an older one
-that is still inside the bank.
+while its bank is quiet. A quiet bank holds no earlier request of that
+segment, because a segment maps to one bank, so a parked request can never
+overtake an older one that is still inside the bank. While the bank is not
+quiet, the head goes into the bank as an ordinary first-pass request, misses
+there, and its miss notice appends it to the entry in bank order. A park takes
+room exactly as an issue does, and a park and an issue in one cycle need room
+for two. A head whose entry is closed is held until the entry is freed.
+
+Waiting for an entry. A miss notice that needs a new entry when none is free
+joins a list of waiting requests in the park store instead, in arrival order,
+and so do the notices that follow while the list is not empty. Its request
+counts as resolved at the router, so its bank can become quiet and the fills
+that free entries go on. A 64-bit map, indexed by segment bits 5:0, marks the
+segments that may be waiting. A port head whose bit is set is held at the
+router, and a notice whose bit is set joins the list even when its entry is
+open, so no later request of a waiting segment can overtake it. The map is
+cleared once the list is empty and no request from it is out, and until then
+it only ever holds back too many.
+
+While an entry is free and the replay engine is idle, the miss unit reads the
+head of the list and sends it to its bank again as a first-pass request, one
+at a time. The router takes it after fill beats, replays and flush steps and
+ahead of the port heads, only into a quiet bank with no fill or replay under
+way, so it never meets a closed entry. The port heads stay out of that bank
+from the read until the request is answered or its notice is taken, so the
+bank's next miss notice is its own. That notice may extend an open entry or
+open the free entry, which stays reserved because no other notice opens an
+entry while requests wait. A request that waited counts once in MISSES, and
+not in HITS when it hits on its second pass.
 
 A FILL_LOW is taken only when its bank is quiet and two command credits are
 free, so that FILL_HIGH follows it in the next cycle. While a fill waits, the
@@ -402,21 +423,28 @@ The design keeps the following rules, which the message model checks.
 1. A request whose segment has an open entry is parked behind that entry,
    whether the CAM finds it at the router or the bank reports it as a miss. The
    router parks a CAM hit only into a free slot and only while the bank is
-   quiet, and holds it otherwise.
-2. An entry's list closes when its FILL_LOW is sent. The replays go to the bank
+   quiet, and otherwise sends it into the bank, whose miss notice parks it in
+   bank order.
+2. A miss that finds no free entry waits in the list of waiting requests, in
+   arrival order, and so does every later notice that needs a new entry or
+   whose segment may be waiting, until the list is empty. A port head
+   whose segment may be waiting is held, and the waiting requests go to their
+   bank again one at a time, each into a quiet bank that takes no other first
+   pass until it is answered or its notice is taken.
+3. An entry's list closes when its FILL_LOW is sent. The replays go to the bank
    in arrival order, ahead of any new request to that bank, because the router
    ranks replays above port heads. The entry is freed after its last replay
    issues. A request for the segment that finds the entry closed is held at the
    router until the entry is freed, and then hits in the bank.
-3. Only fills evict, and a bank takes its next fill only after the replays of
+4. Only fills evict, and a bank takes its next fill only after the replays of
    the last one have issued, so a replay always hits.
-4. A bank's miss notices, write-backs, fill completions and walk ends reach the
+5. A bank's miss notices, write-backs, fill completions and walk ends reach the
    top in the bank's own order through its event queue.
-5. Host requests to one LBA commit in arrival order, because the port, the
+6. Host requests to one LBA commit in arrival order, because the port, the
    router, the bank queue and the pipeline are all in order and the forwarding
    window covers every write that a read missed. Between the two ports the
    order is free, and a RELOCATE that loses to a host UPDATE fails its compare.
-6. A reset empties the cache without write-back and drops requests, fills and
+7. A reset empties the cache without write-back and drops requests, fills and
    write-backs in flight. The back-end shares ``rst_n`` and drops what it holds,
    so no fill from before a reset arrives after it.
 

@@ -244,7 +244,7 @@ def test_replay_does_not_count_as_hit():
 def test_identity_and_geometry():
     for entries, expected in ((32, 0x01000420), (16, 0x01000410), (48, 0x01000430)):
         engine = m.Engine(miss_entries=entries)
-        assert run(engine, m.HOST, m.CONFIG, m.REG_ID) == m.Response(1, 0x4C325032, m.OK)
+        assert run(engine, m.HOST, m.CONFIG, m.REG_ID) == m.Response(1, 0x4C325033, m.OK)
         assert run(engine, m.HOST, m.CONFIG, m.REG_GEOMETRY) == m.Response(1, expected, m.OK)
     with pytest.raises(ValueError):
         m.Engine(miss_entries=8)

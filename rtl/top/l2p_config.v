@@ -33,8 +33,8 @@ localparam REG_OCCUPANCY = 8'h05;
 localparam STATUS_OK = 8'h00;
 localparam STATUS_BAD_REGISTER = 8'h81;
 
-// The low byte counts the metal revision (0x31 for releases 1.0 and 1.1)
-localparam [31:0] ID_VALUE = 32'h4C325032;
+// The low byte counts the revision (0x31 in releases 1.0 and 1.1, 0x32 in 1.2)
+localparam [31:0] ID_VALUE = 32'h4C325033;
 localparam [7:0]  ENTRIES = MISS_ENTRIES;
 
 reg  [31:0] hit_count;

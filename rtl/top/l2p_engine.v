@@ -77,8 +77,15 @@ wire         rel_found;
 wire         rel_closed;
 wire         rel_router_pop;
 
-wire [8:0]   free_entries;
 wire [8:0]   free_pairs;
+wire [63:0]  waiting_map;
+wire         retry_valid;
+wire         retry_active;
+wire [1:0]   retry_bank;
+wire [108:0] retry_req;
+wire         retry_issue;
+wire         retry_hit;
+wire         replaying;
 wire         park_valid;
 wire [108:0] park_req;
 wire         park_ready;
@@ -237,8 +244,16 @@ l2p_miss_unit #(
     .rel_match           (rel_match),
     .rel_found           (rel_found),
     .rel_closed          (rel_closed),
-    .free_entries        (free_entries),
     .free_pairs          (free_pairs),
+    .waiting_map         (waiting_map),
+    .retry_valid         (retry_valid),
+    .retry_active        (retry_active),
+    .retry_bank          (retry_bank),
+    .retry_req           (retry_req),
+    .retry_issue         (retry_issue),
+    .retry_hit           (retry_hit),
+    .first_response      (first_response),
+    .replaying           (replaying),
     .park_valid          (park_valid),
     .park_host           (host_park),
     .park_req            (park_req),
@@ -292,8 +307,14 @@ l2p_router u_router (
     .rel_found      (rel_found),
     .rel_closed     (rel_closed),
     .rel_pop        (rel_router_pop),
-    .free_entries   (free_entries),
     .free_pairs     (free_pairs),
+    .waiting_map    (waiting_map),
+    .retry_valid    (retry_valid),
+    .retry_active   (retry_active),
+    .retry_bank     (retry_bank),
+    .retry_req      (retry_req),
+    .retry_issue    (retry_issue),
+    .replaying      (replaying),
     .park_valid     (park_valid),
     .park_req       (park_req),
     .park_ready     (park_ready),
@@ -526,7 +547,7 @@ generate
 endgenerate
 
 assign hits = {2'd0, first_response[0]} + {2'd0, first_response[1]}
-            + {2'd0, first_response[2]} + {2'd0, first_response[3]};
+            + {2'd0, first_response[2]} + {2'd0, first_response[3]} - {2'd0, retry_hit};
 
 // Flush the banks
 l2p_flush u_flush (

@@ -25,8 +25,18 @@ module l2p_miss_unit #(
     output wire                    rel_closed,
 
     // admission
-    output wire [8:0]              free_entries,
     output wire [8:0]              free_pairs,
+
+    // requests that wait for an entry, sent again one at a time
+    output wire [63:0]             waiting_map,
+    output wire                    retry_valid,
+    output wire                    retry_active,
+    output reg  [1:0]              retry_bank,
+    output reg  [108:0]            retry_req,
+    input  wire                    retry_issue,
+    output wire                    retry_hit,
+    input  wire [3:0]              first_response,
+    output wire                    replaying,
 
     // parks from the router
     input  wire                    park_valid,
@@ -121,23 +131,53 @@ module l2p_miss_unit #(
     reg  [1:0]              notice_source;
     reg  [MISS_ENTRIES-1:0] notice_match;
 
+    localparam RETRY_IDLE = 2'd0;
+    localparam RETRY_READ = 2'd1;
+    localparam RETRY_HELD = 2'd2;
+    localparam RETRY_SENT = 2'd3;
+
+    reg  [8:0]  wait_count;
+    reg         wait_ready;
+    reg  [7:0]  wait_head;
+    reg  [7:0]  wait_tail;
+    reg  [63:0] wait_map;
+    reg  [1:0]  retry_state;
+    reg  [2:0]  drain_stage;
+
+    wire wait_busy = (wait_count != 9'd0) | (retry_state != RETRY_IDLE);
+    wire retry_sent = (retry_state == RETRY_SENT);
+
+    // sort the held notice: extend its entry, open one, or wait for an entry
+    // While requests wait, only the request sent again from the head of the list
+    // may open an entry, and a notice whose segment may be among the waiting ones
+    // waits behind them, so that no later request of a segment overtakes an
+    // earlier one. The map is coarse and only ever holds back too many.
+    wire notice_retry = retry_sent & (notice_source == retry_bank);
+    wire filtered     = wait_map[notice_word[71:66]];
+    wire to_extend    = notice_found & (notice_retry | ~filtered);
+    wire to_open      = ~notice_found & (notice_retry | ~wait_busy) & entry_available;
+    wire to_wait      = ~to_extend & ~to_open;
+
     // decide the append from registered state, a pending replay read comes first
     wire port_open    = ~read_waiting;
-    wire notice_fit   = notice_found ? one_free : (entry_available & two_free);
+    wire notice_fit   = (to_extend | (to_wait & wait_ready)) ? one_free : two_free;
     wire notice_grant = notice_held & port_open & notice_fit;
 
     assign park_ready = port_open & ~notice_held & one_free;
 
     wire park_take    = park_valid & park_ready;
     wire append_valid = notice_grant | park_take;
-    wire append_new   = notice_grant & ~notice_found;
+    wire append_new   = notice_grant & to_open;
+    wire wait_append  = notice_grant & to_wait;
+    wire wait_new     = wait_append & ~wait_ready;
+    wire take_two     = append_new | wait_new;
 
     assign notice_granted = notice_grant;
     assign granted_bank   = notice_source;
     assign allocate_seg   = notice_word[95:66];
 
     // extend the entry that the notice or the parked head found
-    wire notice_extend = notice_grant & notice_found;
+    wire notice_extend = notice_grant & to_extend;
     wire host_extend   = park_take & park_host;
     wire rel_extend    = park_take & ~park_host;
 
@@ -149,8 +189,9 @@ module l2p_miss_unit #(
     wire [108:0] append_req  = notice_held ? notice_word : park_req;
     wire [7:0]   park_tail   = park_host ? host_tail : rel_tail;
     wire [7:0]   old_tail    = notice_held ? notice_tail : park_tail;
-    wire [7:0]   write_slot  = append_new ? high_slot : old_tail;
-    wire [7:0]   access_slot = append_valid ? write_slot : read_slot;
+    wire [7:0]   write_slot  = take_two ? high_slot : (wait_append ? wait_tail : old_tail);
+    wire         drain_read;
+    wire [7:0]   access_slot = append_valid ? write_slot : (drain_read ? wait_head : read_slot);
 
     // take the next notice while the held one leaves
     // A notice is compared with the table as it is loaded, so its append reads only
@@ -243,9 +284,9 @@ module l2p_miss_unit #(
         .low_slot      (low_slot),
         .high_slot     (high_slot),
         .take_low      (append_valid),
-        .take_high     (append_new),
-        .release_valid (slot_release),
-        .release_slot  (slot_number),
+        .take_high     (take_two),
+        .release_valid (slot_release | drain_read),
+        .release_slot  (drain_read ? wait_head : slot_number),
         .one_free      (one_free),
         .two_free      (two_free),
         .slots_used    (slots_used),
@@ -255,7 +296,7 @@ module l2p_miss_unit #(
     l2p_park_store u_store (
         .clk           (clk),
         .rst_n         (rst_n),
-        .access_valid  (append_valid | read_valid),
+        .access_valid  (append_valid | read_valid | drain_read),
         .access_write  (append_valid),
         .access_slot   (access_slot),
         .write_link    (low_slot),
@@ -335,21 +376,103 @@ module l2p_miss_unit #(
         .replay_ready  (replay_ready)
     );
 
-    // admit misses that could each need a new entry and two slots
-    assign free_entries = entries_left;
-    assign free_pairs   = {1'b0, slots_free[8:1]};
+    // admit first passes that could each need two slots
+    assign free_pairs = {1'b0, slots_free[8:1]};
 
-    // report parked requests, without the empty tail slot that each open entry holds
-    assign parked_used = slots_used - {1'b0, entries_used};
+    // report parked requests, without the empty tail slots of the entries and the waiting list
+    assign parked_used = slots_used - {1'b0, entries_used} - {8'd0, wait_ready};
 
-    // count appended notices
+    // keep the waiting list
+    // Its empty tail slot, taken with the first request to wait, is kept until reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wait_count <= 9'd0;
+            wait_ready <= 1'b0;
+        end else begin
+            wait_count <= wait_count + {8'd0, wait_append} - {8'd0, drain_read};
+            if (wait_new)
+                wait_ready <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (wait_new)
+            wait_head <= high_slot;
+        else if (drain_stage[2])
+            wait_head <= read_link;
+        if (wait_append)
+            wait_tail <= low_slot;
+    end
+
+    // mark the segments that may wait, and forget them once nothing waits
+    always @(posedge clk) begin
+        if (!rst_n)
+            wait_map <= 64'd0;
+        else if (wait_append)
+            wait_map[notice_word[71:66]] <= 1'b1;
+        else if (!wait_busy)
+            wait_map <= 64'd0;
+    end
+
+    assign waiting_map = wait_map;
+
+    // read the head of the list while an entry is free and the store is idle
+    // The entry stays reserved for this request, because no other notice opens
+    // one while it is out. The read leaves a replay's captured word alone, since
+    // it starts only with the replay engine idle and is copied out before the
+    // engine's next read lands.
+    assign drain_read = (wait_count != 9'd0) & (retry_state == RETRY_IDLE) & (entries_left != 9'd0)
+                      & ~replay_busy & ~append_valid & ~read_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            drain_stage <= 3'd0;
+        else
+            drain_stage <= {drain_stage[1:0], drain_read};
+    end
+
+    // send the request again as a first pass and follow it to its answer
+    wire [1:0] read_bank;
+
+    l2p_hash u_retry_hash (
+        .seg  (read_request[95:66]),
+        .bank (read_bank)
+    );
+
+    always @(posedge clk) begin
+        if (drain_stage[2]) begin
+            retry_req  <= read_request;
+            retry_bank <= read_bank;
+        end
+    end
+
+    assign retry_hit = retry_sent & first_response[retry_bank];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            retry_state <= RETRY_IDLE;
+        end else begin
+            case (retry_state)
+                RETRY_IDLE: if (drain_read) retry_state <= RETRY_READ;
+                RETRY_READ: if (drain_stage[2]) retry_state <= RETRY_HELD;
+                RETRY_HELD: if (retry_issue) retry_state <= RETRY_SENT;
+                default:    if (retry_hit | (notice_grant & notice_retry)) retry_state <= RETRY_IDLE;
+            endcase
+        end
+    end
+
+    assign retry_valid  = (retry_state == RETRY_HELD);
+    assign retry_active = (retry_state == RETRY_HELD) | retry_sent;
+    assign replaying    = replay_busy;
+
+    // count the notices of first passes, not those of requests sent again
     reg notice_taken_q;
 
     always @(posedge clk) begin
         if (!rst_n)
             notice_taken_q <= 1'b0;
         else
-            notice_taken_q <= notice_grant;
+            notice_taken_q <= notice_grant & ~notice_retry;
     end
 
     assign notice_taken = notice_taken_q;
@@ -360,6 +483,8 @@ module l2p_miss_unit #(
     always @(posedge clk) begin
         if (port_rst_n && rst_n && notice_held)
             assert (!notice_closed);
+        if (port_rst_n && rst_n && notice_held && notice_retry && !notice_found)
+            assert (entry_available);
         if (port_rst_n && rst_n && park_take && park_host)
             assert (host_found && !host_closed);
         if (port_rst_n && rst_n && park_take && !park_host)

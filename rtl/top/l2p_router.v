@@ -23,8 +23,14 @@ module l2p_router (
     output wire         rel_pop,
 
     // miss unit
-    input  wire [8:0]   free_entries,
     input  wire [8:0]   free_pairs,
+    input  wire [63:0]  waiting_map,
+    input  wire         retry_valid,
+    input  wire         retry_active,
+    input  wire [1:0]   retry_bank,
+    input  wire [108:0] retry_req,
+    output wire         retry_issue,
+    input  wire         replaying,
     output wire         park_valid,
     output wire [108:0] park_req,
     input  wire         park_ready,
@@ -81,6 +87,8 @@ wire [3:0]   fill_here;
 wire [3:0]   take_fill;
 wire [3:0]   take_replay;
 wire [3:0]   take_flush;
+wire [3:0]   take_retry;
+wire [3:0]   retry_hold;
 wire [3:0]   port_free;
 wire [3:0]   host_select;
 wire [3:0]   rel_select;
@@ -89,6 +97,8 @@ wire [3:0]   issue;
 wire [108:0] host_word;
 wire [108:0] rel_word;
 
+wire         host_waits;
+wire         rel_waits;
 wire         host_issue_ok;
 wire         host_park_ok;
 wire         host_want;
@@ -104,6 +114,7 @@ wire         rel_issue;
 wire         rel_park;
 wire [2:0]   resolved;
 wire [1:0]   issued;
+wire         room_retry;
 
 assign host_word = {1'b0, host_data};
 assign rel_word = {1'b1, rel_data};
@@ -126,6 +137,7 @@ generate
         wire [1:0]   this_bank;
         wire         has_two;
         wire         replay_here;
+        wire         retry_here;
         wire [108:0] word;
         wire         first_issue;
         wire         notice_here;
@@ -137,19 +149,27 @@ generate
         assign has_two = ready_q[b] & (credit[b] >= 3'd2);
         assign fill_here[b] = fill_valid & (fill_bank == this_bank);
         assign replay_here = replay_valid & (replay_bank == this_bank);
+        assign retry_here = retry_valid & (retry_bank == this_bank);
+        assign retry_hold[b] = retry_active & (retry_bank == this_bank);
 
-        // Rank fill beats, replays, flush steps, then port heads
+        // Rank fill beats, replays, flush steps, a request sent again, then port heads
+        // A request sent again goes only into a quiet bank with no fill or replay
+        // under way, and the port heads stay out of that bank until it is answered,
+        // so the bank's next miss notice is its own.
         assign take_fill[b] = fill_here[b] & (fill_high | (quiet[b] & has_two));
         assign take_replay[b] = replay_here & open[b] & ~take_fill[b];
         assign take_flush[b] = flush_request[b] & open[b] & ~take_fill[b] & ~replay_here;
-        assign port_free[b] = open[b] & ~fill_here[b] & ~replay_here & ~flush_request[b];
+        assign take_retry[b] = retry_here & open[b] & quiet[b] & ~replaying & room_retry
+                             & ~fill_here[b] & ~replay_here & ~flush_request[b];
+        assign port_free[b] = open[b] & ~fill_here[b] & ~replay_here & ~flush_request[b] & ~retry_hold[b];
 
         assign host_select[b] = host_issue & (host_bank == this_bank);
         assign rel_select[b] = rel_issue & (rel_bank == this_bank);
-        assign issue[b] = take_fill[b] | take_replay[b] | take_flush[b] | host_select[b] | rel_select[b];
+        assign issue[b] = take_fill[b] | take_replay[b] | take_flush[b] | take_retry[b] | host_select[b] | rel_select[b];
 
         // Select the request word
         assign word = ({109{take_replay[b]}} & replay_req)
+                    | ({109{take_retry[b]}} & retry_req)
                     | ({109{host_select[b]}} & host_word)
                     | ({109{rel_select[b]}} & rel_word);
 
@@ -187,7 +207,7 @@ generate
         end
 
         // Count first-pass requests not yet resolved
-        assign first_issue = host_select[b] | rel_select[b];
+        assign first_issue = host_select[b] | rel_select[b] | take_retry[b];
         assign notice_here = notice_taken & (notice_bank == this_bank);
         assign leaving = {1'b0, first_response[b]} + {1'b0, notice_here};
 
@@ -202,33 +222,43 @@ generate
 endgenerate
 
 // Qualify the port heads
-assign host_issue_ok = host_request & ~host_found & port_free[host_bank];
-assign host_park_ok = host_request & host_found & ~host_closed & quiet[host_bank] & ~fill_here[host_bank];
+// A head whose segment may be waiting for an entry is held. A head that the CAM
+// finds in an open entry parks only into a quiet bank, where no earlier request
+// of its port to that segment can still be, and otherwise goes to the bank like
+// any other request, to be parked by its miss notice in bank order.
+assign host_waits = waiting_map[host_data[71:66]];
+assign host_issue_ok = host_request & ~host_waits & (~host_found | (~host_closed & ~quiet[host_bank]))
+                     & port_free[host_bank];
+assign host_park_ok = host_request & ~host_waits & host_found & ~host_closed & quiet[host_bank] & ~fill_here[host_bank];
 assign host_want = host_issue_ok | host_park_ok;
 
-assign rel_issue_ok = rel_request & ~rel_found & port_free[rel_bank];
-assign rel_park_ok = rel_request & rel_found & ~rel_closed & quiet[rel_bank] & ~fill_here[rel_bank];
+assign rel_waits = waiting_map[rel_data[71:66]];
+assign rel_issue_ok = rel_request & ~rel_waits & (~rel_found | (~rel_closed & ~quiet[rel_bank]))
+                    & port_free[rel_bank];
+assign rel_park_ok = rel_request & ~rel_waits & rel_found & ~rel_closed & quiet[rel_bank] & ~fill_here[rel_bank];
 assign rel_want = rel_issue_ok | rel_park_ok;
 
-// Admit only misses that the miss unit can surely take
-// The room is the smaller of the free entries and free slot pairs, so each of the
-// two is compared with the flight separately. in_flight_one is kept as a register
-// to leave the adder out of the decision.
-assign room_one = (free_entries > in_flight) & (free_pairs > in_flight);
-assign room_two = (free_entries > in_flight_one) & (free_pairs > in_flight_one);
+// Admit first passes while the park store has two slots for each one in flight
+// A miss notice takes at most two slots, to open an entry or to start the list of
+// requests waiting for one, so the miss unit can always take it. in_flight_one
+// is kept as a register to leave the adder out of the decision.
+assign room_one = free_pairs > in_flight;
+assign room_two = free_pairs > in_flight_one;
+assign room_retry = room_one;
+assign retry_issue = |take_retry;
 
 // Share a bank, the park port or the last room by turns
 assign conflict = host_want & rel_want
                 & ((host_issue_ok & rel_issue_ok & (host_bank == rel_bank))
                  | (host_park_ok & rel_park_ok)
                  | ~room_two);
-assign host_go = host_want & room_one & (~conflict | ~prefer_rel);
-assign rel_go = rel_want & room_one & (~conflict | prefer_rel);
+assign host_go = host_want & room_one & ~retry_issue & (~conflict | ~prefer_rel);
+assign rel_go = rel_want & room_one & ~retry_issue & (~conflict | prefer_rel);
 
 always @(posedge clk) begin
     if (!rst_n) begin
         prefer_rel <= 1'b0;
-    end else if (conflict & room_one) begin
+    end else if (conflict & room_one & ~retry_issue) begin
         prefer_rel <= ~prefer_rel;
     end
 end
@@ -251,7 +281,7 @@ assign replay_ready = |take_replay;
 assign flush_grant = take_flush;
 
 // Count first-pass requests in flight over all banks
-assign issued = {1'b0, host_issue} + {1'b0, rel_issue};
+assign issued = {1'b0, host_issue} + {1'b0, rel_issue} + {1'b0, retry_issue};
 assign resolved = {2'd0, first_response[0]} + {2'd0, first_response[1]}
                 + {2'd0, first_response[2]} + {2'd0, first_response[3]}
                 + {2'd0, notice_taken};
