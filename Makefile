@@ -13,6 +13,7 @@ include flow/engine.mk
 -include flow/antenna.mk
 -include model/model.mk
 -include flow/verify.mk
+include flow/stray_fill.mk
 include flow/views.mk
 -include flow/eco.mk
 -include flow/eco_proof.mk
