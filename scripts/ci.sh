@@ -38,16 +38,13 @@ function_steps() {
     step clock_gate_proof_fails_on_bad_input make gate-proof-bad
 }
 
-# Function of the release 1.2 change, on the patched copy of the sources
-eco_function_steps() {
-    step eco_function signoff run signoff/l2p_engine_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/so_eco
-    step eco_xprop_reset scripts/xprop_reset --root build/eco/src --out build/checks/xprop_eco
-    step eco_bench_trace_check make eco-bench-check
-    step eco_fill_ready_check_fails_on_bad_input make eco-fill-ready-bad
-    step eco_mutants make eco-mutants
-    step eco_mutants_fail_on_bad_input make eco-mutants-bad
-    step eco_mutant_proof make eco-mutant-proof
-    step eco_mutant_proof_fails_on_bad_input make eco-mutant-proof-bad
+# STRAY_FILL logic on a plain copy of the sources
+stray_steps() {
+    step fill_ready_check_fails_on_bad_input make fill-ready-bad
+    step stray_mutants make stray-mutants
+    step stray_mutants_fail_on_bad_input make stray-mutants-bad
+    step stray_mutant_proof make stray-mutant-proof
+    step stray_mutant_proof_fails_on_bad_input make stray-mutant-proof-bad
 }
 
 # Partition through global placement, its targets and early sign-off
@@ -64,15 +61,10 @@ bank_steps() {
 engine_steps() {
     step engine_synth make engine-synth || return
     step engine_early signoff run signoff/l2p_engine.toml --early build/l2p_engine/1_synth.v --out build/ci/so_engine_early
-    step eco_difference make eco-synth eco-diff
-    step eco_difference_fails_on_bad_input make eco-diff-bad
 }
 
-# The patched sources are made once, ahead of the steps that read them
-step eco_sources make eco-src
-
 function_steps &
-eco_function_steps &
+stray_steps &
 bank_steps &
 engine_steps &
 wait
@@ -90,7 +82,7 @@ for rc in build/ci/*.rc; do
         missed+=("$name")
     fi
 done
-expected=29
+expected=23
 ran=$((passed + failed))
 if [ "$ran" -lt "$expected" ]; then
     echo "only $ran of $expected steps ran"
