@@ -65,7 +65,8 @@
       "+test=flush",
       "+test=config",
       "+test=race",
-      "+test=random"
+      "+test=random",
+      "+test=open_entries"
     ]
   },
   "spec": "doc/interface.rst",

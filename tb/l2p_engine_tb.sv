@@ -3238,6 +3238,284 @@ module l2p_engine_tb;
     verify_all();
   endtask
 
+  // n-th set of a bank, counting the sets whose tag-0 segment lies there
+  function automatic bit [7:0] nth_set(int bank, int n);
+    int found;
+    found = 0;
+    for (int s = 0; s < 256; s++) begin
+      if (bank_of({22'd0, 8'(s)}) == 2'(bank)) begin
+        if (found == n)
+          return 8'(s);
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [29:0] seg_in(int bank, int set_index, int tag_index);
+    return {even_tag(tag_index), nth_set(bank, set_index)};
+  endfunction
+
+  task automatic wait_fetches(int count, int limit, string what);
+    int first;
+    first = backend.fetches;
+    for (int w = 0; w < limit && backend.fetches - first < count; w++)
+      @(posedge clk);
+    if (backend.fetches - first < count)
+      fail($sformatf("%s: %0d fetches within %0d cycles, expected %0d", what, backend.fetches - first, limit, count));
+  endtask
+
+  // hit bounds with misses waiting
+  // A hit must be taken within ACCEPT_BOUND cycles of being offered and answered within HIT_BOUND cycles of being
+  // taken. HIT_BOUND is the unloaded limit of 10 cycles plus room for the hits queued ahead of it on its port.
+  localparam int ACCEPT_BOUND = 50;
+  localparam int HIT_BOUND = 20;
+
+  task automatic judge_hits(int hits[$], longint offered, string what, output int worst);
+    int taken;
+    int answered;
+    worst = 0;
+    taken = 0;
+    answered = 0;
+    foreach (hits[i]) begin
+      int id;
+      id = hits[i];
+      if (ops[id].accepted)
+        taken++;
+      if (ops[id].responded) begin
+        answered++;
+        if (ops[id].response_cycle - ops[id].accept_cycle > worst)
+          worst = int'(ops[id].response_cycle - ops[id].accept_cycle);
+      end
+    end
+    $display("[cycle %0d] %s: %0d of %0d hits accepted, %0d answered, worst latency %0d cycles", cycle, what,
+             taken, hits.size(), answered, worst);
+    foreach (hits[i]) begin
+      int id;
+      id = hits[i];
+      if (!ops[id].accepted || ops[id].accept_cycle - offered > ACCEPT_BOUND)
+        fail($sformatf("%s: hit not accepted within %0d cycles of being offered: %s", what, ACCEPT_BOUND, describe(id)));
+      else if (!ops[id].responded || ops[id].response_cycle - ops[id].accept_cycle > HIT_BOUND)
+        fail($sformatf("%s: hit not answered within %0d cycles of acceptance (%s): %s", what, HIT_BOUND,
+                       ops[id].responded ? $sformatf("took %0d", ops[id].response_cycle - ops[id].accept_cycle) : "no answer",
+                       describe(id)));
+    end
+  endtask
+
+  task automatic report_wait(int hits[$], longint offered, string what);
+    longint longest;
+    longest = 0;
+    foreach (hits[i])
+      if (ops[hits[i]].response_cycle - offered > longest)
+        longest = ops[hits[i]].response_cycle - offered;
+    $display("[cycle %0d] %s: last hit answered %0d cycles after the hits were offered", cycle, what, longest);
+  endtask
+
+  // every miss-table entry open: a park behind one of them, then hits on the other port
+  task automatic table_full_hits(int opener, bit [29:0] homes[$], int set_base, int tag_index);
+    bit [29:0] absent[$];
+    int        openers[$];
+    int        hits[$];
+    int        parked;
+    int        worst;
+    longint    start;
+    longint    offered;
+    string     what;
+
+    what = $sformatf("table full from the %s port", port_name(opener));
+    for (int i = 0; i < 16; i++)
+      absent.push_back(seg_in(i % 4, set_base + i / 4, tag_index));
+
+    // open all 16 entries with the fills held
+    backend.hold_fill = 1;
+    start = cycle;
+    foreach (absent[i])
+      openers.push_back(lookup(opener, lba_at(absent[i], i)));
+    wait_fetches(16, 400, what);
+    while (cycle - start < 400)
+      @(posedge clk);
+
+    // park one request into an open entry, with eight hits behind it
+    offered = cycle;
+    parked = lookup(1 - opener, lba_at(absent[5], 3));
+    for (int i = 0; i < 8; i++)
+      hits.push_back(lookup(1 - opener, lba_at(homes[(5 * i) % homes.size()], i)));
+    for (int w = 0; w < 300; w++)
+      @(posedge clk);
+    judge_hits(hits, offered, what, worst);
+    $display("FIGURE table_full_%s_worst_hit_latency %0d", port_name(1 - opener), worst);
+    if (!ops[parked].accepted || ops[parked].accept_cycle - offered > ACCEPT_BOUND)
+      fail($sformatf("%s: request to an open entry not accepted within %0d cycles: %s", what, ACCEPT_BOUND,
+                     describe(parked)));
+    if (ops[parked].responded)
+      fail($sformatf("%s: request to an open entry answered while its fill is held: %s", what, describe(parked)));
+
+    // release the fills and check the parked answer
+    backend.hold_fill = 0;
+    wait_idle();
+    report_wait(hits, offered, what);
+    expect_value(parked, backend.value(ops[parked].lba), $sformatf("%s: request parked into an open entry", what));
+    foreach (openers[i])
+      expect_value(openers[i], backend.value(ops[openers[i]].lba), $sformatf("%s: LOOKUP that opened an entry", what));
+  endtask
+
+  // both ports loaded with uniform hits while all but free entries wait for fills
+  task automatic table_full_rate(bit [29:0] homes[$], int free, int set_base, int tag_index, output real rate);
+    int     openers[$];
+    int     open;
+    longint start_cycle;
+    int     start_count;
+
+    open = 16 - free;
+    backend.hold_fill = 1;
+    for (int i = 0; i < open; i++)
+      openers.push_back(lookup(i % 2, lba_at(seg_in(i % 4, set_base + i / 4, tag_index), i)));
+    wait_fetches(open, 400, $sformatf("table full: %0d entries opened", open));
+    wait_cycles(20);
+
+    // offer hits every cycle on both ports, measured after 300 cycles
+    start_cycle = 0;
+    start_count = 0;
+    for (int c = 0; c < 3300; c++) begin
+      for (int p = 0; p < 2; p++)
+        while (pend_q[p].size() < 4)
+          void'(lookup(p, lba_at(homes[$urandom_range(homes.size() - 1)], $urandom_range(3))));
+      if (c == 300) begin
+        start_cycle = cycle;
+        start_count = accepted_count[HOST] + accepted_count[REL];
+      end
+      @(posedge clk);
+    end
+    rate = real'(accepted_count[HOST] + accepted_count[REL] - start_count) / real'(cycle - start_cycle);
+    $display("[cycle %0d] table full: %0d entries free, %.3f lookups accepted per cycle over %0d cycles", cycle, free,
+             rate, cycle - start_cycle);
+    $display("FIGURE table_full_lookups_per_cycle_free_%0d %.3f", free, rate);
+
+    foreach (openers[i])
+      if (ops[openers[i]].responded)
+        fail($sformatf("LOOKUP of a segment whose fill is held answered: %s", describe(openers[i])));
+    backend.hold_fill = 0;
+    wait_idle();
+  endtask
+
+  // hits and parks while every miss-table entry waits for a fill
+  task automatic test_table_full();
+    bit [29:0] homes[$];
+    int        free[4];
+    real       rate[4];
+
+    watchdog_cycles = cycle + 40000;
+
+    // resident segments, sets 0 to 3 of each bank for the hit latency
+    for (int j = 0; j < 4; j++)
+      for (int b = 0; b < 4; b++)
+        homes.push_back(seg_in(b, j, j));
+    $display("[cycle %0d] table full: warming %0d segments", cycle, homes.size());
+    warm(homes);
+    for (int v = 0; v < 2; v++) begin
+      $display("[cycle %0d] table full: 16 entries opened from the %s port, a park and 8 hits on the other", cycle,
+               port_name(v == 0 ? HOST : REL));
+      table_full_hits(v == 0 ? HOST : REL, homes, 16 + 4 * v, 50 + v);
+    end
+
+    // 64 resident segments, sets 0 to 15 of each bank for the throughput
+    for (int j = 4; j < 16; j++)
+      for (int b = 0; b < 4; b++)
+        homes.push_back(seg_in(b, j, j));
+    $display("[cycle %0d] table full: warming %0d segments", cycle, homes.size());
+    warm(homes);
+    free = '{16, 8, 2, 0};
+    foreach (free[r]) begin
+      $display("[cycle %0d] table full: %0d entries opened with fills held, both ports loaded with hits", cycle,
+               16 - free[r]);
+      table_full_rate(homes, free[r], 24 + 4 * r, 60 + r, rate[r]);
+    end
+    foreach (free[r])
+      if (rate[r] < 1.6)
+        fail($sformatf("table full: %.3f lookups per cycle with %0d of 16 entries free, below 1.6", rate[r], free[r]));
+    check_phase(0);
+  endtask
+
+  // a request to an open entry on one port while the other port keeps the entry's bank busy
+  task automatic park_stream_once(int streamer, int bank, int set_base, int tag_index);
+    bit [29:0] busy[$];
+    bit [29:0] others[$];
+    bit [29:0] missing;
+    int        opener;
+    int        parked;
+    int        hits[$];
+    int        worst;
+    int        streamed;
+    longint    start;
+    longint    offered;
+    string     what;
+
+    what = $sformatf("bank %0d busy from the %s port", bank, port_name(streamer));
+
+    // six residents in the busy bank, four in each other bank
+    for (int j = 0; j < 6; j++)
+      busy.push_back(seg_in(bank, set_base + j, tag_index));
+    for (int j = 0; j < 4; j++)
+      for (int b = 1; b < 4; b++)
+        others.push_back(seg_in((bank + b) % 4, set_base + j, tag_index));
+    warm(busy);
+    warm(others);
+    missing = seg_in(bank, set_base + 8, tag_index + 1);
+
+    // open the entry of the missing segment with its fill held
+    backend.hold_fill = 1;
+    start = cycle;
+    opener = lookup(streamer, lba_at(missing, 0));
+    for (int w = 0; w < 100 && !backend.outstanding.exists(missing); w++)
+      @(posedge clk);
+    if (!backend.outstanding.exists(missing))
+      fail($sformatf("%s: no fetch of segment 0x%08x within 100 cycles", what, missing));
+    while (cycle - start < 100)
+      @(posedge clk);
+
+    // stream hits to the busy bank up to cycle 2650, with the park and 12 hits at cycle 150
+    offered = 0;
+    parked = -1;
+    streamed = accepted_count[streamer];
+    while (cycle - start < 2650) begin
+      while (pend_q[streamer].size() < 2)
+        void'(lookup(streamer, lba_at(busy[$urandom_range(busy.size() - 1)], $urandom_range(3))));
+      if (cycle - start == 150) begin
+        offered = cycle;
+        parked = lookup(1 - streamer, lba_at(missing, 2));
+        foreach (others[i])
+          hits.push_back(lookup(1 - streamer, lba_at(others[i], i)));
+      end
+      @(posedge clk);
+    end
+    $display("[cycle %0d] %s: %0d hits to bank %0d taken in 2550 cycles", cycle, what,
+             accepted_count[streamer] - streamed, bank);
+    judge_hits(hits, offered, what, worst);
+    $display("FIGURE park_stream_%s_worst_hit_latency %0d", port_name(1 - streamer), worst);
+    if (!ops[parked].accepted || ops[parked].accept_cycle - offered > ACCEPT_BOUND)
+      fail($sformatf("%s: request to an open entry not accepted within %0d cycles: %s", what, ACCEPT_BOUND,
+                     describe(parked)));
+    if (ops[parked].responded)
+      fail($sformatf("%s: request to an open entry answered while its fill is held: %s", what, describe(parked)));
+
+    // release the fill and check both requests to the missing segment
+    backend.hold_fill = 0;
+    wait_idle();
+    report_wait(hits, offered, what);
+    expect_value(opener, backend.value(ops[opener].lba), $sformatf("%s: LOOKUP that opened the entry", what));
+    expect_value(parked, backend.value(ops[parked].lba), $sformatf("%s: request parked into the open entry", what));
+  endtask
+
+  // a park into an open entry must not wait behind a stream of hits to the same bank
+  task automatic test_park_stream();
+    watchdog_cycles = cycle + 20000;
+    $display("[cycle %0d] park stream: host streams hits to bank 0, relocation parks and sends 12 hits", cycle);
+    park_stream_once(HOST, 0, 40, 200);
+    $display("[cycle %0d] park stream: relocation streams hits to bank 2, host parks and sends 12 hits", cycle);
+    park_stream_once(REL, 2, 50, 210);
+    check_phase(0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3265,6 +3543,12 @@ module l2p_engine_tb;
       "config":       test_config();
       "race":         test_race();
       "random":       test_random();
+      "table_full":   test_table_full();
+      "park_stream":  test_park_stream();
+      "open_entries": begin
+        test_table_full();
+        test_park_stream();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
