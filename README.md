@@ -250,15 +250,16 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, the top's synthesis with its early sign-off, and release 1.2's change on the patched sources (function checks, reset X, bench traces, mutants, the proof of the mutants listed as equivalent and the difference by register, each check with its bad input). Ends with `N passed, N failed`: 29 passed, 0 failed in 1,394 s on commit c6d0b9e, from a fresh clone with an empty HOME (27 passed in 1,069 s on 1100198, beside the release 1.2 build). |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps. The last whole run, with release 1.2's six ECO steps still in the list, gave 29 passed, 0 failed in 1,394 s on commit c6d0b9e, from a fresh clone with an empty HOME. |
 | `make model` | Builds and runs both Murphi models (under five minutes). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
-| `make views` | Builds both levels to GDS and collects the hand-off views in `build/views/`. |
+| `make views` | Builds both levels from `rtl/` to GDS in `build/l2p_bank` and `build/l2p_engine` and collects the hand-off views in `build/views/`, with a MANIFEST that names the commit, the state of the tree and the build folder of every file. |
 | `make antenna-strict` | The stricter antenna check on the top's GDS with the partitions in it and on the partition's GDS alone, in `ANTENNA_THREADS` (8) KLayout processes (about 20 minutes). |
 | `make bank-spare-trial` | The metal-only change through one spare of each kind on a copy of the routed partition: the layer XOR of its layout against the frozen GDS, the comparison of its abstract, and the scan shift simulation of the changed netlist. `make bank-spare-trial-bad` shows a moved spare and a moved pin failing. |
 | `make check-floorplan-routed`, `make check-floorplan-engine-routed` | The floorplan check, spares included, on each level's routed database. |
+| `make stray-mutants`, `make stray-mutant-proof`, `make fill-ready-bad` | The checks of the STRAY_FILL logic on a plain copy of the sources in `build/stray/src`: the mutant check with the table `tests/cases/eco_mutants.toml` (`make stray-mutants-bad` shows it failing on a listed no-op), the proof with SymbiYosys that each mutant listed as equivalent equals the top at its ports and partition pins (about 3 minutes, `make stray-mutant-proof-bad` shows it failing on `set_never`), and the bench's fill-ready edge check failing on copies whose fill port leaves reset an edge early and an edge late. |
 | `make eco-src`, `make eco-bench-check`, `make eco-mutants` | The patched copy of the sources in `build/eco/src`, its bench with the trace check, and the mutant check of the new logic (`make eco-mutants-bad` shows it failing on a listed no-op). |
 | `make eco-mutant-proof` | Proves with SymbiYosys that each mutant listed as equivalent in `tests/cases/eco_mutants.toml` equals the patched top at its ports and partition pins (about 2.5 minutes). `make eco-mutant-proof-bad` shows the proof failing on `set_never`. |
 | `make eco-diff` | The logic difference of the changed RTL from the base, by register; `make eco-diff-bad` shows the expectation failing on the base compared with itself. |
@@ -266,6 +267,14 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 | `make eco-net-diff` | The nets that the patch added or whose wires changed, from the base's and the patched top's DEF, each marked as joined by the patch, with other connections, or moved only. |
 | `make eco-picture` | The pictures of the patch on the patched top in `runs/` (its nets and used spares over the die and over the patch's region). |
 | `make eco-verify`, `eco-xor`, `eco-flat`, `eco-floorplan`, `eco-scan-shift`, `eco-antenna-strict`, `eco-base-check` | The own checks of the patched top: function against the changed RTL's netlist, layer XOR against the base, flat timing with the patched pins, floorplan with the used spares, scan shift, the stricter antenna deck, and the base against release 1.1's digests. Each `-bad` target shows its check failing. |
-| `make signoff` | Builds release 1.2 from a clean checkout: both levels' base, the check against release 1.1, the patch, `signoff run --record` and `--release` for the partition side by side and for the patched top one after the other (`signoff/l2p_engine_eco.toml`, whose `--release` run compares with the record that `--record` writes), and the project's own checks, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0 and 1.1 build with `make signoff` at their commits. |
+| `make signoff` | Builds release 1.3 from a clean checkout: both levels from `rtl/` by the normal flow, `signoff run --record` and `--release` for the partition side by side and for the top one after the other (the top's `--release` run compares with the record that its `--record` run writes), and the project's own checks on both final databases, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0, 1.1 and 1.2 build with `make signoff` at their commits. |
+
+The `eco-` targets are release 1.2's and run at commit 1100198 (tag
+`release-1.2`), where `rtl/` is still release 1.1's and `build/l2p_engine`
+holds release 1.1's top. At later commits `rtl/` already carries
+`eco/stray_fill.diff`, so `make eco-src` and every target that reads its copy
+stop when the patch does not apply, and the targets that patch the routed top
+would start from a top that has the change already. `make signoff` and
+`make ci` call none of them.
 
 `build/` holds every result and is never committed.
