@@ -212,8 +212,11 @@ notice has not yet come back. A bank with no such request is called quiet.
 Admission. A port head issues to its bank while the park store keeps two free
 slots for every first-pass request in flight, this one included, because a
 miss notice takes at most two slots. Free entries are not counted, so hits go
-on with every entry waiting for a fill. When both heads want to issue and
-there is room for only one, they take turns.
+on with every entry waiting for a fill. While requests wait for an entry (see
+below), the heads leave one more pair free for the request that is sent again,
+which otherwise could find the store taken by the heads and never be sent (the
+message model finds this deadlock). When both heads want to issue and there is
+room for only one, they take turns.
 
 Parking. A head whose CAM search finds an open entry (fetch pending, list not
 closed) is parked into that entry directly, but only into a free slot and only

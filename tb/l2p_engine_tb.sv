@@ -17,7 +17,7 @@ module l2p_engine_tb;
   localparam int HOST = 0;
   localparam int REL = 1;
 
-  localparam bit [31:0] REG_ID = 32'h4C32_5032;
+  localparam bit [31:0] REG_ID = 32'h4C32_5033;
   localparam bit [31:0] REG_GEOMETRY = {16'd256, 8'd4, 8'd16};
 
   // clock and reset
@@ -2733,7 +2733,7 @@ module l2p_engine_tb;
     id = update(x, v);
     wait_op(id);
     $display("[cycle %0d] config: ID and STRAY_FILL before any stray fill", cycle);
-    expect_register(0, REG_ID, "ID of release 1.2");
+    expect_register(0, REG_ID, "ID of release 1.3");
     expect_stray(0, "OCCUPANCY before any stray fill");
     id = config_write(5, 32'h8000_0000);
     expect_status(id, ST_BAD_REGISTER, "write of STRAY_FILL to OCCUPANCY");

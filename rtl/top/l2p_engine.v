@@ -81,6 +81,7 @@ wire [8:0]   free_pairs;
 wire [63:0]  waiting_map;
 wire         retry_valid;
 wire         retry_active;
+wire         retry_reserve;
 wire [1:0]   retry_bank;
 wire [108:0] retry_req;
 wire         retry_issue;
@@ -248,6 +249,7 @@ l2p_miss_unit #(
     .waiting_map         (waiting_map),
     .retry_valid         (retry_valid),
     .retry_active        (retry_active),
+    .retry_reserve       (retry_reserve),
     .retry_bank          (retry_bank),
     .retry_req           (retry_req),
     .retry_issue         (retry_issue),
@@ -311,6 +313,7 @@ l2p_router u_router (
     .waiting_map    (waiting_map),
     .retry_valid    (retry_valid),
     .retry_active   (retry_active),
+    .retry_reserve  (retry_reserve),
     .retry_bank     (retry_bank),
     .retry_req      (retry_req),
     .retry_issue    (retry_issue),

@@ -31,6 +31,7 @@ module l2p_miss_unit #(
     output wire [63:0]             waiting_map,
     output wire                    retry_valid,
     output wire                    retry_active,
+    output wire                    retry_reserve,
     output reg  [1:0]              retry_bank,
     output reg  [108:0]            retry_req,
     input  wire                    retry_issue,
@@ -461,7 +462,8 @@ module l2p_miss_unit #(
         end
     end
 
-    assign retry_valid  = (retry_state == RETRY_HELD);
+    assign retry_valid   = (retry_state == RETRY_HELD);
+    assign retry_reserve = wait_busy;
     assign retry_active = (retry_state == RETRY_HELD) | retry_sent;
     assign replaying    = replay_busy;
 

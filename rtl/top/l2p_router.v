@@ -27,6 +27,7 @@ module l2p_router (
     input  wire [63:0]  waiting_map,
     input  wire         retry_valid,
     input  wire         retry_active,
+    input  wire         retry_reserve,
     input  wire [1:0]   retry_bank,
     input  wire [108:0] retry_req,
     output wire         retry_issue,
@@ -78,6 +79,7 @@ reg  [2:0]   credit [0:3];
 reg  [8:0]   unresolved [0:3];
 reg  [8:0]   in_flight;
 reg  [8:0]   in_flight_one;
+reg  [8:0]   in_flight_two;
 reg          prefer_rel;
 reg  [3:0]   ready_q;
 
@@ -240,11 +242,13 @@ assign rel_want = rel_issue_ok | rel_park_ok;
 
 // Admit first passes while the park store has two slots for each one in flight
 // A miss notice takes at most two slots, to open an entry or to start the list of
-// requests waiting for one, so the miss unit can always take it. in_flight_one
-// is kept as a register to leave the adder out of the decision.
-assign room_one = free_pairs > in_flight;
-assign room_two = free_pairs > in_flight_one;
-assign room_retry = room_one;
+// requests waiting for one, so the miss unit can always take it. While requests
+// wait, the heads leave one more pair for the request that is sent again, which
+// otherwise could find none and never be sent. The counts plus one and two are
+// kept as registers to leave the adders out of the decision.
+assign room_one = free_pairs > (retry_reserve ? in_flight_one : in_flight);
+assign room_two = free_pairs > (retry_reserve ? in_flight_two : in_flight_one);
+assign room_retry = free_pairs > in_flight;
 assign retry_issue = |take_retry;
 
 // Share a bank, the park port or the last room by turns
@@ -290,9 +294,11 @@ always @(posedge clk) begin
     if (!rst_n) begin
         in_flight <= 9'd0;
         in_flight_one <= 9'd1;
+        in_flight_two <= 9'd2;
     end else begin
         in_flight <= in_flight + {7'd0, issued} - {6'd0, resolved};
         in_flight_one <= in_flight_one + {7'd0, issued} - {6'd0, resolved};
+        in_flight_two <= in_flight_two + {7'd0, issued} - {6'd0, resolved};
     end
 end
 
