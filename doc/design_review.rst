@@ -7,7 +7,8 @@ why none was needed) and what covers it. Rows P1 to P10 come from one later
 review of the spare-cell plan, made with the requirements and the plan only.
 Rows E1 to E14 come from one review of release 1.2's change (STRAY_FILL and
 the revision in ID, made in metal only), made with the requirements, the
-interface and the plan only. Bench runs are selected with
+interface and the plan only. Rows W1 to W3 are faults of release 1.2's
+router, mended in release 1.3. Bench runs are selected with
 ``+test=NAME``. The models are run by ``make model``.
 
 .. list-table::
@@ -32,12 +33,12 @@ interface and the plan only. Bench runs are selected with
    * - R3
      - UPDATE A went to the bank, UPDATE B to the same segment found the entry and was parked at once, and A's miss notice came later, so B replayed before A
      - high
-     - A CAM hit is parked only when nothing earlier for its segment is on the way to the miss table (now the quiet-bank rule of S1)
+     - A CAM hit is parked only when nothing earlier for its segment is on the way to the miss table (now the quiet-bank rule of S1), and otherwise goes to the bank to be parked by its miss notice
      - ``order``, ``model/messages.m``
    * - R4
      - A few missing segments of one bank took all park slots. A request already in the bank then missed with nowhere to go, the bank stopped, and its fill could not enter
      - high
-     - Admission counts entries, park slots and notice room for every first-pass request in flight, and a CAM hit is parked only into a free slot
+     - Admission counts park slot pairs for every first-pass request in flight, a CAM hit is parked only into a free slot, and a miss that finds no free entry waits in the park store (row W1)
      - ``storm``, ``model/messages.m``
    * - R5
      - After reset no command was present, so the gated clock never ran the tag-clear walk and ``ready`` stayed low
@@ -167,7 +168,7 @@ interface and the plan only. Bench runs are selected with
    * - S1
      - A request was still inside the bank, unresolved, when the fill for its segment was sent and the list closed. Its miss notice then arrived for a closed entry
      - high
-     - A fill goes to its bank only when the bank has no unresolved first-pass request. A CAM hit is parked only into a free slot and only while its bank is quiet, and admission counts every unresolved request
+     - A fill goes to its bank only when the bank has no unresolved first-pass request. A CAM hit is parked only into a free slot and only while its bank is quiet, and admission counts every unresolved request. A request that waited for an entry is sent again only into a quiet bank with no fill or replay under way
      - ``race``, ``random``, ``model/messages.m``
    * - S2
      - A response queue at the top filled up and a later stage stalled, so a command reached ``mrg`` outside the forwarding window
@@ -194,6 +195,21 @@ interface and the plan only. Bench runs are selected with
      - high
      - A park takes admission room exactly as an issue does, and a park and an issue in one cycle need room for two
      - ``storm``, ``model/messages.m`` (variant ``park-free-slot`` fails)
+   * - W1
+     - Release 1.2 admitted a port head only while a free miss-table entry remained for every first-pass request in flight, hits included. With every entry waiting for a fill no request was admitted, and with k entries free at most k were in flight (0.29 lookups a cycle with two free)
+     - high
+     - Admission counts slot pairs only. A miss that finds no free entry waits in the park store in arrival order and is sent to its bank again when an entry frees. A map of waiting segments holds later heads and notices of those segments (plan, section Router)
+     - ``open_entries`` (``table_full``: hits answered with every entry waiting, 1.716 lookups a cycle with none free), ``model/messages.m``
+   * - W2
+     - In release 1.2 a head found in an open entry waited for its bank to be quiet, so the other port's steady stream into that bank held it, and its port, for up to a fill latency
+     - high
+     - A found head goes into a bank that is not quiet as a first pass and is parked by its miss notice in bank order
+     - ``open_entries`` (``park_stream``: hits behind it answered within 13 cycles of acceptance), ``model/messages.m``
+   * - W3
+     - Found by the message model. A request read from the waiting list had no claim on slots until it was sent, so heads admitted meanwhile took the last pair, missed and joined the list, and the request was never sent
+     - high
+     - While requests wait, heads and parks leave one more slot pair free
+     - ``model/messages.m``
    * - P1
      - A spare that takes a role changes the function, so the equivalence and structure checks of section Metal-only changes, which compare the synthesized netlist with the final one, fail on the first fix. The section does not say where the fix's RTL and testbench change are kept, which sign-off configuration takes the changed database or how ``make signoff`` rebuilds it. The specification asks every ECO for a patch in eco/ that make applies to a copy, a script on the frozen database, and its own sign-off configuration with the same limits, a [frozen] table and its own targets
      - high

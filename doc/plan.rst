@@ -502,8 +502,11 @@ lookups a cycle, and the response loop through the top's queue takes about
 eight cycles, so one port and bank pair carries at most 0.5. The uniform load
 is 0.44 a bank and 0.22 a pair on average, but short runs of heads to one bank
 are cut by these caps, so the measured figure will lie below 1.75 (estimate).
-The workload run decides it, and measures 1.726 lookups a cycle (run
-``workload`` of the bench).
+The workload run decides it, and measures 1.716 lookups a cycle (run
+``workload`` of the bench). Admission no longer depends on free miss-table
+entries, so the figure holds with entries waiting for fills: the
+``table_full`` part of run ``open_entries`` measures 1.727, 1.724, 1.720 and
+1.716 lookups a cycle with 16, 8, 2 and no entries free.
 
 Floorplan
 ---------
