@@ -3,8 +3,9 @@
 const
   SEGMENTS : 3;
   WAYS : 2;
-  ENTRIES : 2;
-  SLOTS : 4;
+  ENTRIES : 1;
+  SLOTS : 6;
+  MAP_BITS : 3;
   COMMAND_CREDITS : 2;
   EVENT_CREDITS : 2;
   WB_FIFO : 1;
@@ -20,6 +21,13 @@ const
   FETCH_CHECKS_WB_PORT : true;
   FLUSH_WAITS_FOR_PARKED : true;
   FLUSH_COUNTS_WB : true;
+  NOTICE_WAITS_BEHIND_LIST : true;
+  NOTICE_FILTERED_BY_MAP : true;
+  RETRY_RESERVES_ENTRY : true;
+  HEADS_HELD_BY_MAP : true;
+  RETRY_WAITS_FOR_QUIET : true;
+  RETRY_HOLDS_HEADS : true;
+  RETRY_KEEPS_PAIR : true;
 
 type
   Segment : 0..SEGMENTS-1;
@@ -76,6 +84,7 @@ type
     data : Version;
   end;
 
+  RetryState : enum { R_IDLE, R_READ, R_HELD, R_SENT };
   BackendState : enum { B_IDLE, B_FETCH, B_FILL };
   FlushState : enum { F_IDLE, F_START, F_WALK, F_DRAIN };
 
@@ -95,6 +104,14 @@ var
   fillData : Version;
   fetchValid : boolean;
   fetchSeg : Segment;
+
+  -- waiting list, its map and the request sent again
+  waitCount : 0..SLOTS;
+  waitList : array [0..SLOTS-2] of Request;
+  waitReady : boolean;
+  waitMap : array [0..MAP_BITS-1] of boolean;
+  retryState : RetryState;
+  retryRequest : Request;
 
   -- bank
   line : array [Way] of Line;
@@ -128,6 +145,7 @@ var
   committed : array [Segment] of Version;
   hostVersion : array [Segment] of Version;
   lastSeq : array [Port] of array [Segment] of 0..HOST_REQUESTS;
+  foundIssue : array [Port] of 0..HOST_REQUESTS;
 
 
 -- Queries
@@ -154,11 +172,14 @@ begin
   return n;
 end;
 
--- Each open entry also holds its empty tail slot.
+-- Each open entry and the waiting list, once started, also hold an empty tail slot.
 function FreeSlots() : 0..SLOTS;
 var n : 0..SLOTS;
 begin
-  n := SLOTS;
+  n := SLOTS - waitCount;
+  if waitReady then
+    n := n - 1;
+  end;
   for e : EntryId do
     if entry[e].state != FREE then
       n := n - entry[e].count - 1;
@@ -167,12 +188,24 @@ begin
   return n;
 end;
 
-function Room() : 0..SLOTS;
+function FreePairs() : 0..SLOTS;
 begin
-  if FreeEntries() < FreeSlots() / 2 then
-    return FreeEntries();
-  end;
   return FreeSlots() / 2;
+end;
+
+function WaitBusy() : boolean;
+begin
+  return waitCount > 0 | retryState != R_IDLE;
+end;
+
+function MapBit(s : Segment) : 0..MAP_BITS-1;
+begin
+  return s % MAP_BITS;
+end;
+
+function SameRequest(a : Request; b : Request) : boolean;
+begin
+  return a.port = b.port & a.seq = b.seq;
 end;
 
 -- First-pass requests issued whose response or miss notice is not back.
@@ -240,6 +273,18 @@ begin
     end;
   end;
   if parked then
+    for i : 0..SLOTS-2 do
+      if i < waitCount then
+        if waitList[i].port = 0 then
+          return true;
+        end;
+      end;
+    end;
+    if retryState = R_READ | retryState = R_HELD then
+      if retryRequest.port = 0 then
+        return true;
+      end;
+    end;
     for e : EntryId do
       if entry[e].state != FREE then
         for i : 0..SLOTS-2 do
@@ -348,7 +393,8 @@ function AllAnswered() : boolean;
 begin
   return hostSent = HOST_REQUESTS & relSent = REL_REQUESTS
     & !hostValid & !relValid & commandCount = 0 & eventCount = 0
-    & !walking & FreeEntries() = ENTRIES & flushState = F_IDLE;
+    & !walking & FreeEntries() = ENTRIES & flushState = F_IDLE
+    & waitCount = 0 & retryState = R_IDLE;
 end;
 
 
@@ -397,6 +443,39 @@ begin
   end;
   entry[e].list[entry[e].count] := r;
   entry[e].count := entry[e].count + 1;
+end;
+
+procedure OpenEntry(r : Request);
+var e : 0..ENTRIES;
+begin
+  if FreeEntries() = 0 then
+    error "miss table: no free entry to open";
+  end;
+  if FreeSlots() < 2 then
+    error "miss table: no free park slot pair for a new entry";
+  end;
+  e := ENTRIES;
+  for f : EntryId do
+    if e = ENTRIES & entry[f].state = FREE then
+      e := f;
+    end;
+  end;
+  entry[e].state := WAITING;
+  entry[e].seg := r.seg;
+  entry[e].count := 0;
+  Append(e, r);
+end;
+
+-- The first request to wait also takes the list's empty tail slot, which stays until reset.
+procedure JoinWaitingList(r : Request);
+begin
+  if FreeSlots() < (waitReady ? 1 : 2) then
+    error "miss table: no free park slot for the waiting list";
+  end;
+  waitReady := true;
+  waitList[waitCount] := r;
+  waitCount := waitCount + 1;
+  waitMap[MapBit(r.seg)] := true;
 end;
 
 procedure IssueRequest(r : Request; replay : boolean);
@@ -448,17 +527,49 @@ begin
 end;
 
 -- A fill that waits blocks the port heads of its bank, so that the bank drains and the fill cannot starve.
+-- A request sent again keeps them out of its bank, so that the bank's next miss notice is its own.
 function BankOpenToHeads() : boolean;
 begin
   return commandCount < COMMAND_CREDITS & !fillValid & !Replaying()
-    & flushState != F_START;
+    & flushState != F_START
+    & !(RETRY_HOLDS_HEADS & (retryState = R_HELD | retryState = R_SENT));
+end;
+
+-- While requests wait, heads leave one more pair for the request that is sent again.
+function HeadAdmitted(extra : 0..1) : boolean;
+var keep : 0..1;
+begin
+  keep := (RETRY_KEEPS_PAIR & WaitBusy()) ? 1 : 0;
+  return FreePairs() > InFlight() + extra + keep | (!ADMIT_COUNTS_IN_FLIGHT & FreePairs() > 0);
+end;
+
+function HeadHeld(p : Port) : boolean;
+begin
+  return HEADS_HELD_BY_MAP & waitMap[MapBit(HeadSegment(p))];
+end;
+
+-- A head found in an open entry parks only into a quiet bank, and otherwise goes to the bank.
+function ParksDirectly() : boolean;
+begin
+  return Quiet() | !PARK_WAITS_FOR_QUIET;
 end;
 
 function CanIssue(p : Port; extra : 0..1) : boolean;
+var e : 0..ENTRIES;
 begin
-  return HeadValid(p) & EntryOf(HeadSegment(p)) = ENTRIES
-    & BankOpenToHeads()
-    & (Room() > InFlight() + extra | (!ADMIT_COUNTS_IN_FLIGHT & Room() > 0));
+  if !HeadValid(p) then
+    return false;
+  end;
+  if HeadHeld(p) then
+    return false;
+  end;
+  e := EntryOf(HeadSegment(p));
+  if e < ENTRIES then
+    if entry[e].state = REPLAYING | ParksDirectly() then
+      return false;
+    end;
+  end;
+  return BankOpenToHeads() & HeadAdmitted(extra);
 end;
 
 function CanPark(p : Port; extra : 0..1) : boolean;
@@ -467,15 +578,18 @@ begin
   if !HeadValid(p) then
     return false;
   end;
+  if HeadHeld(p) then
+    return false;
+  end;
   e := EntryOf(HeadSegment(p));
   if e = ENTRIES then
     return false;
   end;
-  if entry[e].state = REPLAYING | !(Quiet() | !PARK_WAITS_FOR_QUIET) then
+  if entry[e].state = REPLAYING | !ParksDirectly() | fillValid then
     return false;
   end;
   if PARK_COUNTS_IN_FLIGHT then
-    return Room() > InFlight() + extra;
+    return HeadAdmitted(extra);
   end;
   return FreeSlots() > 0;
 end;
@@ -483,6 +597,16 @@ end;
 function SameCycleExtra() : 0..1;
 begin
   return PARK_COUNTS_IN_FLIGHT ? 1 : 0;
+end;
+
+procedure IssueHead(p : Port);
+begin
+  cover FreeEntries() = 0 & Resident(HeadSegment(p)) "hit admitted with no free entry";
+  if EntryOf(HeadSegment(p)) < ENTRIES then
+    foundIssue[p] := p = 0 ? hostHead.seq : relHead.seq;
+  end;
+  IssueRequest(Head(p), false);
+  ClearHead(p);
 end;
 
 
@@ -508,12 +632,24 @@ begin
   lru := 1 - w;
 end;
 
+-- The miss unit takes the first answer from the bank of a request sent again as that request's own.
+procedure RetryAnswered(r : Request);
+begin
+  assert SameRequest(r, retryRequest) "retry: another request's answer taken as the retry's";
+  retryState := R_IDLE;
+  undefine retryRequest;
+end;
+
 procedure BankRequest(c : Command);
 var v : Event;
 begin
   for w : Way do
     if line[w].valid & line[w].seg = c.request.seg then
       Commit(c.request, w);
+      if !c.replay & retryState = R_SENT then
+        cover true "retry hits";
+        RetryAnswered(c.request);
+      end;
       return;
     end;
   end;
@@ -585,6 +721,16 @@ startstate "one way warm"
   undefine fillData;
   fetchValid := false;
   undefine fetchSeg;
+  waitCount := 0;
+  undefine waitList;
+  waitReady := false;
+  for i : 0..MAP_BITS-1 do
+    waitMap[i] := false;
+  end;
+  retryState := R_IDLE;
+  undefine retryRequest;
+  foundIssue[0] := 0;
+  foundIssue[1] := 0;
 
   for s : Segment do
     memory[s] := 0;
@@ -666,8 +812,7 @@ ruleset p : Port do
 rule "router issues a first pass"
   CanIssue(p, 0)
 ==>
-  IssueRequest(Head(p), false);
-  ClearHead(p);
+  IssueHead(p);
 endrule;
 
 rule "router parks a head on an open entry"
@@ -682,11 +827,49 @@ rule "router parks one head and issues the other"
   CanPark(p, SameCycleExtra()) & CanIssue(1 - p, SameCycleExtra())
 ==>
   Append(EntryOf(HeadSegment(p)), Head(p));
-  IssueRequest(Head(1 - p), false);
   ClearHead(p);
-  ClearHead(1 - p);
+  IssueHead(1 - p);
 endrule;
 endruleset;
+
+-- Reading the list head frees its slot. Its bank is known only when the word arrives, so heads are not held yet.
+rule "miss unit reads the waiting list"
+  waitCount > 0 & retryState = R_IDLE & FreeEntries() > 0 & !Replaying()
+==>
+  retryRequest := waitList[0];
+  for i : 0..SLOTS-3 do
+    if i + 1 < waitCount then
+      waitList[i] := waitList[i + 1];
+    end;
+  end;
+  waitCount := waitCount - 1;
+  undefine waitList[waitCount];
+  retryState := R_READ;
+endrule;
+
+rule "miss unit holds the request to send again"
+  retryState = R_READ
+==>
+  retryState := R_HELD;
+endrule;
+
+rule "router sends the request again"
+  retryState = R_HELD & commandCount < COMMAND_CREDITS
+  & (Quiet() | !RETRY_WAITS_FOR_QUIET) & !Replaying() & !fillValid
+  & flushState != F_START & FreePairs() > InFlight()
+==>
+  IssueRequest(retryRequest, false);
+  retryState := R_SENT;
+endrule;
+
+-- The map may be cleared one cycle late, which only holds back more heads and notices.
+rule "miss unit clears the waiting map"
+  !WaitBusy() & exists i : 0..MAP_BITS-1 do waitMap[i] endexists
+==>
+  for i : 0..MAP_BITS-1 do
+    waitMap[i] := false;
+  end;
+endrule;
 
 rule "router sends a fill"
   FillEligible()
@@ -817,32 +1000,51 @@ endrule;
 
 -- Event dispatch, in bank order
 
+-- While requests wait, only the request sent again opens an entry, and a notice of a segment in the map waits too.
 rule "miss table takes a miss notice"
   eventCount > 0 & event[0].kind = E_MISS
 ==>
 var r : Request;
 var e : 0..ENTRIES;
+var retry : boolean;
+var filtered : boolean;
+var busy : boolean;
 begin
   r := event[0].request;
   e := EntryOf(r.seg);
-  if e < ENTRIES then
-    if entry[e].state = REPLAYING then
-      error "order: miss notice for an entry whose list has closed";
+  retry := retryState = R_SENT;
+  filtered := NOTICE_FILTERED_BY_MAP & waitMap[MapBit(r.seg)];
+  busy := (NOTICE_WAITS_BEHIND_LIST & waitCount > 0)
+    | (RETRY_RESERVES_ENTRY & retryState != R_IDLE);
+  if retry then
+    assert SameRequest(r, retryRequest) "retry: another request's miss notice taken as the retry's";
+  end;
+  if e < ENTRIES & entry[e].state = REPLAYING then
+    error "order: miss notice for an entry whose list has closed";
+  end;
+
+  if e < ENTRIES & (retry | !filtered) then
+    if !retry & foundIssue[r.port] = r.seq then
+      cover true "found head issued to a busy bank is parked by its notice";
     end;
     Append(e, r);
+  elsif e = ENTRIES & (retry | !busy) & FreeEntries() > 0 then
+    cover retry "retry opens an entry";
+    OpenEntry(r);
   else
-    if FreeEntries() = 0 | FreeSlots() < 2 then
-      error "miss table: no room for a new entry";
+    if retry then
+      error "retry: no free entry for the request sent again";
     end;
-    for f : EntryId do
-      if e = ENTRIES & entry[f].state = FREE then
-        e := f;
-      end;
-    end;
-    entry[e].state := WAITING;
-    entry[e].seg := r.seg;
-    entry[e].count := 0;
-    Append(e, r);
+    cover true "notice joins the waiting list";
+    JoinWaitingList(r);
+  end;
+
+  if foundIssue[r.port] = r.seq then
+    foundIssue[r.port] := 0;
+  end;
+  if retry then
+    retryState := R_IDLE;
+    undefine retryRequest;
   end;
   PopEvent();
 endrule;
@@ -997,5 +1199,8 @@ cover "fetch held back by a waiting write-back"
 cover "flush answer waits for write-backs"
   flushState = F_DRAIN & flushCount > 0;
 
-cover "both miss entries open"
+cover "every miss entry open"
   FreeEntries() = 0;
+
+cover "two requests wait for an entry"
+  waitCount > 1;

@@ -2,7 +2,7 @@
 
 MODEL_BUILD := build/model_murphi
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 600
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 MODEL_CC := cc -O2 -mcx16
 
@@ -46,6 +46,8 @@ MODEL_VARIANTS := \
   messages:fetch-fifo-only:FETCH_CHECKS_WB_PORT=false:stale.segment \
   messages:flush-early:FLUSH_WAITS_FOR_PARKED=false:flush \
   messages:flush-no-drain:FLUSH_COUNTS_WB=false:flush \
+  messages:heads-unheld:HEADS_HELD_BY_MAP=false:order \
+  messages:retry-busy-bank:RETRY_WAITS_FOR_QUIET=false:retry \
   pipeline:no-hold:HOLD_IN_FOR_WRITE=false:data \
   pipeline:no-oldest:FORWARD_OLDEST=false:data \
   pipeline:fill-any-time:FILL_WAITS_FOR_SET=false:data \
