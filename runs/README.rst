@@ -322,6 +322,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs); stricter antenna check clean on the patched GDS
      - 217,385 (partition), 1,033,575 (top, no cell changed)
+   * - `release 1.3 build <release_1.3.rst>`_
+     - Top laid out again from the RTL of ddf8170 (router mends and STRAY_FILL), partition reused; partition signed off with and without the release bars, top ``SIGNOFF FAIL`` on the die-area goal only (5,819,670 against 5,760,000 um²), own checks of the top pass
+     - +0.672 (partition), +0.560 (top), +0.560 flat
+     - 0
+     - +0.309 / +0.088 (partition), +0.060 / +0.051 (top), flat +0.060 / +0.048
+     - 0
+     - clean (both sign-offs); stricter antenna check clean
+     - 217,385 (partition), 1,080,912 (top)
 
 
 The picture shows the last placement, drawn by ``flow/l2p_bank/picture.py``

@@ -1,6 +1,6 @@
 name,figure,value
 l2p_bank,bench_hit_latency_cycles,10
-l2p_bank,bench_lookups_per_cycle,1.719
+l2p_bank,bench_lookups_per_cycle,1.716
 l2p_bank,cell_area_um2,217385
 l2p_bank,core_area_um2,774241
 l2p_bank,die_area_um2,789308
@@ -8,25 +8,33 @@ l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
 l2p_bank,hold_slack_ns,0.088304
 l2p_bank,period_ns,8.333
-l2p_bank,power_mw,17.1194
+l2p_bank,power_mw,14.6856
 l2p_bank,setup_slack_ns,0.672019
 l2p_bank,synth_cells,8144
 l2p_bank,timed_endpoints,8499
 l2p_bank,wire_length_um,795665
 l2p_engine,bench_hit_latency_cycles,10
-l2p_engine,bench_lookups_per_cycle,1.719
-l2p_engine,cell_area_um2,1.03357e+06
-l2p_engine,core_area_um2,5.63511e+06
-l2p_engine,die_area_um2,5.74472e+06
+l2p_engine,bench_lookups_per_cycle,1.716
+l2p_engine,bench_park_stream_host_worst_hit_latency,13
+l2p_engine,bench_park_stream_rel_worst_hit_latency,13
+l2p_engine,bench_table_full_host_worst_hit_latency,10
+l2p_engine,bench_table_full_lookups_per_cycle_free_0,1.716
+l2p_engine,bench_table_full_lookups_per_cycle_free_16,1.727
+l2p_engine,bench_table_full_lookups_per_cycle_free_2,1.72
+l2p_engine,bench_table_full_lookups_per_cycle_free_8,1.724
+l2p_engine,bench_table_full_rel_worst_hit_latency,10
+l2p_engine,cell_area_um2,1.08091e+06
+l2p_engine,core_area_um2,5.70908e+06
+l2p_engine,die_area_um2,5.81967e+06
 l2p_engine,excepted_endpoints,0
 l2p_engine,exceptions,2
-l2p_engine,hold_slack_ns,0.050126
+l2p_engine,hold_slack_ns,0.050747
 l2p_engine,period_ns,8.333
-l2p_engine,power_mw,153.385
-l2p_engine,setup_slack_ns,0.569184
-l2p_engine,synth_cells,55023
-l2p_engine,timed_endpoints,33012
-l2p_engine,wire_length_um,5.01559e+06
+l2p_engine,power_mw,147.385
+l2p_engine,setup_slack_ns,0.560419
+l2p_engine,synth_cells,57623
+l2p_engine,timed_endpoints,33872
+l2p_engine,wire_length_um,5.53638e+06
 l2p_engine_eco,bench_hit_latency_cycles,10
 l2p_engine_eco,bench_lookups_per_cycle,1.719
 l2p_engine_eco,cell_area_um2,1.03357e+06
