@@ -642,7 +642,9 @@ rows. At 52%, the partition's figure, the spine was 860.16 um wide and the
 first detailed route left 32,943 Metal2 shorts, because the spine's buses and
 the miss table's compare logic need more tracks than that density leaves (run
 ``l2p_engine spine width and SRAM gap`` in runs/). The spine is therefore
-sized for 40% of its rows.
+sized for 42% of its rows. At 40%, the figure until release 1.3 added the
+waiting list, the die came to 5,819,670 um², over its goal of 5,760,000 um²,
+and at 42% it is 5,719,736 um² (run ``l2p_engine spine at 42%``).
 
 Two partitions at 52% and the channel between them, 2 x 801.36 + 29.40 =
 1,632.12 um, are shorter than the park SRAM column of 2 x 784.48 + 120 =
@@ -1509,7 +1511,7 @@ and before the floorplan's tie cells and any repair cells are added.
 ``MISS_ENTRIES`` is at 16, the smallest allowed. Each further entry adds
 about 359 logic cells and 48 flops to the top, so 24 entries would bring the
 whole design to about 74,800 cells, nearer the planned 75,000. It would also
-add about 53,000 um² of cells and, at the spine's 40%, about 130,000 um² of
+add about 53,000 um² of cells and, at the spine's 42%, about 125,000 um² of
 die, which the top's die-area goal of 5,760,000 um² (the outline at RTL freeze,
 which may shrink but not grow) does not leave. The top's own logic is larger
 than planned because the event and response queues hold most of its cells, and

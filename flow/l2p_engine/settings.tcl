@@ -1,9 +1,10 @@
 # l2p_engine flow settings
 
 # floorplan
-# The spine is sized for 40% of its rows, below the partition's 52%, because its north-south buses and the miss
+# The spine is sized for 42% of its rows, below the partition's 52%, because its north-south buses and the miss
 # table's compare logic need the Metal2 to Metal4 tracks that a denser spine left to detailed routing as shorts.
-set start_utilization 0.40
+# At 40% the waiting list's cells pushed the die over its area goal.
+set start_utilization 0.42
 set sram_halo 20.0
 set sram_gap 120.0
 # The park SRAM column stands 60 um east of the western partitions, so that their pins can spread north and south

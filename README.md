@@ -43,11 +43,14 @@ bars. The top's whole sign-off run ends `SIGNOFF FAIL` on one check, the
 die-area goal: the waiting list added about 2,100 cells to the spine, which
 the floorplan sizes for 40% of its rows, so the die grew to 5,819,670 um²
 against the goal of 5,760,000 um². Every other check of the top's run passes
-(29 of 30). A floorplan trial of the same netlist gives 5,768,038 um² with
-the spine at 41% and 5,719,736 um² at 42%, so the next layout run sets the
-spine at 42% (1,306 um, release 1.1's was 1,321 um) and is judged at global
-route for overflow. Until then release 1.2 (below) is the signed-off
-release, with the two router faults that release 1.3 mends.
+(29 of 30). A trial of the same netlist gives 5,768,038 um² with the spine
+at 41% and 5,719,736 um² at 42%, and at 42% global routing after the clock
+tree has no overflow and meets setup by +0.071 ns after repair (run
+`l2p_engine spine at 42%`). The flow now sets 42% (1,306 um; release 1.1's
+spine was 1,321 um). Detailed routing and sign-off at 42% have not run, so
+the figures in the table are those of the 40% layout. Until the 42% layout is
+signed off, release 1.2 (below) is the signed-off release, with the two
+router faults that release 1.3 mends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -135,9 +138,11 @@ Closed in earlier releases and kept since:
   (release 1.2).
 
 Open:
-- The top's die-area goal: 5,819,670 um² against 5,760,000 um², so the top
-  is not signed off (`SIGNOFF FAIL`, goals) and release 1.3 has no tag. The
-  top's `--release` run was stopped, since it could not pass either.
+- The top's die-area goal: 5,819,670 um² against 5,760,000 um² in the 40%
+  layout, so the top is not signed off (`SIGNOFF FAIL`, goals) and release
+  1.3 has no tag. The top's `--release` run was stopped, since it could not
+  pass either. The flow's spine at 42% meets the goal at the floorplan and
+  routes without overflow globally, and needs its layout run and sign-off.
 - The four partition clock pins arrive within 0.131 ns at the slow corner,
   above the plan's 0.1 ns budget line (release 1.1's layout: 0.045 ns with
   the same clock tree script), and inside the 0.7 ns skew limit.
