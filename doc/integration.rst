@@ -9,7 +9,9 @@ either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
 The views come from the release 1.3 build, in which both levels are laid out
-from ``rtl/`` by the normal flow. ``make signoff`` makes that build in a fresh
+from ``rtl/`` by the normal flow. That build's top is not signed off yet (it
+misses its die-area goal, see the README), so take the views as a preview
+until the README marks release 1.3. ``make signoff`` makes that build in a fresh
 clone and collects the views, and ``make views`` builds and collects them
 alone. The figures in this note are from the release 1.1 build (commit
 a08ed31, record `release 1.1 build`) unless they name another run. In that
