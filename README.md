@@ -31,8 +31,9 @@ from `rtl/`, which carries release 1.2's STRAY_FILL and two mends of the
 router: hits are admitted while every miss-table entry waits for a fill, and
 a request to a segment with an open entry no longer waits for its bank to be
 quiet (plan, section Router). The partition is unchanged. Every figure below
-comes from that build (record `release 1.3 build` in `runs/`), whose RTL and
-flow are those of commit ddf8170 and of every later commit: the whole
+comes from that build (record `release 1.3 build` in `runs/`), whose RTL is
+that of commit ddf8170 and every later commit, and whose flow is that of
+ddf8170 up to commit abae1b8, with the spine at 40%: the whole
 sign-off run of each level (recorded in `runs/signoff.csv`), the partition's
 run with the release bars, and the project's own checks on the final
 databases of both levels. The build ran its steps in a clone one after the
