@@ -331,12 +331,12 @@ left to the clock tree and its repair.
      - clean (both sign-offs); stricter antenna check clean
      - 217,385 (partition), 1,080,912 (top)
    * - `l2p_engine spine at 42% <l2p_engine_spine42.rst>`_
-     - Global route after the clock tree (``5_1_grt.odb``), netlist of ddf8170, spine at 42%; die 5,719,736 um²
+     - Detailed route (``5_route.odb``), netlist of ddf8170, spine at 42%; die 5,719,736 um²; figures at global route
      - +0.071
      - 0
      - +0.236 / +0.096
      - 0
-     - not run
+     - 0 detailed-route violations
      - not kept
 
 

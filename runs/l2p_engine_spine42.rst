@@ -42,5 +42,20 @@ flow's scripts and four threads in a separate build folder.
 
 At 41% the die would still be 8,038 um² over the goal, so the flow now sets
 42%. Global routing at 42% leaves no overflow and meets setup and hold after
-repair, so the spine is ready for detailed routing. Detailed routing, the
-routed ECO, the stricter antenna stage and sign-off at 42% have not run.
+repair, so the spine was taken on to detailed routing.
+
+The whole flow at 42% (``make engine-final engine-views`` of commit 18e7e9d in
+a clone, partition reused) gave the same global-route figures to the last
+digit. Detailed routing started at 24,069 violations after the first pass and
+ended with none, in 1,855 s (40% layout: 1,886 s):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24069.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: wrote build/l2p_engine/5_route.odb
+   route: 1854.93 s, 5042440 KB
+
+The routed ECO, the stricter antenna stage, the final database and sign-off
+at 42% had not run when this record was written.

@@ -46,10 +46,11 @@ the floorplan sizes for 40% of its rows, so the die grew to 5,819,670 um²
 against the goal of 5,760,000 um². Every other check of the top's run passes
 (29 of 30). A trial of the same netlist gives 5,768,038 um² with the spine
 at 41% and 5,719,736 um² at 42%, and at 42% global routing after the clock
-tree has no overflow and meets setup by +0.071 ns after repair (run
-`l2p_engine spine at 42%`). The flow now sets 42% (1,306 um; release 1.1's
-spine was 1,321 um). Detailed routing and sign-off at 42% have not run, so
-the figures in the table are those of the 40% layout. Until the 42% layout is
+tree has no overflow and meets setup by +0.071 ns after repair, and detailed
+routing ends with no violation (run `l2p_engine spine at 42%`). The flow now
+sets 42% (1,306 um; release 1.1's spine was 1,321 um). The routed ECO, the
+stricter antenna stage and sign-off at 42% have not run, so the figures in
+the table are those of the 40% layout. Until the 42% layout is
 signed off, release 1.2 (below) is the signed-off release, with the two
 router faults that release 1.3 mends.
 
