@@ -57,5 +57,18 @@ ended with none, in 1,855 s (40% layout: 1,886 s):
    route: wrote build/l2p_engine/5_route.odb
    route: 1854.93 s, 5042440 KB
 
-The routed ECO, the stricter antenna stage, the final database and sign-off
-at 42% had not run when this record was written.
+The routed ECO (820 s, 109 nets routed again, port hold +0.079 ns at the fast
+corner) and the stricter antenna stage followed, and the flow's report on the
+final database gives:
+
+.. code-block:: text
+
+   final: slow setup worst 0.286 ns, total 0.000 ns, 0 failing endpoints
+   final: fast setup worst 2.658 ns, total 0.000 ns, 0 failing endpoints
+   final: slow hold worst 0.055 ns, total 0.000 ns, 0 failing endpoints
+   final: fast hold worst 0.053 ns, total 0.000 ns, 0 failing endpoints
+   final: 61772 cells, standard-cell area 1076897 um2
+
+Setup margin fell from +0.560 ns at 40% to +0.286 ns, with the spine 58 um
+narrower. Sign-off and the own checks of this layout had not run when this
+record was written.
