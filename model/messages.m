@@ -13,6 +13,12 @@ const
   REL_REQUESTS : 2;
   MAX_VERSION : 5;
 
+  -- Variant sizes, off in the normal run
+  -- An entry held at the start by a miss of another bank, which frees it at any time
+  OTHER_BANK_ENTRY : false;
+  -- No two requests name one segment
+  DISTINCT_SEGMENTS : false;
+
   -- Design rules, each turned off by one variant run
   ADMIT_COUNTS_IN_FLIGHT : true;
   FILL_WAITS_FOR_QUIET : true;
@@ -99,6 +105,7 @@ var
 
   -- miss table, fill register and be_fetch register
   entry : array [EntryId] of Entry;
+  otherEntry : boolean;
   fillValid : boolean;
   fillSeg : Segment;
   fillData : Version;
@@ -146,6 +153,7 @@ var
   hostVersion : array [Segment] of Version;
   lastSeq : array [Port] of array [Segment] of 0..HOST_REQUESTS;
   foundIssue : array [Port] of 0..HOST_REQUESTS;
+  named : array [Segment] of boolean;
 
 
 -- Queries
@@ -169,6 +177,9 @@ begin
       n := n + 1;
     end;
   end;
+  if otherEntry then
+    n := n - 1;
+  end;
   return n;
 end;
 
@@ -179,6 +190,9 @@ begin
   n := SLOTS - waitCount;
   if waitReady then
     n := n - 1;
+  end;
+  if otherEntry then
+    n := n - 2;
   end;
   for e : EntryId do
     if entry[e].state != FREE then
@@ -711,11 +725,15 @@ startstate "one way warm"
   relValid := false;
   undefine relHead;
   relSent := 0;
+  for s : Segment do
+    named[s] := false;
+  end;
 
   for e : EntryId do
     undefine entry[e];
     entry[e].state := FREE;
   end;
+  otherEntry := OTHER_BANK_ENTRY;
   fillValid := false;
   undefine fillSeg;
   undefine fillData;
@@ -775,6 +793,7 @@ ruleset op : Opcode; s : Segment do
 rule "host port takes a request"
   !hostValid & flushState = F_IDLE & hostSent < HOST_REQUESTS
   & (op = LOOKUP | op = UPDATE | (op = FLUSH & s = 0))
+  & (op = FLUSH | !named[s])
 ==>
   hostSent := hostSent + 1;
   hostValid := true;
@@ -786,6 +805,7 @@ rule "host port takes a request"
     undefine hostHead.seg;
   else
     hostHead.seg := s;
+    named[s] := DISTINCT_SEGMENTS;
   end;
 endrule;
 endruleset;
@@ -793,7 +813,7 @@ endruleset;
 -- A RELOCATE whose compare fails behaves as a LOOKUP, so the relocation port sends only RELOCATE.
 ruleset s : Segment; x : 0..1 do
 rule "relocation port takes a request"
-  !relValid & relSent < REL_REQUESTS
+  !relValid & relSent < REL_REQUESTS & !named[s]
 ==>
   relSent := relSent + 1;
   relValid := true;
@@ -802,6 +822,7 @@ rule "relocation port takes a request"
   relHead.port := 1;
   relHead.seq := relSent;
   relHead.expect := x;
+  named[s] := DISTINCT_SEGMENTS;
 endrule;
 endruleset;
 
@@ -889,6 +910,13 @@ begin
   fillValid := false;
   undefine fillSeg;
   undefine fillData;
+endrule;
+
+-- The other bank's fill and replays are not seen here, so its entry frees in one step.
+rule "another bank frees its entry"
+  otherEntry
+==>
+  otherEntry := false;
 endrule;
 
 ruleset e : EntryId do

@@ -38,6 +38,7 @@ model-pipeline:
 # Variant runs. Each turns one design rule off and must fail with the expected error, which shows that the model can see that rule break.
 # Entry format: model:variant:settings:expected error pattern, with settings as NAME=VALUE joined by commas and a dot for each space in the pattern.
 # The quiet rule for parks shows only with three miss entries, because with two the room check already holds every park that it guards.
+# The last four messages variants need the sizes given, for the reasons in the section Variant runs of the models' guide.
 MODEL_VARIANTS := \
   messages:admit-unit:ADMIT_COUNTS_IN_FLIGHT=false:miss.table \
   messages:park-free-slot:PARK_COUNTS_IN_FLIGHT=false:miss.table \
@@ -48,6 +49,10 @@ MODEL_VARIANTS := \
   messages:flush-no-drain:FLUSH_COUNTS_WB=false:flush \
   messages:heads-unheld:HEADS_HELD_BY_MAP=false:order \
   messages:retry-busy-bank:RETRY_WAITS_FOR_QUIET=false:retry \
+  messages:open-while-waiting:NOTICE_WAITS_BEHIND_LIST=false,OTHER_BANK_ENTRY=true,HOST_REQUESTS=3,REL_REQUESTS=1:order \
+  messages:retry-unreserved:RETRY_RESERVES_ENTRY=false,SEGMENTS=4,MAP_BITS=4,HOST_REQUESTS=3,REL_REQUESTS=1:no.free.entry.for.the.request.sent.again \
+  messages:retry-bank-open:RETRY_HOLDS_HEADS=false,SLOTS=8,HOST_REQUESTS=3,REL_REQUESTS=1:another.request.s.answer.taken.as.the.retry \
+  messages:retry-no-pair:RETRY_KEEPS_PAIR=false,SEGMENTS=5,MAP_BITS=5,SLOTS=4,HOST_REQUESTS=2,REL_REQUESTS=2,DISTINCT_SEGMENTS=true:deadlock \
   pipeline:no-hold:HOLD_IN_FOR_WRITE=false:data \
   pipeline:no-oldest:FORWARD_OLDEST=false:data \
   pipeline:fill-any-time:FILL_WAITS_FOR_SET=false:data \
