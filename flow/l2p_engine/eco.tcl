@@ -25,6 +25,20 @@ foreach {corner delay} {slow max slow min fast min} {
     if {$path ne "" && [get_property $path slack] < 0.0} { incr misses }
 }
 incr misses [sta::max_slew_violation_count]
+
+# Find park SRAM inputs whose routed slew is over the limit
+# repair_design judges slew by its own wire estimate, which missed two park
+# SRAM data inputs whose routed nets ran about 1,700 um round the SRAM (0.79 ns
+# for 0.476 ns, the limit of the flow's slow SRAM view). Each such pin gets a
+# buffer of its own beside the SRAM.
+set park_slew_limit 0.476
+set slow_sram_pins {}
+foreach pin [get_pins -of_objects [get_cells [lmap inst [instances_of $park_sram] { $inst getName }]] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 0.9 * $park_slew_limit} {
+        puts [format "eco: %s slew %.3f ns, over 90%% of %.3f ns" [get_full_name $pin] [get_property $pin slew_max] $park_slew_limit]
+        lappend slow_sram_pins [get_full_name $pin]
+    }
+}
 incr misses [sta::max_capacitance_violation_count]
 incr misses [check_antennas]
 
@@ -60,6 +74,28 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer each slow SRAM input 25 um out from the SRAM edge that holds it
+set sram_buffer 0
+foreach name $slow_sram_pins {
+    set iterm [$block findITerm $name]
+    set pin_box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edges [list \
+        [expr {$x - [$macro_box xMin]}] -1 0 [expr {[$macro_box xMax] - $x}] 1 0 \
+        [expr {$y - [$macro_box yMin]}] 0 -1 [expr {[$macro_box yMax] - $y}] 0 1]
+    set nearest [lrange [lsort -real -stride 3 -index 0 $edges] 0 2]
+    set step [expr {25 * [$block getDbUnitsPerMicron]}]
+    set location [list [expr {($x + [lindex $nearest 1] * $step) / double([$block getDbUnitsPerMicron])}] \
+        [expr {($y + [lindex $nearest 2] * $step) / double([$block getDbUnitsPerMicron])}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location $location \
+        -buffer_name eco_sram_slew_${sram_buffer}_ -net_name eco_sram_slew_net_${sram_buffer}_
+    puts "eco: buffered $name at $location"
+    incr sram_buffer
+}
+
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
