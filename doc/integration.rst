@@ -9,17 +9,15 @@ either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
 The views come from the release 1.3 build, in which both levels are laid out
-from ``rtl/`` by the normal flow. That build's top is not signed off yet (it
-misses its die-area goal, see the README), so take the views as a preview
-until the README marks release 1.3. ``make signoff`` makes that build in a fresh
-clone and collects the views, and ``make views`` builds and collects them
-alone. The figures in this note are from the release 1.1 build (commit
-a08ed31, record `release 1.1 build`) unless they name another run. In that
-build the partition sign-off ends SIGNOFF PASS, with and without the release
-bars, and the top sign-off ends SIGNOFF PASS too, with and without the release
-bars. Flat timing of both levels from their final netlists and extracted
-parasitics meets setup by 0.411 ns and hold by 0.050 ns at the slow corner and
-0.055 ns at the fast corner. The README lists whatever is still open.
+from ``rtl/`` by the normal flow and signed off. ``make signoff`` makes that
+build in a fresh clone and collects the views, and ``make views`` builds and
+collects them alone. The figures in this note are from the release 1.3 build
+(record `release 1.3 build`) unless they name another run. In that build the
+partition and the top sign-offs both end SIGNOFF PASS, with and without the
+release bars. Flat timing of both levels from their final netlists and
+extracted parasitics meets setup by 0.287 ns and hold by 0.058 ns at the slow
+corner and 0.054 ns at the fast corner. The README lists whatever is still
+open.
 
 Views
 -----
@@ -176,35 +174,35 @@ the three SRAMs.
      - Slow
      - Fast
    * - End of the trunk, at the branch point
-     - 1.438
-     - 0.626
+     - 1.448
+     - 0.629
    * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 2.099, 2.057, 2.090, 2.102
-     - 0.889, 0.876, 0.890, 0.893
+     - 2.102, 2.089, 2.088, 2.114
+     - 0.890, 0.886, 0.889, 0.895
    * - Skew between the four partition clock pins
-     - 0.045
-     - 0.017
-   * - Spine flops, 7,823 (skew)
-     - 3.390 to 3.641 (0.251)
-     - 1.473 to 1.626 (0.153)
+     - 0.025
+     - 0.009
+   * - Spine flops, 8,038 (skew)
+     - 3.383 to 3.584 (0.201)
+     - 1.466 to 1.589 (0.122)
    * - Park SRAM clock pins
-     - 3.308, 3.318
-     - 1.387, 1.395
-   * - Every flop of both levels, 15,147
-     - 3.390 to 3.734, mean 3.580
-     - 1.470 to 1.626, mean 1.547
+     - 3.346, 3.359
+     - 1.395, 1.405
+   * - Every flop of both levels, 15,362
+     - 3.383 to 3.745, mean 3.575
+     - 1.466 to 1.624, mean 1.542
    * - Skew over every flop of both levels (limit 0.7 at the slow corner)
-     - 0.343
-     - 0.156
+     - 0.362
+     - 0.157
    * - Every SRAM clock pin of both levels, 14
-     - 3.308 to 3.545
-     - 1.387 to 1.524
+     - 3.346 to 3.556
+     - 1.395 to 1.527
 
 These are flat figures with the extracted parasitics of both levels, from
 ``scripts/flat_timing`` on the final netlists of both levels. The insertion
 limit is 5.1 ns at the slow corner. The four partition clock pins arrive
-within 0.045 ns of each other at the slow corner, so most of the skew over all
-flops is now the spread of the flops inside each partition, 0.253 ns.
+within 0.025 ns of each other at the slow corner, so most of the skew over all
+flops is the spread of the flops inside each partition, 0.253 ns.
 
 The partition publishes one insertion delay, from its ``clk`` pin to the mean
 of its 1,831 flops, the same for all four instances because the mirrored
@@ -375,7 +373,7 @@ above its published insertion, which is taken from the pin without a driver.
      - 0.681 / 0.753 ns
      - inputs ``-max`` 4.753, outputs ``-max`` 3.247 ns
 
-These figures are from ``make views`` in the release 1.1 build. Each file
+These figures are from ``make views`` in the release 1.3 build. Each file
 then goes through a second session that times it against the committed
 constraints, and ``make views`` stops if the worst setup or hold slack of any
 mode and corner, or the slack at any endpoint of a port path, differs by more
@@ -384,9 +382,9 @@ port paths in each mode and corner and no difference above 0.05 ps
 (``l2p_bank/views_sdc.log``). For the top, all 18 checks passed too, with
 1,333 endpoints of port paths in each and no difference above 0.05 ps
 (``l2p_engine/views_sdc.log``). There the function mode's budgets count from
-a register that the clock reaches at 3.356 / 3.709 ns (early / late) at the
-slow corner and 1.460 / 1.614 ns at the fast corner, so a ``host_`` input's
-4.2 ns budget becomes an input delay of 7.909 ns at the slow corner.
+a register that the clock reaches at 3.339 / 3.691 ns (early / late) at the
+slow corner and 1.448 / 1.601 ns at the fast corner, so a ``host_`` input's
+4.2 ns budget becomes an input delay of 7.891 ns at the slow corner.
 
 To time a level alone, read its netlist, the SPEF and the resolved SDC of one
 corner, and propagate the clock. To budget your side of a port, read the

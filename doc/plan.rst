@@ -951,6 +951,14 @@ SRAM leaf branch 0.3 ns early within the partition window halves this, adds
 0.3 ns to the read path and costs only the SRAM input setup paths, which have
 a negative setup (-0.59 to -0.91 ns) and several nanoseconds of slack.
 
+The SRAM inputs also carry the tightest slew limit of the design, 0.5952 ns at
+the slow corner in sign-off, and the flow holds them to the typical view's
+0.476 ns. A net that the router takes round an SRAM can break it although
+every estimate before extraction meets it. The top's routed ECO therefore
+buffers each park SRAM input whose extracted slew is over 90% of 0.476 ns,
+with a ``sg13g2_buf_4`` 25 um out from the SRAM edge that holds the pin. In the
+release 1.3 build this took two data inputs from 0.79 ns to within the limit.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1501,18 +1509,22 @@ and before the floorplan's tie cells and any repair cells are added.
      - ``l2p_bank floorplan at 52%``
    * - ``l2p_engine``, own logic at ``MISS_ENTRIES`` 16
      - 15,000
-     - 42,226
-     - ``l2p_engine floorplan at the 52% partition``
+     - 44,348
+     - ``release 1.3 build``
    * - Whole design
      - 75,000
-     - 71,942
+     - 74,064
      -
 
-``MISS_ENTRIES`` is at 16, the smallest allowed. Each further entry adds
-about 359 logic cells and 48 flops to the top, so 24 entries would bring the
-whole design to about 74,800 cells, nearer the planned 75,000. It would also
-add about 53,000 um² of cells and, at the spine's 42%, about 125,000 um² of
-die, which the top's die-area goal of 5,760,000 um² (the outline at RTL freeze,
-which may shrink but not grow) does not leave. The top's own logic is larger
-than planned because the event and response queues hold most of its cells, and
-the partition's is smaller.
+``MISS_ENTRIES`` is at 16, the smallest allowed. The top's own logic is
+larger than planned because the event and response queues hold most of its
+cells, and release 1.3's waiting list added about 2,100 more. The partition's
+is smaller than planned. Each further entry adds about 359 logic cells and 48
+flops to the top. Sign-off caps the top at 45,000 cells, buffers and ties
+aside (it counts 44,340 at 16 entries), so at most one more entry would pass
+that check. That entry would bring the whole design to about 74,400 cells,
+nearer the planned 75,000, and by the spine's share of 42% add about
+16,000 um² of die, inside the die-area goal of 5,760,000 um² (the outline at
+RTL freeze, which may shrink but not grow). The top's planned 15,000 cells are
+already exceeded threefold, so the entries stay at the smallest count. A
+layout with 17 entries has not been run.

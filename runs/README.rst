@@ -323,13 +323,13 @@ left to the clock tree and its repair.
      - clean (both sign-offs); stricter antenna check clean on the patched GDS
      - 217,385 (partition), 1,033,575 (top, no cell changed)
    * - `release 1.3 build <release_1.3.rst>`_
-     - Top laid out again from the RTL of ddf8170 (router mends and STRAY_FILL), partition reused; partition signed off with and without the release bars, top ``SIGNOFF FAIL`` on the die-area goal only (5,819,670 against 5,760,000 um²), own checks of the top pass
-     - +0.672 (partition), +0.560 (top), +0.560 flat
+     - ``make signoff`` of 3c87505 from an empty folder, the top built again from its routed ECO at 586e818 (park SRAM slew buffers); both levels ``SIGNOFF PASS`` with and without the release bars, every own check passes
+     - +0.672 (partition), +0.288 (top), +0.287 flat
      - 0
-     - +0.309 / +0.088 (partition), +0.060 / +0.051 (top), flat +0.060 / +0.048
+     - +0.309 / +0.088 (partition), +0.057 / +0.073 (top), flat +0.058 / +0.054
      - 0
      - clean (both sign-offs); stricter antenna check clean
-     - 217,385 (partition), 1,080,912 (top)
+     - 217,385 (partition), 1,076,932 (top)
    * - `l2p_engine spine at 42% <l2p_engine_spine42.rst>`_
      - Detailed route (``5_route.odb``), netlist of ddf8170, spine at 42%; die 5,719,736 um²; figures at global route
      - +0.071

@@ -23,18 +23,18 @@ l2p_engine,bench_table_full_lookups_per_cycle_free_16,1.727
 l2p_engine,bench_table_full_lookups_per_cycle_free_2,1.72
 l2p_engine,bench_table_full_lookups_per_cycle_free_8,1.724
 l2p_engine,bench_table_full_rel_worst_hit_latency,10
-l2p_engine,cell_area_um2,1.08091e+06
-l2p_engine,core_area_um2,5.70908e+06
-l2p_engine,die_area_um2,5.81967e+06
+l2p_engine,cell_area_um2,1.07693e+06
+l2p_engine,core_area_um2,5.61045e+06
+l2p_engine,die_area_um2,5.71974e+06
 l2p_engine,excepted_endpoints,0
 l2p_engine,exceptions,2
-l2p_engine,hold_slack_ns,0.050747
+l2p_engine,hold_slack_ns,0.057476
 l2p_engine,period_ns,8.333
-l2p_engine,power_mw,147.385
-l2p_engine,setup_slack_ns,0.560419
+l2p_engine,power_mw,145.16
+l2p_engine,setup_slack_ns,0.287535
 l2p_engine,synth_cells,57623
 l2p_engine,timed_endpoints,33872
-l2p_engine,wire_length_um,5.53638e+06
+l2p_engine,wire_length_um,5.53724e+06
 l2p_engine_eco,bench_hit_latency_cycles,10
 l2p_engine_eco,bench_lookups_per_cycle,1.719
 l2p_engine_eco,cell_area_um2,1.03357e+06

@@ -13,7 +13,7 @@ a spine of top-level logic that holds the miss table and its two park SRAMs.
 ![Routed l2p_engine](runs/l2p_engine_route.png)
 
 The routed top of the release 1.3 build: the four partitions in two columns,
-western pair mirrored, and between them the 1,364 um spine of top-level logic,
+western pair mirrored, and between them the 1,306 um spine of top-level logic,
 with the two park SRAMs (dark) stacked 60 um east of the western partitions.
 The routed partition is in `runs/l2p_bank_route.png`.
 
@@ -26,33 +26,32 @@ of runs and a record of each run that decided something.
 
 ## Targets and measured results
 
-Release 1.3 is not signed off yet. Its build lays the top out again
-from `rtl/`, which carries release 1.2's STRAY_FILL and two mends of the
-router: hits are admitted while every miss-table entry waits for a fill, and
-a request to a segment with an open entry no longer waits for its bank to be
-quiet (plan, section Router). The partition is unchanged. Every figure below
-comes from that build (record `release 1.3 build` in `runs/`), whose RTL is
-that of commit ddf8170 and every later commit, and whose flow is that of
-ddf8170 up to commit abae1b8, with the spine at 40%: the whole
-sign-off run of each level (recorded in `runs/signoff.csv`), the partition's
-run with the release bars, and the project's own checks on the final
-databases of both levels. The build ran its steps in a clone one after the
-other, not as one `make signoff` from an empty folder.
+Release 1.3 is signed off at both levels. It lays the top out again from
+`rtl/`, which carries release 1.2's STRAY_FILL and two mends of the router:
+hits are admitted while every miss-table entry waits for a fill, and a
+request to a segment with an open entry no longer waits for its bank to be
+quiet (plan, section Router). The partition is unchanged. The spine now fills
+42% of its rows, which keeps the die inside its goal with the waiting list's
+cells.
 
-The partition's sign-off ends `SIGNOFF PASS` with and without the release
-bars. The top's whole sign-off run ends `SIGNOFF FAIL` on one check, the
-die-area goal: the waiting list added about 2,100 cells to the spine, which
-the floorplan sizes for 40% of its rows, so the die grew to 5,819,670 um²
-against the goal of 5,760,000 um². Every other check of the top's run passes
-(29 of 30). A trial of the same netlist gives 5,768,038 um² with the spine
-at 41% and 5,719,736 um² at 42%, and at 42% global routing after the clock
-tree has no overflow and meets setup by +0.071 ns after repair, and detailed
-routing ends with no violation (run `l2p_engine spine at 42%`). The flow now
-sets 42% (1,306 um; release 1.1's spine was 1,321 um). The routed ECO, the
-stricter antenna stage and sign-off at 42% have not run, so the figures in
-the table are those of the 40% layout. Until the 42% layout is
-signed off, release 1.2 (below) is the signed-off release, with the two
-router faults that release 1.3 mends.
+Every figure below comes from the release 1.3 build (record `release 1.3
+build` in `runs/`). It was `make signoff` in a fresh clone of commit 3c87505
+with an empty build folder, 8,647 s on 15 cores. The partition signed off
+there with and without the release bars, and every own check passed, except
+two that the build then mended. The top's floorplan checks held the spine to
+the old 40% target (mended in c432976, and the checks passed on the same
+databases). The top's sign-off failed its electrical check on two park SRAM
+data inputs at 0.797 ns of slew against 0.595 ns, whose routed nets ran round
+the SRAM. Commit 586e818 makes the routed ECO buffer such pins, the top was
+built again from that stage with `make engine-final engine-views`, and its
+sign-off and own checks ran again with `scripts/release_build --level
+l2p_engine`. The build's inputs are those of commit 586e818, so `make
+signoff` at that commit or any later one makes this release. Each level's
+sign-off is recorded in `runs/signoff.csv`.
+
+Both levels end `SIGNOFF PASS`, with the release bars too: the partition with
+29 and 30 checks passed, the top with 30 and 31. The project's own checks pass
+on the final databases of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,28 +61,28 @@ router faults that release 1.3 mends.
 | Unloaded hit latency | at most 10 cycles | 10 cycles | bench `workload` |
 | Partition setup slack, slow corner, routed | at least 0 | +0.672 ns | partition sign-off |
 | Partition hold slack, all corners, routed | at least 0 | +0.088 ns (fast) | partition sign-off |
-| Partition static IR drop | at most 1.0% | 0.082% | partition sign-off |
+| Partition static IR drop | at most 1.0% | 0.067% (VDD), 0.039% (VSS) | partition sign-off |
 | Partition start utilization | 52% | 51.9% before the spares, which add 0.49% of the free rows | `make check-floorplan` |
 | Partition die area | at most 795,000 um² | 789,308 um² | partition sign-off |
 | Partition insertion, published, slow / typical / fast | plan 2.0 ns | 1.494 / 0.961 / 0.658 ns | abstract logs |
 | Partition hold cells | at most 10% of cell area | 5.5% | flow reports |
-| Top setup slack, slow corner, routed | at least 0 | +0.560 ns | top sign-off |
-| Top hold slack, all corners, routed | at least 0 | +0.060 ns (slow), +0.051 ns (fast) | top sign-off |
-| Top static IR drop | at most 2.0% | 0.109% (VDD), 0.130% (VSS) | top sign-off |
+| Top setup slack, slow corner, routed | at least 0 | +0.288 ns | top sign-off |
+| Top hold slack, all corners, routed | at least 0 | +0.057 ns (slow), +0.073 ns (fast) | top sign-off |
+| Top static IR drop | at most 2.0% | 0.115% (VDD), 0.114% (VSS) | top sign-off |
 | Top DRC, LVS, routing, antenna | clean | clean, no net over the antenna ratio | top sign-off |
 | Antenna, stricter deck, partitions included | cumulative ratio at most 200 | met: no gate over 200, top with partitions and partition alone | `make antenna-strict` |
-| Sign-off with the release bars, partition / top | `SIGNOFF PASS` | partition `SIGNOFF PASS` (30 checks); top not run to its end, since its whole run failed | `signoff run --release` |
-| Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met | top sign-off |
-| Top die area | at most 5,760,000 um² | **5,819,670 um², not met** | top sign-off |
-| Top power, sustained workload | | 147.4 mW at the typical corner (estimate: each partition counted at its own run's 14.7 mW) | top sign-off |
-| Setup slack flat over both levels, slow | at least 0 | +0.560 ns | `make engine-flat` |
-| Hold slack flat over both levels, slow / fast | at least 0 | +0.060 / +0.048 ns | same |
-| Partition clock pins, slow | plan: within 0.1 ns of each other | 2.055 to 2.186 ns (0.131 ns), not met | same |
-| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.402 to 3.820 ns | same |
-| Clock skew over the flops of both levels, slow / fast | at most 0.7 ns | 0.418 / 0.195 ns | same |
-| Partition insertion, flat against published, slow / fast | within 0.1 ns | 1.543 to 1.546 against 1.494 / 0.671 to 0.672 against 0.658 ns | same |
-| Hold cells, partition / top | at most 10% of cell area | 5.5% / 0.8% | same |
-| Logic cells, whole design | planned 75,000 | 73,988 (7,412 a partition, 44,340 at the top, `MISS_ENTRIES` 16), spares not counted | floorplan log, less tie cells |
+| Sign-off with the release bars, partition / top | `SIGNOFF PASS` | `SIGNOFF PASS` (30 checks) / `SIGNOFF PASS` (31 checks) | `signoff run --release` |
+| Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met (park SRAM inputs after the routed ECO's buffers) | top sign-off |
+| Top die area | at most 5,760,000 um² | 5,719,736 um² (spine at 42% of its rows) | top sign-off |
+| Top power, sustained workload | | 145.2 mW at the typical corner (estimate: each partition counted at its own run's 14.7 mW) | top sign-off |
+| Setup slack flat over both levels, slow | at least 0 | +0.287 ns | `make engine-flat` |
+| Hold slack flat over both levels, slow / fast | at least 0 | +0.058 / +0.054 ns | same |
+| Partition clock pins, slow | plan: within 0.1 ns of each other | 2.088 to 2.114 ns (0.025 ns) | same |
+| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.383 to 3.745 ns | same |
+| Clock skew over the flops of both levels, slow / fast | at most 0.7 ns | 0.362 / 0.157 ns | same |
+| Partition insertion, flat against published, slow / fast | within 0.1 ns | 1.543 to 1.544 against 1.494 / 0.671 against 0.658 ns | same |
+| Hold cells, partition / top | at most 10% of cell area | 5.5% / 0.7% | same |
+| Logic cells, whole design | planned 75,000 | 74,064 (7,429 a partition, 44,348 at the top, `MISS_ENTRIES` 16), spares not counted | synthesis, less its buffers (plan, section Planned sizes) |
 
 Figures at the top level time the partitions by their abstract views, except
 those of `make engine-flat`, which reads both levels' netlists and extracted
@@ -119,12 +118,21 @@ Done for release 1.3:
   `open_entries`, which fails on release 1.2's RTL with 43 errors). The
   message model checks the new rules, 40 million states with every cover
   reached.
+- The message model shows four rules of the waiting list failing in variants
+  of their own sizes (an entry held by another bank, four or five segments,
+  four or eight slots).
+- Both levels signed off with and without the release bars, and every own
+  check of both levels passes on the final databases: flat timing 20 of 20,
+  the clock report 4 of 4, the floorplan checks at placement and routed with
+  their bad inputs, the scan shift of both levels, the reset X check, the
+  partition's spare trial, the stricter antenna deck and the views.
+- The spine at 42% of its rows keeps the die at 5,719,736 um², inside its
+  goal, and the four partition clock pins arrive within 0.025 ns of each
+  other at the slow corner.
+- The routed ECO buffers a park SRAM input whose extracted slew is near its
+  limit, which repair_design, judging by its own wire estimate, left at
+  0.797 ns in the first top of the build.
 - `make views` builds and collects the views of release 1.3 from `rtl/`.
-- The partition signed off with and without the release bars, and on the
-  top every own check that the release script ran passes: flat timing 20 of
-  20, the floorplan checks at placement and routed with their bad inputs, the
-  scan shift of the top, the reset X check, the stricter antenna deck and the
-  views. The clock report did not run, because it follows the top's sign-off.
 
 Closed in earlier releases and kept since:
 - The bench passes all twelve runs with full line and branch coverage, the
@@ -140,24 +148,23 @@ Closed in earlier releases and kept since:
   (release 1.2).
 
 Open:
-- The top's die-area goal: 5,819,670 um² against 5,760,000 um² in the 40%
-  layout, so the top is not signed off (`SIGNOFF FAIL`, goals) and release
-  1.3 has no tag. The top's `--release` run was stopped, since it could not
-  pass either. The flow's spine at 42% meets the goal at the floorplan and
-  routes without overflow globally, and needs its layout run and sign-off.
-- The four partition clock pins arrive within 0.131 ns at the slow corner,
-  above the plan's 0.1 ns budget line (release 1.1's layout: 0.045 ns with
-  the same clock tree script), and inside the 0.7 ns skew limit.
-- Flat fast hold is +0.048 ns, under the routed ECO's 0.05 ns margin.
-- Five rules of the waiting list are not shown failing by a variant of the
-  message model at its size (model notes, section Variant runs).
+- One rule of the waiting list has no failing variant of the message model:
+  a notice whose segment may be waiting joins the list even when its entry is
+  open. The other rules imply it, so turning it off changes no state at the
+  sizes tried (model notes, section Variant runs). The other four rules of the
+  list each have a variant that fails at a size of its own.
 - A port head whose segment shares a bit of the 64-bit waiting map with a
   waiting request is held until no request waits, so under a sustained load
   of misses beyond the miss table some hits wait too. Only one waiting
   request is sent again at a time, and its bank takes no port head meanwhile.
-- `MISS_ENTRIES` is 16. At 24 the design would be nearer the planned 75,000
-  cells, but the top's die would grow beyond its die-area goal of
-  5,760,000 um². The plan gives both figures.
+- `MISS_ENTRIES` is 16, the smallest allowed. At 17 the whole design would
+  be nearer the planned 75,000 cells (about 74,400) and, by estimate, stay
+  inside both the top's cap of 45,000 cells in sign-off and its die-area
+  goal. That layout has not been run (plan, section Planned sizes).
+- Flat hold is +0.058 ns (slow) and +0.054 ns (fast), 4 to 8 ps above the
+  routed ECO's 0.05 ns margin, at the park SRAM data inputs.
+- Top setup slack is +0.288 ns, against +0.560 ns in the 40% layout, with the
+  spine 58 um narrower.
 - The top's `check_antennas` credits the partition's own input diode on every
   layer, so the top keeps a diode beside every partition input.
 - The tightest register families take a spare-cell fix only from a group
@@ -185,7 +192,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps: 23 passed, 0 failed in 1,624 s on commit 1fe0f1b, from a fresh clone with an empty HOME (later commits change documents, records and the top's floorplan setting, which CI does not reach). |
-| `make model` | Builds and runs both Murphi models (about six minutes, the message model's 40 million states taking five). `make model-variants` runs the variants, each with one rule turned off, which must fail. |
+| `make model` | Builds and runs both Murphi models (about six minutes, the message model's 40 million states taking five). `make model-variants` runs the 18 variants, each with one rule turned off, which must fail (23 minutes with two threads). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
