@@ -35,19 +35,12 @@ quiet (plan, section Router). The partition is unchanged. The spine now fills
 cells.
 
 Every figure below comes from the release 1.3 build (record `release 1.3
-build` in `runs/`). It was `make signoff` in a fresh clone of commit 3c87505
-with an empty build folder, 8,647 s on 15 cores. The partition signed off
-there with and without the release bars, and every own check passed, except
-two that the build then mended. The top's floorplan checks held the spine to
-the old 40% target (mended in c432976, and the checks passed on the same
-databases). The top's sign-off failed its electrical check on two park SRAM
-data inputs at 0.797 ns of slew against 0.595 ns, whose routed nets ran round
-the SRAM. Commit 586e818 makes the routed ECO buffer such pins, the top was
-built again from that stage with `make engine-final engine-views`, and its
-sign-off and own checks ran again with `scripts/release_build --level
-l2p_engine`. The build's inputs are those of commit 586e818, so `make
-signoff` at that commit or any later one makes this release. Each level's
-sign-off is recorded in `runs/signoff.csv`.
+build` in `runs/`): `make signoff` of commit 3c87505 from an empty build
+folder on 15 cores, with the top built again from its routed ECO at commit
+586e818, so its inputs are those of 586e818. The record gives its steps, times
+and the two mends made during it. `make signoff` at 586e818 or any later
+commit makes this release. Each level's sign-off is recorded in
+`runs/signoff.csv`.
 
 Both levels end `SIGNOFF PASS`, with the release bars too: the partition with
 29 and 30 checks passed, the top with 30 and 31. The project's own checks pass
@@ -129,9 +122,8 @@ Done for release 1.3:
 - The spine at 42% of its rows keeps the die at 5,719,736 um², inside its
   goal, and the four partition clock pins arrive within 0.025 ns of each
   other at the slow corner.
-- The routed ECO buffers a park SRAM input whose extracted slew is near its
-  limit, which repair_design, judging by its own wire estimate, left at
-  0.797 ns in the first top of the build.
+- The top's routed ECO buffers each park SRAM input whose extracted slew is
+  near its limit (plan, section SRAM input hold).
 - `make views` builds and collects the views of release 1.3 from `rtl/`.
 
 Closed in earlier releases and kept since:
