@@ -64,8 +64,8 @@ Each pin was driven by a ``sg13g2_buf_8`` about 500 um away, but its routed net
 ran east to x = 1,850 um and back, about 1,700 um of wire (0.375 pF against
 0.10 pF for ``A_DIN[3]`` beside it). The extracted parasitics of the routed
 database already showed both pins at 0.79 ns against the flow's 0.476 ns. The
-routed ECO counted the two misses and ran ``repair_design``, which found no
-work on these nets, because it judges slew by its own wire estimate
+routed ECO counted the two misses and ran ``repair_design``, which left both
+nets as they were, since it judges slew by its own wire estimate
 (``EST-0027``, wire-load model) and not by the extracted net. Commit 586e818
 makes the ECO stage list every park SRAM input whose extracted slew is over
 90% of the limit and buffer it with a ``sg13g2_buf_4`` 25 um out from the SRAM
