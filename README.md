@@ -26,7 +26,7 @@ of runs and a record of each run that decided something.
 
 ## Targets and measured results
 
-Release 1.3 is signed off at both levels. It lays the top out again from
+Release 1.3 (tag `release-1.3`) is signed off at both levels. It lays the top out again from
 `rtl/`, which carries release 1.2's STRAY_FILL and two mends of the router:
 hits are admitted while every miss-table entry waits for a fill, and a
 request to a segment with an open entry no longer waits for its bank to be
@@ -183,7 +183,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps: 23 passed, 0 failed in 1,624 s on commit 1fe0f1b, from a fresh clone with an empty HOME (later commits change documents, records and the top's floorplan setting, which CI does not reach). |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps: 23 passed, 0 failed in about 1,700 s on commit 208e885, from a fresh clone with an empty HOME (later commits change documents only). |
 | `make model` | Builds and runs both Murphi models (about six minutes, the message model's 40 million states taking five). `make model-variants` runs the 18 variants, each with one rule turned off, which must fail (23 minutes with two threads). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
