@@ -3516,6 +3516,311 @@ module l2p_engine_tb;
     check_phase(0);
   endtask
 
+  // segment of a given set, with an even tag so that the set alone names the bank
+  function automatic bit [29:0] seg_at_set(bit [7:0] set, int tag_index);
+    return {even_tag(tag_index), set};
+  endfunction
+
+  // UPDATE on the host port, RELOCATE from the expected value on the relocation port
+  function automatic int write_entry(int port, bit [31:0] lba, bit [31:0] expected, bit [31:0] value);
+    if (port == HOST)
+      return update(lba, value);
+    return relocate(lba, expected, value);
+  endfunction
+
+  function automatic bit ports_drained();
+    return pend_q[HOST].size() == 0 && pend_q[REL].size() == 0 && cur_op[HOST] < 0 && cur_op[REL] < 0;
+  endfunction
+
+  // one miss waits for an entry while the other port sends hits, the first of them with the miss's segment bits 5:0
+  task automatic waiting_miss_hits(int opener, bit [29:0] homes[$], int pass);
+    bit [29:0] absent[$];
+    bit [29:0] shared;
+    bit [29:0] waiting;
+    int        openers[$];
+    int        hits[$];
+    int        missed;
+    int        pick;
+    int        first_fetches;
+    int        answered;
+    int        worst;
+    longint    start;
+    longint    offered;
+    longint    released;
+    string     what;
+
+    what = $sformatf("miss waiting on the %s port", port_name(opener));
+    for (int i = 0; i < 16; i++)
+      absent.push_back(seg_in(i % 4, 16 + 8 * (i / 4) + pass, 540 + pass));
+
+    // place the waiting miss in set 64 or above, with the low six set bits of one resident
+    pick = 5 + 13 * pass;
+    shared = homes[pick];
+    waiting = seg_at_set(shared[7:0] | (pass == 0 ? 8'hC0 : 8'h40), 530 + pass);
+
+    // open all 16 entries with the fills held
+    backend.hold_fill = 1;
+    start = cycle;
+    first_fetches = backend.fetches;
+    foreach (absent[i])
+      openers.push_back(lookup(opener, lba_at(absent[i], i)));
+    wait_fetches(16, 200, what);
+    while (cycle - start < 200)
+      @(posedge clk);
+
+    // send one more miss, which finds no free entry
+    missed = lookup(opener, lba_at(waiting, 1));
+    while (cycle - start < 400)
+      @(posedge clk);
+    if (!ops[missed].accepted)
+      fail($sformatf("%s: miss with every entry open not accepted within 200 cycles: %s", what, describe(missed)));
+    if (backend.fetches - first_fetches != 16 || fetches_of(waiting) != 0)
+      fail($sformatf("%s: %0d fetches with every entry open and %0d of segment 0x%08x, expected 16 and none", what,
+                     backend.fetches - first_fetches, fetches_of(waiting), waiting));
+
+    // send 16 hits on the other port, the first to the waiting miss's segment bits 5:0
+    offered = cycle;
+    hits.push_back(lookup(1 - opener, lba_at(shared, 2)));
+    for (int i = 0; i < 15; i++)
+      hits.push_back(lookup(1 - opener, lba_at(homes[(pick + 1 + 2 * i) % homes.size()], i)));
+    while (cycle - start < 700)
+      @(posedge clk);
+    judge_hits(hits, offered, what, worst);
+    answered = 0;
+    foreach (hits[i])
+      if (ops[hits[i]].responded)
+        answered++;
+    $display("FIGURE waiting_%s_worst_hit_latency %0d", port_name(1 - opener), worst);
+    $display("FIGURE waiting_%s_hits_answered_before_release %0d", port_name(1 - opener), answered);
+    if (fetches_of(waiting) != 0 || ops[missed].responded)
+      fail($sformatf("%s: miss fetched or answered while every entry waits for its fill: %s", what, describe(missed)));
+    foreach (openers[i])
+      if (ops[openers[i]].responded)
+        fail($sformatf("%s: LOOKUP of a segment whose fill is held answered: %s", what, describe(openers[i])));
+
+    // release the fills and check every answer
+    released = cycle;
+    backend.hold_fill = 0;
+    wait_idle();
+    report_wait(hits, offered, what);
+    foreach (hits[i])
+      expect_value(hits[i], backend.value(ops[hits[i]].lba), $sformatf("%s: hit", what));
+    foreach (openers[i])
+      expect_value(openers[i], backend.value(ops[openers[i]].lba), $sformatf("%s: LOOKUP that opened an entry", what));
+    expect_value(missed, backend.value(ops[missed].lba), $sformatf("%s: LOOKUP that waited for an entry", what));
+    if (fetches_of(waiting) != 1 || backend.fetch_cycle[waiting] < released
+        || ops[missed].response_cycle <= backend.fill_shown[waiting])
+      fail($sformatf("%s: segment 0x%08x fetched %0d times, last at %0d, fill shown at %0d, answered at %0d, fills released at %0d",
+                     what, waiting, fetches_of(waiting), backend.fetch_cycle[waiting], backend.fill_shown[waiting],
+                     ops[missed].response_cycle, released));
+  endtask
+
+  // both ports loaded with uniform hits while every entry waits for its fill and count misses wait for an entry
+  task automatic waiting_miss_rate(bit [29:0] homes[$], int count, int pass, output real rate);
+    bit [7:0] low_sets[$];
+    int       openers[$];
+    int       waiting[$];
+    int       first_fetches;
+    longint   start_cycle;
+    int       start_count;
+    string    what;
+
+    what = $sformatf("%0d misses waiting", count);
+
+    // give the waiting misses distinct set bits 5:0, those of the residents first
+    foreach (homes[i])
+      low_sets.push_back(homes[i][7:0]);
+    for (int n = 8; n < 16; n++)
+      for (int b = 0; b < 4; b++)
+        low_sets.push_back(nth_set(b, n));
+
+    // open all 16 entries with the fills held
+    backend.hold_fill = 1;
+    first_fetches = backend.fetches;
+    for (int i = 0; i < 16; i++)
+      openers.push_back(lookup(i % 2, lba_at(seg_in(i % 4, 16 + 12 * (i / 4) + pass, 571 + 2 * pass), i)));
+    wait_fetches(16, 400, what);
+    wait_cycles(20);
+
+    // send the misses that find no free entry, split between the ports
+    for (int i = 0; i < count; i++)
+      waiting.push_back(lookup(i % 2, lba_at(seg_at_set(low_sets[i] | 8'(64 * (1 + i % 3)), 570 + 2 * pass), i)));
+    for (int w = 0; w < 400 && !ports_drained(); w++)
+      @(posedge clk);
+    wait_cycles(20);
+    foreach (waiting[i])
+      if (!ops[waiting[i]].accepted)
+        fail($sformatf("%s: miss with every entry open not accepted: %s", what, describe(waiting[i])));
+    if (backend.fetches - first_fetches != 16)
+      fail($sformatf("%s: %0d fetches with every entry open, expected 16", what, backend.fetches - first_fetches));
+
+    // offer hits every cycle on both ports, measured after 300 cycles
+    start_cycle = 0;
+    start_count = 0;
+    for (int c = 0; c < 3300; c++) begin
+      for (int p = 0; p < 2; p++)
+        while (pend_q[p].size() < 4)
+          void'(lookup(p, lba_at(homes[$urandom_range(homes.size() - 1)], $urandom_range(3))));
+      if (c == 300) begin
+        start_cycle = cycle;
+        start_count = accepted_count[HOST] + accepted_count[REL];
+      end
+      @(posedge clk);
+    end
+    rate = real'(accepted_count[HOST] + accepted_count[REL] - start_count) / real'(cycle - start_cycle);
+    $display("[cycle %0d] %s: %.3f lookups accepted per cycle over %0d cycles", cycle, what, rate, cycle - start_cycle);
+    $display("FIGURE waiting_%0d_lookups_per_cycle %.3f", count, rate);
+    if (backend.fetches - first_fetches != 16)
+      fail($sformatf("%s: %0d fetches while the fills were held, expected 16", what, backend.fetches - first_fetches));
+    foreach (openers[i])
+      if (ops[openers[i]].responded)
+        fail($sformatf("%s: LOOKUP of a segment whose fill is held answered: %s", what, describe(openers[i])));
+    foreach (waiting[i])
+      if (ops[waiting[i]].responded)
+        fail($sformatf("%s: miss answered while every entry waits for its fill: %s", what, describe(waiting[i])));
+
+    // release the fills and check every miss
+    backend.hold_fill = 0;
+    wait_idle();
+    foreach (openers[i])
+      expect_value(openers[i], backend.value(ops[openers[i]].lba), $sformatf("%s: LOOKUP that opened an entry", what));
+    foreach (waiting[i])
+      expect_value(waiting[i], backend.value(ops[waiting[i]].lba), $sformatf("%s: LOOKUP that waited for an entry", what));
+  endtask
+
+  // requests to one LBA wait for an entry among misses to other segments, and a last LOOKUP follows the fills
+  task automatic waiting_miss_order(int port, int pass);
+    bit [29:0] absent[$];
+    bit [29:0] target;
+    bit [29:0] others[4];
+    bit [31:0] x;
+    bit [31:0] old;
+    bit [31:0] v1;
+    bit [31:0] v2;
+    bit [31:0] expected[$];
+    int        openers[$];
+    int        chain[$];
+    int        misses[$];
+    int        first_fetches;
+    int        fills;
+    string     what;
+
+    what = $sformatf("waiting requests to one LBA on the %s port", port_name(port));
+    for (int i = 0; i < 16; i++)
+      absent.push_back(seg_in(i % 4, 16 + 12 * (i / 4) + 2 * pass, 581 + 2 * pass));
+    target = seg_in(2 * pass + 1, 20 + pass, 580 + 2 * pass);
+    x = lba_at(target, 1 + pass);
+    old = current(x);
+    v1 = fresh_ppa();
+    v2 = fresh_ppa();
+
+    // give the first other segment the target's set bits 5:0
+    others[0] = seg_at_set(target[7:0] | 8'hC0, 590 + pass);
+    for (int j = 1; j < 4; j++)
+      others[j] = seg_in((pass + j) % 4, 44 + j, 592 + pass);
+
+    // open all 16 entries from the other port with the fills held
+    backend.hold_fill = 1;
+    foreach (absent[i])
+      openers.push_back(lookup(1 - port, lba_at(absent[i], i)));
+    wait_fetches(16, 400, what);
+    wait_cycles(20);
+    first_fetches = backend.fetches;
+
+    // send the requests to x in arrival order, with misses to other segments between them
+    expected.push_back(old);
+    chain.push_back(lookup(port, x));
+    misses.push_back(lookup(port, lba_at(others[0], 0)));
+    expected.push_back(old);
+    chain.push_back(write_entry(port, x, old, v1));
+    misses.push_back(lookup(port, lba_at(others[1], 2)));
+    expected.push_back(v1);
+    chain.push_back(lookup(port, x));
+    misses.push_back(lookup(port, lba_at(others[0], 0)));
+    expected.push_back(v1);
+    chain.push_back(write_entry(port, x, v1, v2));
+    misses.push_back(lookup(port, lba_at(others[2], 1)));
+    expected.push_back(v2);
+    chain.push_back(lookup(port, x));
+    misses.push_back(lookup(port, lba_at(others[1], 3)));
+    misses.push_back(lookup(port, lba_at(others[3], 0)));
+    wait_cycles(200);
+    if (backend.fetches != first_fetches)
+      fail($sformatf("%s: %0d fetches with every entry waiting for its fill, expected none", what,
+                     backend.fetches - first_fetches));
+    foreach (chain[i])
+      if (ops[chain[i]].responded)
+        fail($sformatf("%s: answered while every entry waits for its fill: %s", what, describe(chain[i])));
+
+    // release the fills, then send one more LOOKUP of x once the first fill is taken
+    fills = backend.fills;
+    backend.hold_fill = 0;
+    for (int w = 0; w < 200 && backend.fills == fills; w++)
+      @(posedge clk);
+    if (backend.fills == fills)
+      fail($sformatf("%s: no fill taken within 200 cycles of the release", what));
+    expected.push_back(v2);
+    chain.push_back(lookup(port, x));
+    wait_idle();
+
+    // check each value and the order of the answers to x
+    foreach (chain[i]) begin
+      expect_status(chain[i], ST_OK, $sformatf("%s: request %0d to 0x%08x", what, i, x));
+      expect_value(chain[i], expected[i], $sformatf("%s: request %0d to 0x%08x", what, i, x));
+      if (i > 0 && ops[chain[i]].response_cycle <= ops[chain[i - 1]].response_cycle)
+        fail($sformatf("%s: request %0d answered at %0d, not after request %0d at %0d: %s", what, i,
+                       ops[chain[i]].response_cycle, i - 1, ops[chain[i - 1]].response_cycle, describe(chain[i])));
+    end
+    foreach (misses[i])
+      expect_value(misses[i], backend.value(ops[misses[i]].lba), $sformatf("%s: LOOKUP of another segment", what));
+    foreach (openers[i])
+      expect_value(openers[i], backend.value(ops[openers[i]].lba), $sformatf("%s: LOOKUP that opened an entry", what));
+    if (fetches_of(target) != 1)
+      fail($sformatf("%s: segment 0x%08x fetched %0d times, expected once", what, target, fetches_of(target)));
+    $display("[cycle %0d] %s: %0d requests to 0x%08x checked, the last sent after the first fill", cycle, what,
+             chain.size(), x);
+  endtask
+
+  // hits, throughput and order while misses wait for a miss-table entry
+  task automatic test_waiting_misses();
+    bit [29:0] homes[$];
+    int        count[2];
+    real       rate[2];
+
+    watchdog_cycles = cycle + 25000;
+
+    // 32 resident segments, eight per bank in sets 0 to 63
+    for (int n = 0; n < 8; n++)
+      for (int b = 0; b < 4; b++)
+        homes.push_back(seg_in(b, n, 520));
+    $display("[cycle %0d] waiting misses: warming %0d segments", cycle, homes.size());
+    warm(homes);
+
+    for (int v = 0; v < 2; v++) begin
+      $display("[cycle %0d] waiting misses: 16 entries and a waiting miss from the %s port, 16 hits on the other", cycle,
+               port_name(v == 0 ? HOST : REL));
+      waiting_miss_hits(v == 0 ? HOST : REL, homes, v);
+    end
+
+    count = '{4, 40};
+    foreach (count[r]) begin
+      $display("[cycle %0d] waiting misses: 16 entries and %0d misses waiting, both ports loaded with hits", cycle,
+               count[r]);
+      waiting_miss_rate(homes, count[r], r, rate[r]);
+    end
+    foreach (count[r])
+      if (rate[r] < 1.6)
+        fail($sformatf("waiting misses: %.3f lookups per cycle with %0d misses waiting for an entry, below 1.6", rate[r],
+                       count[r]));
+
+    for (int v = 0; v < 2; v++) begin
+      $display("[cycle %0d] waiting misses: requests to one LBA waiting on the %s port", cycle,
+               port_name(v == 0 ? HOST : REL));
+      waiting_miss_order(v == 0 ? HOST : REL, v);
+    end
+    check_phase(0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3545,9 +3850,11 @@ module l2p_engine_tb;
       "random":       test_random();
       "table_full":   test_table_full();
       "park_stream":  test_park_stream();
+      "waiting_misses": test_waiting_misses();
       "open_entries": begin
         test_table_full();
         test_park_stream();
+        test_waiting_misses();
       end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

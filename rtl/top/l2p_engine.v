@@ -78,7 +78,11 @@ wire         rel_closed;
 wire         rel_router_pop;
 
 wire [8:0]   free_pairs;
-wire [63:0]  waiting_map;
+wire [8:0]   drain_pairs;
+wire         drain_room;
+wire [8:0]   wait_free;
+wire         host_gathering;
+wire         rel_gathering;
 wire         retry_valid;
 wire         retry_active;
 wire         retry_reserve;
@@ -246,7 +250,11 @@ l2p_miss_unit #(
     .rel_found           (rel_found),
     .rel_closed          (rel_closed),
     .free_pairs          (free_pairs),
-    .waiting_map         (waiting_map),
+    .drain_pairs         (drain_pairs),
+    .drain_room          (drain_room),
+    .wait_free           (wait_free),
+    .host_gathering      (host_gathering),
+    .rel_gathering       (rel_gathering),
     .retry_valid         (retry_valid),
     .retry_active        (retry_active),
     .retry_reserve       (retry_reserve),
@@ -310,7 +318,11 @@ l2p_router u_router (
     .rel_closed     (rel_closed),
     .rel_pop        (rel_router_pop),
     .free_pairs     (free_pairs),
-    .waiting_map    (waiting_map),
+    .drain_pairs    (drain_pairs),
+    .drain_room     (drain_room),
+    .wait_free      (wait_free),
+    .host_gathering (host_gathering),
+    .rel_gathering  (rel_gathering),
     .retry_valid    (retry_valid),
     .retry_active   (retry_active),
     .retry_reserve  (retry_reserve),

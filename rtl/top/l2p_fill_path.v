@@ -32,6 +32,7 @@ module l2p_fill_path #(
     output wire                   low_taken,
     output wire                   high_taken,
     output reg  [INDEX_BITS-1:0]  fill_index,
+    output wire                   pending,
 
     // a fill dropped at this edge
     output wire                   stray
@@ -47,6 +48,8 @@ module l2p_fill_path #(
 
     wire accept = be_fill_valid & be_fill_ready;
     wire start  = held & matched & ~fill_valid & ~replay_busy;
+
+    assign pending = held & matched & ~fill_valid;
 
     assign lookup_seg = seg_q;
     assign low_taken  = fill_valid & fill_ready & ~fill_high;

@@ -26,9 +26,13 @@ module l2p_miss_unit #(
 
     // admission
     output wire [8:0]              free_pairs,
+    output wire [8:0]              drain_pairs,
+    input  wire                    drain_room,
+    output wire [8:0]              wait_free,
 
     // requests that wait for an entry, sent again one at a time
-    output wire [63:0]             waiting_map,
+    output wire                    host_gathering,
+    output wire                    rel_gathering,
     output wire                    retry_valid,
     output wire                    retry_active,
     output wire                    retry_reserve,
@@ -88,6 +92,7 @@ module l2p_miss_unit #(
 );
 
     localparam INDEX_BITS = $clog2(MISS_ENTRIES);
+    localparam [8:0] WAIT_LIMIT = 9'd64;
 
     wire [MISS_ENTRIES-1:0] search_match;
     wire                    notice_found;
@@ -126,6 +131,10 @@ module l2p_miss_unit #(
     wire [8:0]              slots_used;
     wire [8:0]              slots_free;
     wire [8:0]              entries_left;
+    wire [7:0]              splice_tail;
+    wire [MISS_ENTRIES-1:0] entries_valid;
+    wire                    fill_pending;
+    wire                    walk_hold;
 
     reg                     notice_held;
     reg  [108:0]            notice_word;
@@ -141,21 +150,36 @@ module l2p_miss_unit #(
     reg         wait_ready;
     reg  [7:0]  wait_head;
     reg  [7:0]  wait_tail;
-    reg  [63:0] wait_map;
     reg  [1:0]  retry_state;
     reg  [2:0]  drain_stage;
 
+    localparam WALK_IDLE   = 2'd0;
+    localparam WALK_READ   = 2'd1;
+    localparam WALK_SPLICE = 2'd2;
+    localparam WALK_UNLINK = 2'd3;
+
+    reg  [1:0]              walk_state;
+    reg                     walk_waiting;
+    reg  [2:0]              walk_stage;
+    reg  [MISS_ENTRIES-1:0] gather;
+    reg  [MISS_ENTRIES-1:0] walk_hit;
+    reg  [7:0]              walk_current;
+    reg  [7:0]              walk_previous;
+    reg  [7:0]              walk_next;
+    reg                     walk_first;
+
     wire wait_busy = (wait_count != 9'd0) | (retry_state != RETRY_IDLE);
     wire retry_sent = (retry_state == RETRY_SENT);
+    wire walk_busy = (walk_state != WALK_IDLE);
 
     // sort the held notice: extend its entry, open one, or wait for an entry
     // While requests wait, only the request sent again from the head of the list
-    // may open an entry, and a notice whose segment may be among the waiting ones
-    // waits behind them, so that no later request of a segment overtakes an
-    // earlier one. The map is coarse and only ever holds back too many.
+    // may open an entry. The entry then gathers the later requests of its segment
+    // from the list before its fill may enter the bank (see the walk below), so a
+    // segment with requests in the list is never resident, and a later request to
+    // it misses and joins the list behind them.
     wire notice_retry = retry_sent & (notice_source == retry_bank);
-    wire filtered     = wait_map[notice_word[71:66]];
-    wire to_extend    = notice_found & (notice_retry | ~filtered);
+    wire to_extend    = notice_found;
     wire to_open      = ~notice_found & (notice_retry | ~wait_busy) & entry_available;
     wire to_wait      = ~to_extend & ~to_open;
 
@@ -184,7 +208,8 @@ module l2p_miss_unit #(
 
     wire [MISS_ENTRIES-1:0] extend_select = ({MISS_ENTRIES{notice_extend}} & notice_match)
                                           | ({MISS_ENTRIES{host_extend}} & host_match)
-                                          | ({MISS_ENTRIES{rel_extend}} & rel_match);
+                                          | ({MISS_ENTRIES{rel_extend}} & rel_match)
+                                          | ({MISS_ENTRIES{walk_splice}} & walk_hit);
 
     // write the request and the new tail link into the old tail, or into a new head
     wire [108:0] append_req  = notice_held ? notice_word : park_req;
@@ -192,15 +217,22 @@ module l2p_miss_unit #(
     wire [7:0]   old_tail    = notice_held ? notice_tail : park_tail;
     wire [7:0]   write_slot  = take_two ? high_slot : (wait_append ? wait_tail : old_tail);
     wire         drain_read;
-    wire [7:0]   access_slot = append_valid ? write_slot : (drain_read ? wait_head : read_slot);
+    wire         walk_read;
+    wire         walk_chain;
+    wire         walk_splice;
+    wire         walk_unlink;
+    wire [7:0]   walk_slot;
+    wire [7:0]   access_slot = append_valid ? write_slot
+                             : (drain_read ? wait_head : ((walk_read | walk_chain | walk_splice | walk_unlink) ? walk_slot : read_slot));
 
     // take the next notice while the held one leaves
     // A notice is compared with the table as it is loaded, so its append reads only
     // registers. Its request stays unresolved at the router until the append, which
     // keeps a fill and any park away from that bank while the notice waits here.
     wire notice_free = ~notice_held | notice_grant;
+    wire walk_compare;
 
-    assign notice_ready = notice_free;
+    assign notice_ready = notice_free & ~walk_compare;
 
     wire notice_load = notice_valid & notice_ready;
 
@@ -245,7 +277,7 @@ module l2p_miss_unit #(
         .rel_found         (rel_found),
         .rel_closed        (rel_closed),
         .rel_tail          (rel_tail),
-        .search_seg        (incoming_seg),
+        .search_seg        (walk_compare ? read_request[95:66] : incoming_seg),
         .search_match      (search_match),
         .lookup_seg        (lookup_seg),
         .lookup_sent       (lookup_sent),
@@ -260,7 +292,9 @@ module l2p_miss_unit #(
         .allocate_seg      (allocate_seg),
         .extend_select     (extend_select),
         .append_head       (high_slot),
-        .append_tail       (low_slot),
+        .append_tail       (walk_splice ? walk_current : low_slot),
+        .splice_select     (walk_hit),
+        .splice_tail       (splice_tail),
         .pick_valid        (pick_valid),
         .pick_index        (pick_index),
         .probe_valid       (probe_valid),
@@ -274,6 +308,7 @@ module l2p_miss_unit #(
         .replay_head       (replay_head),
         .replay_tail       (replay_tail),
         .release_valid     (entry_release),
+        .entries_valid     (entries_valid),
         .entries_used      (entries_used),
         .entries_free      (entries_left)
     );
@@ -297,11 +332,12 @@ module l2p_miss_unit #(
     l2p_park_store u_store (
         .clk           (clk),
         .rst_n         (rst_n),
-        .access_valid  (append_valid | read_valid | drain_read),
-        .access_write  (append_valid),
+        .access_valid  (append_valid | read_valid | drain_read | walk_read | walk_chain | walk_splice | walk_unlink),
+        .access_write  (append_valid | walk_splice | walk_unlink),
+        .access_link   (walk_unlink),
         .access_slot   (access_slot),
-        .write_link    (low_slot),
-        .write_request (append_req),
+        .write_link    (walk_splice ? walk_current : (walk_unlink ? walk_next : low_slot)),
+        .write_request (walk_splice ? read_request : append_req),
         .read_link     (read_link),
         .read_request  (read_request)
     );
@@ -337,7 +373,7 @@ module l2p_miss_unit #(
         .lookup_seg    (lookup_seg),
         .lookup_sent   (lookup_sent),
         .lookup_index  (lookup_index),
-        .replay_busy   (replay_busy),
+        .replay_busy   (replay_busy | walk_hold | gather[fill_index]),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
         .fill_high     (fill_high),
@@ -347,6 +383,7 @@ module l2p_miss_unit #(
         .low_taken     (low_taken),
         .high_taken    (high_taken),
         .fill_index    (fill_index),
+        .pending       (fill_pending),
         .stray         (stray_fill)
     );
 
@@ -378,19 +415,25 @@ module l2p_miss_unit #(
     );
 
     // admit first passes that could each need two slots
-    assign free_pairs = {1'b0, slots_free[8:1]};
+    // A read of the list head frees its slot, so the list drains on the pairs
+    // counted with that slot.
+    assign free_pairs  = {1'b0, slots_free[8:1]};
+    assign drain_pairs = (slots_free + 9'd1) >> 1;
+    assign wait_free   = WAIT_LIMIT - wait_count;
 
     // report parked requests, without the empty tail slots of the entries and the waiting list
     assign parked_used = slots_used - {1'b0, entries_used} - {8'd0, wait_ready};
 
     // keep the waiting list
     // Its empty tail slot, taken with the first request to wait, is kept until reset.
+    wire walk_take;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             wait_count <= 9'd0;
             wait_ready <= 1'b0;
         end else begin
-            wait_count <= wait_count + {8'd0, wait_append} - {8'd0, drain_read};
+            wait_count <= wait_count + {8'd0, wait_append} - {8'd0, drain_read} - {8'd0, walk_take};
             if (wait_new)
                 wait_ready <= 1'b1;
         end
@@ -401,29 +444,98 @@ module l2p_miss_unit #(
             wait_head <= high_slot;
         else if (drain_stage[2])
             wait_head <= read_link;
+        else if (walk_take & walk_first)
+            wait_head <= walk_next;
         if (wait_append)
             wait_tail <= low_slot;
     end
 
-    // mark the segments that may wait, and forget them once nothing waits
+    // gather the rest of each segment whose request sent again opened an entry
+    // The walk reads the list from its head and moves each request of a gathering
+    // entry's segment, in list order, into the entry's empty tail slot, whose
+    // place the moved request's own slot then takes. No fill enters a gathering
+    // entry before the walk has passed the whole list. One walk serves every
+    // entry opened since the last, so it starts only once the list can drain no
+    // further and either every entry in use is gathering, the fill path holds the
+    // fill of a gathering entry, or the list is empty. Its reads reuse the
+    // store's output register, so it keeps out of the replay engine's way, and
+    // appends and notices take the store first.
+    wire walk_full  = ((entries_valid & ~gather) == {MISS_ENTRIES{1'b0}})
+                    | (fill_pending & gather[fill_index]) | (wait_count == 9'd0);
+    wire walk_start = (walk_state == WALK_IDLE) & (gather != {MISS_ENTRIES{1'b0}}) & (retry_state == RETRY_IDLE)
+                    & ~((wait_count != 9'd0) & (entries_left != 9'd0) & drain_room) & walk_full;
+    wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & (walk_current == wait_tail);
+    wire fill_next  = fill_valid | (fill_pending & ~gather[fill_index]);
+    wire walk_free  = ~append_valid & ~replay_busy & ~fill_next;
+    wire walk_found = (search_match & gather) != {MISS_ENTRIES{1'b0}};
+
+    // read the next request as the last one's link arrives, unless it moves
+    assign walk_hold    = walk_waiting | (walk_state == WALK_SPLICE);
+    assign walk_read    = (walk_state == WALK_READ) & ~walk_waiting & ~walk_end & walk_free;
+    assign walk_compare = walk_waiting & walk_stage[2];
+    assign walk_chain   = walk_compare & ~walk_found & (read_link != wait_tail) & walk_free;
+    assign walk_splice  = (walk_state == WALK_SPLICE) & ~append_valid;
+    assign walk_unlink  = (walk_state == WALK_UNLINK) & ~walk_first & ~append_valid & ~read_valid;
+    assign walk_take    = (walk_state == WALK_UNLINK) & (walk_first | walk_unlink);
+    assign walk_slot    = walk_chain ? read_link
+                        : ((walk_state == WALK_SPLICE) ? splice_tail
+                        : ((walk_state == WALK_UNLINK) ? walk_previous : walk_current));
+
     always @(posedge clk) begin
-        if (!rst_n)
-            wait_map <= 64'd0;
-        else if (wait_append)
-            wait_map[notice_word[71:66]] <= 1'b1;
-        else if (!wait_busy)
-            wait_map <= 64'd0;
+        if (!rst_n) begin
+            walk_state   <= WALK_IDLE;
+            walk_waiting <= 1'b0;
+            walk_stage   <= 3'd0;
+        end else begin
+            walk_stage   <= {walk_stage[1:0], walk_read | walk_chain};
+            walk_waiting <= walk_read | walk_chain | (walk_waiting & ~walk_compare);
+            case (walk_state)
+                WALK_IDLE:   if (walk_start) walk_state <= WALK_READ;
+                WALK_READ:   if (walk_end) walk_state <= WALK_IDLE;
+                             else if (walk_compare && walk_found) walk_state <= WALK_SPLICE;
+                WALK_SPLICE: if (walk_splice) walk_state <= WALK_UNLINK;
+                default:     if (walk_take) walk_state <= WALK_READ;
+            endcase
+        end
     end
 
-    assign waiting_map = wait_map;
+    always @(posedge clk) begin
+        if (!rst_n)
+            gather <= {MISS_ENTRIES{1'b0}};
+        else if (walk_end)
+            gather <= {MISS_ENTRIES{1'b0}};
+        else if (notice_grant && notice_retry && to_open && wait_count != 9'd0)
+            gather <= gather | allocate_select;
+    end
+
+    always @(posedge clk) begin
+        if (walk_start) begin
+            walk_current <= wait_head;
+            walk_first   <= 1'b1;
+        end
+        if (walk_compare) begin
+            walk_next <= read_link;
+            walk_hit  <= search_match & gather;
+        end
+        if (walk_compare && !walk_found) begin
+            walk_previous <= walk_current;
+            walk_first    <= 1'b0;
+            walk_current  <= read_link;
+        end
+        if (walk_take)
+            walk_current <= walk_next;
+    end
+
+    assign host_gathering = |(host_match & gather);
+    assign rel_gathering  = |(rel_match & gather);
 
     // read the head of the list while an entry is free and the store is idle
     // The entry stays reserved for this request, because no other notice opens
     // one while it is out. The read leaves a replay's captured word alone, since
     // it starts only with the replay engine idle and is copied out before the
     // engine's next read lands.
-    assign drain_read = (wait_count != 9'd0) & (retry_state == RETRY_IDLE) & (entries_left != 9'd0)
-                      & ~replay_busy & ~append_valid & ~read_valid;
+    assign drain_read = (wait_count != 9'd0) & (retry_state == RETRY_IDLE) & (entries_left != 9'd0) & drain_room
+                      & ~replay_busy & ~walk_busy & ~append_valid & ~read_valid;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -487,6 +599,8 @@ module l2p_miss_unit #(
             assert (!notice_closed);
         if (port_rst_n && rst_n && notice_held && notice_retry && !notice_found)
             assert (entry_available);
+        if (port_rst_n && rst_n && notice_held && !notice_retry)
+            assert ((notice_match & gather) == {MISS_ENTRIES{1'b0}});
         if (port_rst_n && rst_n && park_take && park_host)
             assert (host_found && !host_closed);
         if (port_rst_n && rst_n && park_take && !park_host)

@@ -8,6 +8,7 @@ module l2p_park_store (
     // one access a cycle, applied to both memories at the next edge
     input  wire         access_valid,
     input  wire         access_write,
+    input  wire         access_link,
     input  wire [7:0]   access_slot,
     input  wire [7:0]   write_link,
     input  wire [108:0] write_request,
@@ -20,6 +21,7 @@ module l2p_park_store (
     reg         enable_q;
     reg         write_q;
     reg         read_q;
+    reg         link_q;
     reg  [7:0]  address_q;
     reg  [63:0] low_data_q;
     reg  [52:0] high_data_q;
@@ -36,10 +38,12 @@ module l2p_park_store (
             enable_q <= 1'b0;
             write_q  <= 1'b0;
             read_q   <= 1'b0;
+            link_q   <= 1'b0;
         end else begin
             enable_q <= access_valid;
             write_q  <= access_valid & access_write;
             read_q   <= access_valid & ~access_write;
+            link_q   <= access_valid & access_write & access_link;
         end
     end
 
@@ -49,11 +53,11 @@ module l2p_park_store (
         high_data_q <= {write_link, write_request[108:64]};
     end
 
-    // request bits 63:0
+    // request bits 63:0, left alone by a write of the link only
     l2p_sram_256x64 u_low (
         .clk    (clk),
-        .enable (enable_q),
-        .write  (write_q),
+        .enable (enable_q & ~link_q),
+        .write  (write_q & ~link_q),
         .read   (read_q),
         .addr   (address_q),
         .wdata  (low_data_q),
@@ -69,7 +73,7 @@ module l2p_park_store (
         .read   (read_q),
         .addr   (address_q),
         .wdata  ({11'd0, high_data_q}),
-        .wmask  ({11'd0, {53{1'b1}}}),
+        .wmask  ({11'd0, 8'hff, {45{~link_q}}}),
         .rdata  (high_rdata)
     );
 

@@ -24,7 +24,11 @@ module l2p_router (
 
     // miss unit
     input  wire [8:0]   free_pairs,
-    input  wire [63:0]  waiting_map,
+    input  wire [8:0]   drain_pairs,
+    input  wire [8:0]   wait_free,
+    output wire         drain_room,
+    input  wire         host_gathering,
+    input  wire         rel_gathering,
     input  wire         retry_valid,
     input  wire         retry_active,
     input  wire         retry_reserve,
@@ -224,17 +228,18 @@ generate
 endgenerate
 
 // Qualify the port heads
-// A head whose segment may be waiting for an entry is held. A head that the CAM
-// finds in an open entry parks only into a quiet bank, where no earlier request
-// of its port to that segment can still be, and otherwise goes to the bank like
-// any other request, to be parked by its miss notice in bank order.
-assign host_waits = waiting_map[host_data[71:66]];
+// A head that the CAM finds in the entry whose requests are being gathered from
+// the waiting list is held until they are all in it. A head that the CAM finds
+// in an open entry parks only into a quiet bank, where no earlier request of its
+// port to that segment can still be, and otherwise goes to the bank like any
+// other request, to be parked by its miss notice in bank order.
+assign host_waits = host_gathering;
 assign host_issue_ok = host_request & ~host_waits & (~host_found | (~host_closed & ~quiet[host_bank]))
                      & port_free[host_bank];
 assign host_park_ok = host_request & ~host_waits & host_found & ~host_closed & quiet[host_bank] & ~fill_here[host_bank];
 assign host_want = host_issue_ok | host_park_ok;
 
-assign rel_waits = waiting_map[rel_data[71:66]];
+assign rel_waits = rel_gathering;
 assign rel_issue_ok = rel_request & ~rel_waits & (~rel_found | (~rel_closed & ~quiet[rel_bank]))
                     & port_free[rel_bank];
 assign rel_park_ok = rel_request & ~rel_waits & rel_found & ~rel_closed & quiet[rel_bank] & ~fill_here[rel_bank];
@@ -244,11 +249,14 @@ assign rel_want = rel_issue_ok | rel_park_ok;
 // A miss notice takes at most two slots, to open an entry or to start the list of
 // requests waiting for one, so the miss unit can always take it. While requests
 // wait, the heads leave one more pair for the request that is sent again, which
-// otherwise could find none and never be sent. The counts plus one and two are
-// kept as registers to leave the adders out of the decision.
-assign room_one = free_pairs > (retry_reserve ? in_flight_one : in_flight);
-assign room_two = free_pairs > (retry_reserve ? in_flight_two : in_flight_one);
+// otherwise could find none and never be sent. Every first pass in flight also
+// keeps a place in the waiting list, whose length is capped to bound the walk
+// that gathers it. The counts plus one and two are kept as registers to leave
+// the adders out of the decision.
+assign room_one = (free_pairs > (retry_reserve ? in_flight_one : in_flight)) & (wait_free > in_flight);
+assign room_two = (free_pairs > (retry_reserve ? in_flight_two : in_flight_one)) & (wait_free > in_flight_one);
 assign room_retry = free_pairs > in_flight;
+assign drain_room = drain_pairs > in_flight;
 assign retry_issue = |take_retry;
 
 // Share a bank, the park port or the last room by turns
