@@ -86,6 +86,7 @@ wire         rel_gathering;
 wire         retry_valid;
 wire         retry_active;
 wire         retry_reserve;
+wire         retry_walk;
 wire [1:0]   retry_bank;
 wire [108:0] retry_req;
 wire         retry_issue;
@@ -258,6 +259,7 @@ l2p_miss_unit #(
     .retry_valid         (retry_valid),
     .retry_active        (retry_active),
     .retry_reserve       (retry_reserve),
+    .retry_walk          (retry_walk),
     .retry_bank          (retry_bank),
     .retry_req           (retry_req),
     .retry_issue         (retry_issue),
@@ -326,6 +328,7 @@ l2p_router u_router (
     .retry_valid    (retry_valid),
     .retry_active   (retry_active),
     .retry_reserve  (retry_reserve),
+    .retry_walk     (retry_walk),
     .retry_bank     (retry_bank),
     .retry_req      (retry_req),
     .retry_issue    (retry_issue),

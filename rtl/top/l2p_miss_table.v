@@ -48,10 +48,6 @@ module l2p_miss_table #(
     input  wire [7:0]              append_head,
     input  wire [7:0]              append_tail,
 
-    // entry that takes a request moved from the waiting list
-    input  wire [MISS_ENTRIES-1:0] splice_select,
-    output reg  [7:0]              splice_tail,
-
     // fetch candidate
     output wire                    pick_valid,
     output reg  [INDEX_BITS-1:0]   pick_index,
@@ -195,7 +191,6 @@ module l2p_miss_table #(
         host_tail   = 8'd0;
         rel_tail    = 8'd0;
         notice_tail = 8'd0;
-        splice_tail = 8'd0;
         for (k_tail = 0; k_tail < MISS_ENTRIES; k_tail = k_tail + 1) begin
             if (host_hit[k_tail])
                 host_tail = host_tail | tail_flat[8*k_tail +: 8];
@@ -203,8 +198,6 @@ module l2p_miss_table #(
                 rel_tail = rel_tail | tail_flat[8*k_tail +: 8];
             if (notice_hit[k_tail])
                 notice_tail = notice_tail | tail_flat[8*k_tail +: 8];
-            if (splice_select[k_tail])
-                splice_tail = splice_tail | tail_flat[8*k_tail +: 8];
         end
     end
 

@@ -36,6 +36,7 @@ module l2p_miss_unit #(
     output wire                    retry_valid,
     output wire                    retry_active,
     output wire                    retry_reserve,
+    output reg                     retry_walk,
     output reg  [1:0]              retry_bank,
     output reg  [108:0]            retry_req,
     input  wire                    retry_issue,
@@ -131,7 +132,6 @@ module l2p_miss_unit #(
     wire [8:0]              slots_used;
     wire [8:0]              slots_free;
     wire [8:0]              entries_left;
-    wire [7:0]              splice_tail;
     wire [MISS_ENTRIES-1:0] entries_valid;
     wire                    fill_pending;
     wire                    walk_hold;
@@ -155,14 +155,12 @@ module l2p_miss_unit #(
 
     localparam WALK_IDLE   = 2'd0;
     localparam WALK_READ   = 2'd1;
-    localparam WALK_SPLICE = 2'd2;
-    localparam WALK_UNLINK = 2'd3;
+    localparam WALK_UNLINK = 2'd2;
 
     reg  [1:0]              walk_state;
     reg                     walk_waiting;
     reg  [2:0]              walk_stage;
     reg  [MISS_ENTRIES-1:0] gather;
-    reg  [MISS_ENTRIES-1:0] walk_hit;
     reg  [7:0]              walk_current;
     reg  [7:0]              walk_previous;
     reg  [7:0]              walk_next;
@@ -208,8 +206,7 @@ module l2p_miss_unit #(
 
     wire [MISS_ENTRIES-1:0] extend_select = ({MISS_ENTRIES{notice_extend}} & notice_match)
                                           | ({MISS_ENTRIES{host_extend}} & host_match)
-                                          | ({MISS_ENTRIES{rel_extend}} & rel_match)
-                                          | ({MISS_ENTRIES{walk_splice}} & walk_hit);
+                                          | ({MISS_ENTRIES{rel_extend}} & rel_match);
 
     // write the request and the new tail link into the old tail, or into a new head
     wire [108:0] append_req  = notice_held ? notice_word : park_req;
@@ -219,11 +216,10 @@ module l2p_miss_unit #(
     wire         drain_read;
     wire         walk_read;
     wire         walk_chain;
-    wire         walk_splice;
     wire         walk_unlink;
     wire [7:0]   walk_slot;
     wire [7:0]   access_slot = append_valid ? write_slot
-                             : (drain_read ? wait_head : ((walk_read | walk_chain | walk_splice | walk_unlink) ? walk_slot : read_slot));
+                             : (drain_read ? wait_head : ((walk_read | walk_chain | walk_unlink) ? walk_slot : read_slot));
 
     // take the next notice while the held one leaves
     // A notice is compared with the table as it is loaded, so its append reads only
@@ -292,9 +288,7 @@ module l2p_miss_unit #(
         .allocate_seg      (allocate_seg),
         .extend_select     (extend_select),
         .append_head       (high_slot),
-        .append_tail       (walk_splice ? walk_current : low_slot),
-        .splice_select     (walk_hit),
-        .splice_tail       (splice_tail),
+        .append_tail       (low_slot),
         .pick_valid        (pick_valid),
         .pick_index        (pick_index),
         .probe_valid       (probe_valid),
@@ -321,8 +315,8 @@ module l2p_miss_unit #(
         .high_slot     (high_slot),
         .take_low      (append_valid),
         .take_high     (take_two),
-        .release_valid (slot_release | drain_read),
-        .release_slot  (drain_read ? wait_head : slot_number),
+        .release_valid (slot_release | drain_read | walk_take),
+        .release_slot  (drain_read ? wait_head : (walk_take ? walk_current : slot_number)),
         .one_free      (one_free),
         .two_free      (two_free),
         .slots_used    (slots_used),
@@ -332,12 +326,12 @@ module l2p_miss_unit #(
     l2p_park_store u_store (
         .clk           (clk),
         .rst_n         (rst_n),
-        .access_valid  (append_valid | read_valid | drain_read | walk_read | walk_chain | walk_splice | walk_unlink),
-        .access_write  (append_valid | walk_splice | walk_unlink),
+        .access_valid  (append_valid | read_valid | drain_read | walk_read | walk_chain | walk_unlink),
+        .access_write  (append_valid | walk_unlink),
         .access_link   (walk_unlink),
         .access_slot   (access_slot),
-        .write_link    (walk_splice ? walk_current : (walk_unlink ? walk_next : low_slot)),
-        .write_request (walk_splice ? read_request : append_req),
+        .write_link    (walk_unlink ? walk_next : low_slot),
+        .write_request (append_req),
         .read_link     (read_link),
         .read_request  (read_request)
     );
@@ -451,35 +445,36 @@ module l2p_miss_unit #(
     end
 
     // gather the rest of each segment whose request sent again opened an entry
-    // The walk reads the list from its head and moves each request of a gathering
-    // entry's segment, in list order, into the entry's empty tail slot, whose
-    // place the moved request's own slot then takes. No fill enters a gathering
-    // entry before the walk has passed the whole list. One walk serves every
-    // entry opened since the last, so it starts only once the list can drain no
-    // further and either every entry in use is gathering, the fill path holds the
-    // fill of a gathering entry, or the list is empty. Its reads reuse the
-    // store's output register, so it keeps out of the replay engine's way, and
-    // appends and notices take the store first.
+    // The walk reads the list from its head and sends each later request of a
+    // gathering entry's segment again, one at a time, so its miss notice extends
+    // the entry in list order. No fill enters a gathering entry before the walk
+    // has passed the whole list. One walk serves every entry opened since the
+    // last, so it starts only once the list can drain no further and either every
+    // entry in use is gathering, the fill path holds the fill of a gathering
+    // entry, or the list is empty. Its reads reuse the store's output register,
+    // so it keeps out of the replay engine's way, and appends take the store first.
     wire walk_full  = ((entries_valid & ~gather) == {MISS_ENTRIES{1'b0}})
                     | (fill_pending & gather[fill_index]) | (wait_count == 9'd0);
     wire walk_start = (walk_state == WALK_IDLE) & (gather != {MISS_ENTRIES{1'b0}}) & (retry_state == RETRY_IDLE)
                     & ~((wait_count != 9'd0) & (entries_left != 9'd0) & drain_room) & walk_full;
-    wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & (walk_current == wait_tail);
+    wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & (walk_current == wait_tail)
+                    & (retry_state == RETRY_IDLE);
     wire fill_next  = fill_valid | (fill_pending & ~gather[fill_index]);
-    wire walk_free  = ~append_valid & ~replay_busy & ~fill_next;
+    wire walk_free  = ~append_valid & ~replay_busy & ~fill_next & (retry_state == RETRY_IDLE);
     wire walk_found = (search_match & gather) != {MISS_ENTRIES{1'b0}};
+    wire walk_move  = walk_compare & walk_found;
 
-    // read the next request as the last one's link arrives, unless it moves
-    assign walk_hold    = walk_waiting | (walk_state == WALK_SPLICE);
+    // read the next request as the last one's link arrives, unless it is sent again
+    // Unlinking releases the request's slot, so it waits for the replay engine,
+    // which shares the release port.
+    assign walk_hold    = walk_waiting;
     assign walk_read    = (walk_state == WALK_READ) & ~walk_waiting & ~walk_end & walk_free;
     assign walk_compare = walk_waiting & walk_stage[2];
     assign walk_chain   = walk_compare & ~walk_found & (read_link != wait_tail) & walk_free;
-    assign walk_splice  = (walk_state == WALK_SPLICE) & ~append_valid;
-    assign walk_unlink  = (walk_state == WALK_UNLINK) & ~walk_first & ~append_valid & ~read_valid;
-    assign walk_take    = (walk_state == WALK_UNLINK) & (walk_first | walk_unlink);
+    assign walk_unlink  = (walk_state == WALK_UNLINK) & ~walk_first & ~append_valid & ~replay_busy;
+    assign walk_take    = (walk_state == WALK_UNLINK) & (walk_first ? ~replay_busy : walk_unlink);
     assign walk_slot    = walk_chain ? read_link
-                        : ((walk_state == WALK_SPLICE) ? splice_tail
-                        : ((walk_state == WALK_UNLINK) ? walk_previous : walk_current));
+                        : ((walk_state == WALK_UNLINK) ? walk_previous : walk_current);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -490,11 +485,10 @@ module l2p_miss_unit #(
             walk_stage   <= {walk_stage[1:0], walk_read | walk_chain};
             walk_waiting <= walk_read | walk_chain | (walk_waiting & ~walk_compare);
             case (walk_state)
-                WALK_IDLE:   if (walk_start) walk_state <= WALK_READ;
-                WALK_READ:   if (walk_end) walk_state <= WALK_IDLE;
-                             else if (walk_compare && walk_found) walk_state <= WALK_SPLICE;
-                WALK_SPLICE: if (walk_splice) walk_state <= WALK_UNLINK;
-                default:     if (walk_take) walk_state <= WALK_READ;
+                WALK_IDLE: if (walk_start) walk_state <= WALK_READ;
+                WALK_READ: if (walk_end) walk_state <= WALK_IDLE;
+                           else if (walk_move) walk_state <= WALK_UNLINK;
+                default:   if (walk_take) walk_state <= WALK_READ;
             endcase
         end
     end
@@ -513,10 +507,8 @@ module l2p_miss_unit #(
             walk_current <= wait_head;
             walk_first   <= 1'b1;
         end
-        if (walk_compare) begin
+        if (walk_compare)
             walk_next <= read_link;
-            walk_hit  <= search_match & gather;
-        end
         if (walk_compare && !walk_found) begin
             walk_previous <= walk_current;
             walk_first    <= 1'b0;
@@ -553,7 +545,7 @@ module l2p_miss_unit #(
     );
 
     always @(posedge clk) begin
-        if (drain_stage[2]) begin
+        if (drain_stage[2] || walk_move) begin
             retry_req  <= read_request;
             retry_bank <= read_bank;
         end
@@ -567,11 +559,22 @@ module l2p_miss_unit #(
         end else begin
             case (retry_state)
                 RETRY_IDLE: if (drain_read) retry_state <= RETRY_READ;
+                            else if (walk_move) retry_state <= RETRY_HELD;
                 RETRY_READ: if (drain_stage[2]) retry_state <= RETRY_HELD;
                 RETRY_HELD: if (retry_issue) retry_state <= RETRY_SENT;
                 default:    if (retry_hit | (notice_grant & notice_retry)) retry_state <= RETRY_IDLE;
             endcase
         end
+    end
+
+    // mark a request sent again by the walk, whose slot it has already given back
+    always @(posedge clk) begin
+        if (!rst_n)
+            retry_walk <= 1'b0;
+        else if (walk_move)
+            retry_walk <= 1'b1;
+        else if (drain_read)
+            retry_walk <= 1'b0;
     end
 
     assign retry_valid   = (retry_state == RETRY_HELD);

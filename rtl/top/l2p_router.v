@@ -32,6 +32,7 @@ module l2p_router (
     input  wire         retry_valid,
     input  wire         retry_active,
     input  wire         retry_reserve,
+    input  wire         retry_walk,
     input  wire [1:0]   retry_bank,
     input  wire [108:0] retry_req,
     output wire         retry_issue,
@@ -165,7 +166,7 @@ generate
         assign take_fill[b] = fill_here[b] & (fill_high | (quiet[b] & has_two));
         assign take_replay[b] = replay_here & open[b] & ~take_fill[b];
         assign take_flush[b] = flush_request[b] & open[b] & ~take_fill[b] & ~replay_here;
-        assign take_retry[b] = retry_here & open[b] & quiet[b] & ~replaying & room_retry
+        assign take_retry[b] = retry_here & open[b] & quiet[b] & ~replaying & (room_retry | retry_walk)
                              & ~fill_here[b] & ~replay_here & ~flush_request[b];
         assign port_free[b] = open[b] & ~fill_here[b] & ~replay_here & ~flush_request[b] & ~retry_hold[b];
 
@@ -251,8 +252,9 @@ assign rel_want = rel_issue_ok | rel_park_ok;
 // wait, the heads leave one more pair for the request that is sent again, which
 // otherwise could find none and never be sent. Every first pass in flight also
 // keeps a place in the waiting list, whose length is capped to bound the walk
-// that gathers it. The counts plus one and two are kept as registers to leave
-// the adders out of the decision.
+// that gathers it. A request that the walk sends again has given its own slot
+// back, which covers its notice, so it needs no pair. The counts plus one and
+// two are kept as registers to leave the adders out of the decision.
 assign room_one = (free_pairs > (retry_reserve ? in_flight_one : in_flight)) & (wait_free > in_flight);
 assign room_two = (free_pairs > (retry_reserve ? in_flight_two : in_flight_one)) & (wait_free > in_flight_one);
 assign room_retry = free_pairs > in_flight;
