@@ -8,7 +8,8 @@ review of the spare-cell plan, made with the requirements and the plan only.
 Rows E1 to E14 come from one review of release 1.2's change (STRAY_FILL and
 the revision in ID, made in metal only), made with the requirements, the
 interface and the plan only. Rows W1 to W3 are faults of release 1.2's
-router, mended in release 1.3. Bench runs are selected with
+router, mended in release 1.3, and row W4 is a fault of release 1.3's, mended
+in release 1.4. Bench runs are selected with
 ``+test=NAME``. The models are run by ``make model``.
 
 .. list-table::
@@ -198,7 +199,7 @@ router, mended in release 1.3. Bench runs are selected with
    * - W1
      - Release 1.2 admitted a port head only while a free miss-table entry remained for every first-pass request in flight, hits included. With every entry waiting for a fill no request was admitted, and with k entries free at most k were in flight (0.29 lookups a cycle with two free)
      - high
-     - Admission counts slot pairs only. A miss that finds no free entry waits in the park store in arrival order and is sent to its bank again when an entry frees. A map of waiting segments holds later heads and notices of those segments (plan, section Router)
+     - Admission counts slot pairs only. A miss that finds no free entry waits in the park store in arrival order and is sent to its bank again when an entry frees (plan, section Router; row W4 for the order of later requests to its segment)
      - ``open_entries`` (``table_full``: hits answered with every entry waiting, 1.716 lookups a cycle with none free), ``model/messages.m``
    * - W2
      - In release 1.2 a head found in an open entry waited for its bank to be quiet, so the other port's steady stream into that bank held it, and its port, for up to a fill latency
@@ -210,6 +211,11 @@ router, mended in release 1.3. Bench runs are selected with
      - high
      - While requests wait, heads and parks leave one more slot pair free
      - ``model/messages.m``
+   * - W4
+     - In release 1.3 a 64-bit map of waiting segments, indexed by segment bits 5:0 and cleared only once the whole list had drained, held every port head whose bit was set. About W/64 of uniform hits matched W waiting segments, so each port stopped within a few dozen requests and stayed stopped until the fills returned (0.000 lookups a cycle with four misses waiting)
+     - high
+     - No map. An entry opened from the list while it holds other requests gathers the rest of its segment from the list, in list order, before its fill enters the bank, and only a head found in such an entry is held. A segment with requests in the list is then never resident, so a later request to it misses and joins the list behind them. At most 64 requests wait (plan, section Router)
+     - ``open_entries`` (``waiting_misses``: hits answered 10 cycles after acceptance with a miss waiting whose bits 5:0 match, 1.728 and 1.718 lookups a cycle with 4 and 40 waiting, order of waiting requests to one LBA), ``model/messages.m``
    * - P1
      - A spare that takes a role changes the function, so the equivalence and structure checks of section Metal-only changes, which compare the synthesized netlist with the final one, fail on the first fix. The section does not say where the fix's RTL and testbench change are kept, which sign-off configuration takes the changed database or how ``make signoff`` rebuilds it. The specification asks every ECO for a patch in eco/ that make applies to a copy, a script on the frozen database, and its own sign-off configuration with the same limits, a [frozen] table and its own targets
      - high

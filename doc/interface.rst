@@ -308,16 +308,22 @@ takes an invalid way (way 0 first), else the way that the bit names.
 
 Misses to more segments than the miss table has entries do not stop the
 hits. A miss that finds no free entry waits in the park store, in arrival
-order, and is sent to its bank again once an entry is free. Until no request
-waits any more, a request whose segment may be among the waiting ones is held
-at its port, and a small map of segment bits decides this, so some requests
-to other segments are held too.
+order, and is sent to its bank again once an entry is free. When such a
+request opens an entry while others still wait, the engine moves the later
+requests to its segment from the waiting list into the entry before the
+segment's fill enters the bank, and a request to that segment that reaches
+the head of its port meanwhile waits there. No other request is held because
+misses wait. At most 64 requests wait for an entry, and each request in
+flight keeps a place among them, so the request ports take nothing more while
+the waiting requests and those in flight make 64.
 
 The park store has 256 slots. Each open entry keeps one of them empty in
-advance, and so does the list of waiting requests once a request has waited.
-A request is admitted only while a pair of free slots remains for it and for
-every request still in flight, so a store filled by requests to open entries
-holds 255 requests less one for each open entry (251 with four entries).
+advance, and the list of waiting requests keeps one from the first request
+that waits until the next reset. A request is admitted only while a pair of
+free slots remains for it and for every request still in flight, so a store
+filled by requests to open entries holds 255 requests less one for each open
+entry, and one less once a request has waited since reset (251 with four
+entries, then 250).
 
 HITS counts requests that hit on their first pass and MISSES the miss notices
 of first passes, so a request that the router parks at once behind an open
@@ -356,8 +362,10 @@ Each row gives the outcome where requests meet on one address or resource.
      - Parked behind the first miss in arrival order, and replayed in that
        order. Hits to other segments of that bank go on meanwhile
    * - Misses while every miss-table entry waits for a fill
-     - Wait in arrival order and are sent to their bank again as entries free.
-       Hits go on, except those held because their segment may be waiting
+     - Wait in arrival order, at most 64, and are sent to their bank again as
+       entries free. Hits go on. A request to a segment whose entry is taking
+       in that segment's waiting requests waits at the head of its port until
+       they are all in the entry
    * - Requests to one segment after its fill was sent to the bank
      - Held at the router until the last replay has issued, then served in the
        bank as hits, after the replays

@@ -215,8 +215,10 @@ miss notice takes at most two slots. Free entries are not counted, so hits go
 on with every entry waiting for a fill. While requests wait for an entry (see
 below), the heads leave one more pair free for the request that is sent again,
 which otherwise could find the store taken by the heads and never be sent (the
-message model finds this deadlock). When both heads want to issue and there is
-room for only one, they take turns.
+message model finds this deadlock). Every first-pass request in flight also
+keeps a place in the list of waiting requests, which holds at most 64, so the
+heads stop once the list and the requests in flight would pass that length.
+When both heads want to issue and there is room for only one, they take turns.
 
 Parking. A head whose CAM search finds an open entry (fetch pending, list not
 closed) is parked into that entry directly, but only into a free slot and only
@@ -230,25 +232,39 @@ for two. A head whose entry is closed is held until the entry is freed.
 
 Waiting for an entry. A miss notice that needs a new entry when none is free
 joins a list of waiting requests in the park store instead, in arrival order,
-and so do the notices that follow while the list is not empty. Its request
-counts as resolved at the router, so its bank can become quiet and the fills
-that free entries go on. A 64-bit map, indexed by segment bits 5:0, marks the
-segments that may be waiting. A port head whose bit is set is held at the
-router, and a notice whose bit is set joins the list even when its entry is
-open, so no later request of a waiting segment can overtake it. The map is
-cleared once the list is empty and no request from it is out, and until then
-it only ever holds back too many.
+and so does every notice that finds no entry while the list is not empty. Its
+request counts as resolved at the router, so its bank can become quiet and the
+fills that free entries go on. A notice that finds an entry always extends it.
 
-While an entry is free and the replay engine is idle, the miss unit reads the
-head of the list and sends it to its bank again as a first-pass request, one
-at a time. The router takes it after fill beats, replays and flush steps and
-ahead of the port heads, only into a quiet bank with no fill or replay under
-way, so it never meets a closed entry. The port heads stay out of that bank
-from the read until the request is answered or its notice is taken, so the
-bank's next miss notice is its own. That notice may extend an open entry or
-open the free entry, which stays reserved because no other notice opens an
-entry while requests wait. A request that waited counts once in MISSES, and
-not in HITS when it hits on its second pass.
+While an entry is free, the replay engine is idle and the store holds a pair
+for it (counting the slot the read frees), the miss unit reads the head of the
+list and sends it to its bank again as a first-pass request, one at a time.
+The router takes it after fill beats, replays and flush steps and ahead of the
+port heads, only into a quiet bank with no fill or replay under way, so it
+never meets a closed entry. The port heads stay out of that bank from the read
+until the request is answered or its notice is taken, so the bank's next miss
+notice is its own. That notice may extend an open entry or open the free
+entry, which stays reserved because no other notice opens an entry while
+requests wait. A request that waited counts once in MISSES.
+
+Gathering. An entry opened by a request sent again while the list still holds
+requests is marked gathering, because later requests to its segment may still
+be in the list. A port head that the CAM finds in a gathering entry is held at
+the router, and no fill enters a gathering entry. A walk then reads the list
+from its head, compares each request with the gathering entries on the miss
+table's notice search port, and unlinks every request of their segments in
+list order, gives its slot back and sends it again like the head of the list,
+so its notice extends the entry behind the earlier ones. At the end of the
+list every mark is cleared. The drain pauses during a walk, and one walk serves
+every entry opened since the last: it starts once the list can drain no
+further and either every entry in use is gathering, the fill path holds the
+fill of a gathering entry, or the list is empty. So a segment with requests in
+the list has no entry other than a gathering one and is never resident, and a
+later request to it misses and joins the list behind them. No request to any
+other segment is held because of the list. A request that the walk sends
+again has given back its slot, which covers its notice, so it needs no free
+pair. The walk reads a request every four cycles and keeps out of the replay
+engine's way, because both use the store's output register.
 
 A FILL_LOW is taken only when its bank is quiet and two command credits are
 free, so that FILL_HIGH follows it in the next cycle. While a fill waits, the
@@ -429,11 +445,14 @@ The design keeps the following rules, which the message model checks.
    quiet, and otherwise sends it into the bank, whose miss notice parks it in
    bank order.
 2. A miss that finds no free entry waits in the list of waiting requests, in
-   arrival order, and so does every later notice that needs a new entry or
-   whose segment may be waiting, until the list is empty. A port head
-   whose segment may be waiting is held, and the waiting requests go to their
-   bank again one at a time, each into a quiet bank that takes no other first
-   pass until it is answered or its notice is taken.
+   arrival order, and so does every later notice that finds no entry, until the
+   list is empty. The waiting requests go to their bank again one at a time,
+   each into a quiet bank that takes no other first pass until it is answered
+   or its notice is taken. An entry that such a request opens while the list
+   holds others gathers the rest of its segment from the list, in list order,
+   before its fill enters the bank, and a port head found in it is held until
+   then. So a segment with requests in the list is never resident, and a
+   later request to it misses and joins the list behind them.
 3. An entry's list closes when its FILL_LOW is sent. The replays go to the bank
    in arrival order, ahead of any new request to that bank, because the router
    ranks replays above port heads. The entry is freed after its last replay
@@ -502,11 +521,24 @@ lookups a cycle, and the response loop through the top's queue takes about
 eight cycles, so one port and bank pair carries at most 0.5. The uniform load
 is 0.44 a bank and 0.22 a pair on average, but short runs of heads to one bank
 are cut by these caps, so the measured figure will lie below 1.75 (estimate).
-The workload run decides it, and measures 1.716 lookups a cycle (run
-``workload`` of the bench). Admission no longer depends on free miss-table
+The workload run decides it (run ``workload`` of the bench). Admission no longer depends on free miss-table
 entries, so the figure holds with entries waiting for fills: the
-``table_full`` part of run ``open_entries`` measures 1.727, 1.724, 1.720 and
-1.716 lookups a cycle with 16, 8, 2 and no entries free.
+``table_full`` part of run ``open_entries`` measures 1.726, 1.720, 1.720 and
+1.719 lookups a cycle with 16, 8, 2 and no entries free. Waiting misses hold
+no hit either: with every entry waiting for its fill and 4 or 40 misses
+waiting for an entry, the ``waiting_misses`` part measures 1.728 and 1.718
+lookups a cycle, and a hit on the other port to a segment whose bits 5:0
+match a waiting segment's is answered 10 cycles after it is taken. The run
+``workload`` measures 1.722 lookups a cycle.
+
+Misses pay for the walk when many wait. Each walk reads the whole list, four
+cycles a request, and serves every entry opened since the last walk.
+With the bench's back-end, which returns a fill some tens of cycles after its
+fetch, the runs that flood the engine with misses take longer than with the
+coarse map of release 1.3: ``workload`` 17,472 cycles against 10,720 and
+``powerup`` 39,937 against 19,613. A flash back-end takes far longer than a
+walk of 64 requests to return a fill, so there the walk ends before the
+fills it holds back arrive.
 
 Floorplan
 ---------
@@ -840,50 +872,13 @@ have their own tree, rooted at the branch point and delayed there so that they
 land on the partitions' pin arrival plus the published insertion, and the park
 SRAM clock pins take their own leaf, set early.
 
-The figures below are those of the release 1.1 build (record ``release 1.1
-build`` in runs/), which the hand-off views come from. The routed partition
-publishes 1.494 ns slow, 0.961 ns typical and 0.658 ns fast without a driver
-on its clock pin, over flops spread from 1.330 to 1.579 ns at the slow corner.
-Its SRAM clock pins, set early on purpose for their input hold, arrive at
-1.360 to 1.394 ns. Flat timing of the final netlists of both levels with
-extracted parasitics (``make engine-flat``) gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow
-     - Fast
-     - Limit
-   * - Insertion over the 15,147 flops of both levels
-     - 3.390 to 3.734 ns
-     - 1.470 to 1.626 ns
-     - 5.1 ns
-   * - Insertion over the 14 SRAM clock pins of both levels
-     - 3.308 to 3.545 ns
-     - 1.387 to 1.524 ns
-     - 5.1 ns
-   * - Skew over the flops of both levels
-     - 0.343 ns
-     - 0.156 ns
-     - 0.7 ns
-   * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 2.099, 2.057, 2.090, 2.102 ns
-     - 0.889, 0.876, 0.890, 0.893 ns
-     -
-   * - Partition flops behind their pin, mean
-     - 1.543 to 1.544 ns
-     - 0.671 ns
-     - published figure within 0.1 ns
-   * - Hold slack over both levels
-     - +0.050 ns
-     - +0.055 ns
-     - 0
-
-The four partition clock pins arrive within 0.045 ns of each other at the slow
-corner, inside the 0.1 ns budget line, so most of the skew over all flops is
-the spread of the flops inside each partition. Hold cells take 0.8% of the
-top's cell area and 5.5% of the partition's.
+The clock figures of the delivered build, from flat timing of the final
+netlists of both levels with extracted parasitics (``make engine-flat``), are
+given once, in Integration of l2p_engine, section Clock: insertion over every
+flop and SRAM clock pin of both levels against the 5.1 ns limit, skew against
+0.7 ns, and the arrival at each partition clock pin against the 0.1 ns budget
+line. The partition's SRAM clock pins are set early on purpose for their input
+hold.
 
 SRAM read path
 ~~~~~~~~~~~~~~
