@@ -263,7 +263,7 @@ the list has no entry other than a gathering one and is never resident, and a
 later request to it misses and joins the list behind them. No request to any
 other segment is held because of the list. A request that the walk sends
 again has given back its slot, which covers its notice, so it needs no free
-pair. The walk reads a request every four cycles and keeps out of the replay
+pair. The walk reads a request every five cycles and keeps out of the replay
 engine's way, because both use the store's output register.
 
 A FILL_LOW is taken only when its bank is quiet and two command credits are

@@ -159,6 +159,8 @@ module l2p_miss_unit #(
 
     reg  [1:0]              walk_state;
     reg                     walk_waiting;
+    reg                     walk_decide;
+    reg  [MISS_ENTRIES-1:0] walk_hits;
     reg  [2:0]              walk_stage;
     reg  [MISS_ENTRIES-1:0] gather;
     reg  [7:0]              walk_current;
@@ -457,33 +459,37 @@ module l2p_miss_unit #(
                     | (fill_pending & gather[fill_index]) | (wait_count == 9'd0);
     wire walk_start = (walk_state == WALK_IDLE) & (gather != {MISS_ENTRIES{1'b0}}) & (retry_state == RETRY_IDLE)
                     & ~((wait_count != 9'd0) & (entries_left != 9'd0) & drain_room) & walk_full;
-    wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & (walk_current == wait_tail)
+    wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & ~walk_decide & (walk_current == wait_tail)
                     & (retry_state == RETRY_IDLE);
     wire fill_next  = fill_valid | (fill_pending & ~gather[fill_index]);
     wire walk_free  = ~append_valid & ~replay_busy & ~fill_next & (retry_state == RETRY_IDLE);
-    wire walk_found = (search_match & gather) != {MISS_ENTRIES{1'b0}};
-    wire walk_move  = walk_compare & walk_found;
+    wire walk_found = walk_hits != {MISS_ENTRIES{1'b0}};
+    wire walk_move  = walk_decide & walk_found;
 
-    // read the next request as the last one's link arrives, unless it is sent again
-    // Unlinking releases the request's slot, so it waits for the replay engine,
-    // which shares the release port.
-    assign walk_hold    = walk_waiting;
-    assign walk_read    = (walk_state == WALK_READ) & ~walk_waiting & ~walk_end & walk_free;
+    // read the next request once the last one is judged, unless it is sent again
+    // The compare shares the notice search port, whose segment arrives late, so
+    // its result is registered before anything acts on it. Unlinking releases
+    // the request's slot, so it waits for the replay engine, which shares the
+    // release port.
+    assign walk_hold    = walk_waiting | walk_decide;
+    assign walk_read    = (walk_state == WALK_READ) & ~walk_waiting & ~walk_decide & ~walk_end & walk_free;
     assign walk_compare = walk_waiting & walk_stage[2];
-    assign walk_chain   = walk_compare & ~walk_found & (read_link != wait_tail) & walk_free;
+    assign walk_chain   = walk_decide & ~walk_found & (walk_next != wait_tail) & walk_free;
     assign walk_unlink  = (walk_state == WALK_UNLINK) & ~walk_first & ~append_valid & ~replay_busy;
     assign walk_take    = (walk_state == WALK_UNLINK) & (walk_first ? ~replay_busy : walk_unlink);
-    assign walk_slot    = walk_chain ? read_link
+    assign walk_slot    = walk_chain ? walk_next
                         : ((walk_state == WALK_UNLINK) ? walk_previous : walk_current);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             walk_state   <= WALK_IDLE;
             walk_waiting <= 1'b0;
+            walk_decide  <= 1'b0;
             walk_stage   <= 3'd0;
         end else begin
             walk_stage   <= {walk_stage[1:0], walk_read | walk_chain};
             walk_waiting <= walk_read | walk_chain | (walk_waiting & ~walk_compare);
+            walk_decide  <= walk_compare;
             case (walk_state)
                 WALK_IDLE: if (walk_start) walk_state <= WALK_READ;
                 WALK_READ: if (walk_end) walk_state <= WALK_IDLE;
@@ -507,12 +513,14 @@ module l2p_miss_unit #(
             walk_current <= wait_head;
             walk_first   <= 1'b1;
         end
-        if (walk_compare)
-            walk_next <= read_link;
-        if (walk_compare && !walk_found) begin
+        if (walk_compare) begin
+            walk_next  <= read_link;
+            walk_hits  <= search_match & gather;
+        end
+        if (walk_decide && !walk_found) begin
             walk_previous <= walk_current;
             walk_first    <= 1'b0;
-            walk_current  <= read_link;
+            walk_current  <= walk_next;
         end
         if (walk_take)
             walk_current <= walk_next;
