@@ -219,6 +219,7 @@ module l2p_miss_unit #(
     wire         walk_read;
     wire         walk_chain;
     wire         walk_unlink;
+    wire         walk_take;
     wire [7:0]   walk_slot;
     wire [7:0]   access_slot = append_valid ? write_slot
                              : (drain_read ? wait_head : ((walk_read | walk_chain | walk_unlink) ? walk_slot : read_slot));
@@ -422,8 +423,6 @@ module l2p_miss_unit #(
 
     // keep the waiting list
     // Its empty tail slot, taken with the first request to wait, is kept until reset.
-    wire walk_take;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             wait_count <= 9'd0;
