@@ -5,7 +5,7 @@ const
   WAYS : 2;
   ENTRIES : 1;
   SLOTS : 6;
-  MAP_BITS : 3;
+  WAIT_LIMIT : 2;
   COMMAND_CREDITS : 2;
   EVENT_CREDITS : 2;
   WB_FIFO : 1;
@@ -14,8 +14,8 @@ const
   MAX_VERSION : 5;
 
   -- Variant sizes, off in the normal run
-  -- An entry held at the start by a miss of another bank, which frees it at any time
-  OTHER_BANK_ENTRY : false;
+  -- Entries held at the start by misses of other banks, each freed at any time
+  OTHER_BANK_ENTRIES : 0;
   -- No two requests name one segment
   DISTINCT_SEGMENTS : false;
 
@@ -28,12 +28,15 @@ const
   FLUSH_WAITS_FOR_PARKED : true;
   FLUSH_COUNTS_WB : true;
   NOTICE_WAITS_BEHIND_LIST : true;
-  NOTICE_FILTERED_BY_MAP : true;
   RETRY_RESERVES_ENTRY : true;
-  HEADS_HELD_BY_MAP : true;
   RETRY_WAITS_FOR_QUIET : true;
   RETRY_HOLDS_HEADS : true;
   RETRY_KEEPS_PAIR : true;
+  ADMIT_COUNTS_WAIT_PLACES : true;
+  GATHER_HOLDS_HEADS : true;
+  FILL_WAITS_FOR_GATHER : true;
+  WALK_STARTS_AT_HEAD : true;
+  WALK_WAITS_FOR_RETRY : true;
 
 type
   Segment : 0..SEGMENTS-1;
@@ -81,6 +84,7 @@ type
     seg : Segment;
     count : 0..SLOTS;
     list : array [0..SLOTS-2] of Request;
+    gathering : boolean;
   end;
 
   Line : record
@@ -105,20 +109,22 @@ var
 
   -- miss table, fill register and be_fetch register
   entry : array [EntryId] of Entry;
-  otherEntry : boolean;
+  otherEntries : 0..ENTRIES;
   fillValid : boolean;
   fillSeg : Segment;
   fillData : Version;
   fetchValid : boolean;
   fetchSeg : Segment;
 
-  -- waiting list, its map and the request sent again
-  waitCount : 0..SLOTS;
-  waitList : array [0..SLOTS-2] of Request;
+  -- waiting list, its walk and the request sent again
+  waitCount : 0..WAIT_LIMIT;
+  waitList : array [0..WAIT_LIMIT-1] of Request;
   waitReady : boolean;
-  waitMap : array [0..MAP_BITS-1] of boolean;
+  listWalk : boolean;
+  walkPosition : 0..WAIT_LIMIT;
   retryState : RetryState;
   retryRequest : Request;
+  retryWalk : boolean;
 
   -- bank
   line : array [Way] of Line;
@@ -177,10 +183,38 @@ begin
       n := n + 1;
     end;
   end;
-  if otherEntry then
-    n := n - 1;
+  return n - otherEntries;
+end;
+
+function Gathers(s : Segment) : boolean;
+var e : 0..ENTRIES;
+begin
+  e := EntryOf(s);
+  if e < ENTRIES then
+    return entry[e].gathering;
   end;
-  return n;
+  return false;
+end;
+
+function AnyGathering() : boolean;
+begin
+  for e : EntryId do
+    if entry[e].state != FREE & entry[e].gathering then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An entry held by another bank never gathers here.
+function EveryEntryGathers() : boolean;
+begin
+  for e : EntryId do
+    if entry[e].state != FREE & !entry[e].gathering then
+      return false;
+    end;
+  end;
+  return otherEntries = 0;
 end;
 
 -- Each open entry and the waiting list, once started, also hold an empty tail slot.
@@ -191,9 +225,7 @@ begin
   if waitReady then
     n := n - 1;
   end;
-  if otherEntry then
-    n := n - 2;
-  end;
+  n := n - 2 * otherEntries;
   for e : EntryId do
     if entry[e].state != FREE then
       n := n - entry[e].count - 1;
@@ -212,9 +244,9 @@ begin
   return waitCount > 0 | retryState != R_IDLE;
 end;
 
-function MapBit(s : Segment) : 0..MAP_BITS-1;
+function WaitPlaces() : 0..WAIT_LIMIT;
 begin
-  return s % MAP_BITS;
+  return WAIT_LIMIT - waitCount;
 end;
 
 function SameRequest(a : Request; b : Request) : boolean;
@@ -249,6 +281,12 @@ begin
   return InFlight() = 0;
 end;
 
+-- The list drains on the pairs counted with the slot that the read of its head frees.
+function DrainRoom() : boolean;
+begin
+  return (FreeSlots() + 1) / 2 > InFlight();
+end;
+
 function Replaying() : boolean;
 begin
   for e : EntryId do
@@ -259,9 +297,15 @@ begin
   return false;
 end;
 
+-- The fill of a gathering entry stays in the fill register without holding back the heads.
+function FillActive() : boolean;
+begin
+  return fillValid & !(FILL_WAITS_FOR_GATHER & Gathers(fillSeg));
+end;
+
 function FillEligible() : boolean;
 begin
-  return fillValid & !Replaying() & commandCount = 0
+  return FillActive() & !Replaying() & commandCount = 0
     & (Quiet() | !FILL_WAITS_FOR_QUIET);
 end;
 
@@ -287,7 +331,7 @@ begin
     end;
   end;
   if parked then
-    for i : 0..SLOTS-2 do
+    for i : 0..WAIT_LIMIT-1 do
       if i < waitCount then
         if waitList[i].port = 0 then
           return true;
@@ -408,7 +452,7 @@ begin
   return hostSent = HOST_REQUESTS & relSent = REL_REQUESTS
     & !hostValid & !relValid & commandCount = 0 & eventCount = 0
     & !walking & FreeEntries() = ENTRIES & flushState = F_IDLE
-    & waitCount = 0 & retryState = R_IDLE;
+    & waitCount = 0 & retryState = R_IDLE & !listWalk;
 end;
 
 
@@ -459,7 +503,7 @@ begin
   entry[e].count := entry[e].count + 1;
 end;
 
-procedure OpenEntry(r : Request);
+procedure OpenEntry(r : Request; gathering : boolean);
 var e : 0..ENTRIES;
 begin
   if FreeEntries() = 0 then
@@ -477,6 +521,7 @@ begin
   entry[e].state := WAITING;
   entry[e].seg := r.seg;
   entry[e].count := 0;
+  entry[e].gathering := gathering;
   Append(e, r);
 end;
 
@@ -486,10 +531,24 @@ begin
   if FreeSlots() < (waitReady ? 1 : 2) then
     error "miss table: no free park slot for the waiting list";
   end;
+  if waitCount = WAIT_LIMIT then
+    error "miss table: waiting list over its limit";
+  end;
   waitReady := true;
   waitList[waitCount] := r;
   waitCount := waitCount + 1;
-  waitMap[MapBit(r.seg)] := true;
+end;
+
+-- Unlink the request at position i, which gives its slot back.
+procedure TakeFromWaitingList(i : 0..WAIT_LIMIT-1);
+begin
+  for j : 0..WAIT_LIMIT-2 do
+    if j >= i & j + 1 < waitCount then
+      waitList[j] := waitList[j + 1];
+    end;
+  end;
+  waitCount := waitCount - 1;
+  undefine waitList[waitCount];
 end;
 
 procedure IssueRequest(r : Request; replay : boolean);
@@ -544,22 +603,28 @@ end;
 -- A request sent again keeps them out of its bank, so that the bank's next miss notice is its own.
 function BankOpenToHeads() : boolean;
 begin
-  return commandCount < COMMAND_CREDITS & !fillValid & !Replaying()
+  return commandCount < COMMAND_CREDITS & !FillActive() & !Replaying()
     & flushState != F_START
     & !(RETRY_HOLDS_HEADS & (retryState = R_HELD | retryState = R_SENT));
 end;
 
 -- While requests wait, heads leave one more pair for the request that is sent again.
+-- Every first pass in flight also keeps a place in the waiting list.
 function HeadAdmitted(extra : 0..1) : boolean;
 var keep : 0..1;
 begin
+  if !ADMIT_COUNTS_IN_FLIGHT then
+    return FreePairs() > 0 & WaitPlaces() > 0;
+  end;
   keep := (RETRY_KEEPS_PAIR & WaitBusy()) ? 1 : 0;
-  return FreePairs() > InFlight() + extra + keep | (!ADMIT_COUNTS_IN_FLIGHT & FreePairs() > 0);
+  return FreePairs() > InFlight() + extra + keep
+    & (WaitPlaces() > InFlight() + extra | !ADMIT_COUNTS_WAIT_PLACES);
 end;
 
+-- A head of a gathering entry's segment stays at its port until the walk has passed.
 function HeadHeld(p : Port) : boolean;
 begin
-  return HEADS_HELD_BY_MAP & waitMap[MapBit(HeadSegment(p))];
+  return GATHER_HOLDS_HEADS & Gathers(HeadSegment(p));
 end;
 
 -- A head found in an open entry parks only into a quiet bank, and otherwise goes to the bank.
@@ -599,7 +664,7 @@ begin
   if e = ENTRIES then
     return false;
   end;
-  if entry[e].state = REPLAYING | !ParksDirectly() | fillValid then
+  if entry[e].state = REPLAYING | !ParksDirectly() | FillActive() then
     return false;
   end;
   if PARK_COUNTS_IN_FLIGHT then
@@ -652,6 +717,7 @@ begin
   assert SameRequest(r, retryRequest) "retry: another request's answer taken as the retry's";
   retryState := R_IDLE;
   undefine retryRequest;
+  retryWalk := false;
 end;
 
 procedure BankRequest(c : Command);
@@ -661,7 +727,6 @@ begin
     if line[w].valid & line[w].seg = c.request.seg then
       Commit(c.request, w);
       if !c.replay & retryState = R_SENT then
-        cover true "retry hits";
         RetryAnswered(c.request);
       end;
       return;
@@ -733,7 +798,7 @@ startstate "one way warm"
     undefine entry[e];
     entry[e].state := FREE;
   end;
-  otherEntry := OTHER_BANK_ENTRY;
+  otherEntries := OTHER_BANK_ENTRIES;
   fillValid := false;
   undefine fillSeg;
   undefine fillData;
@@ -742,11 +807,11 @@ startstate "one way warm"
   waitCount := 0;
   undefine waitList;
   waitReady := false;
-  for i : 0..MAP_BITS-1 do
-    waitMap[i] := false;
-  end;
+  listWalk := false;
+  undefine walkPosition;
   retryState := R_IDLE;
   undefine retryRequest;
+  retryWalk := false;
   foundIssue[0] := 0;
   foundIssue[1] := 0;
 
@@ -855,16 +920,11 @@ endruleset;
 
 -- Reading the list head frees its slot. Its bank is known only when the word arrives, so heads are not held yet.
 rule "miss unit reads the waiting list"
-  waitCount > 0 & retryState = R_IDLE & FreeEntries() > 0 & !Replaying()
+  waitCount > 0 & retryState = R_IDLE & FreeEntries() > 0 & DrainRoom()
+  & !Replaying() & !listWalk
 ==>
   retryRequest := waitList[0];
-  for i : 0..SLOTS-3 do
-    if i + 1 < waitCount then
-      waitList[i] := waitList[i + 1];
-    end;
-  end;
-  waitCount := waitCount - 1;
-  undefine waitList[waitCount];
+  TakeFromWaitingList(0);
   retryState := R_READ;
 endrule;
 
@@ -874,22 +934,53 @@ rule "miss unit holds the request to send again"
   retryState := R_HELD;
 endrule;
 
+-- A request sent again by the walk has given its slot back, which covers its notice, so it needs no pair.
 rule "router sends the request again"
   retryState = R_HELD & commandCount < COMMAND_CREDITS
-  & (Quiet() | !RETRY_WAITS_FOR_QUIET) & !Replaying() & !fillValid
-  & flushState != F_START & FreePairs() > InFlight()
+  & (Quiet() | !RETRY_WAITS_FOR_QUIET) & !Replaying() & !FillActive()
+  & flushState != F_START & (FreePairs() > InFlight() | retryWalk)
 ==>
   IssueRequest(retryRequest, false);
   retryState := R_SENT;
 endrule;
 
--- The map may be cleared one cycle late, which only holds back more heads and notices.
-rule "miss unit clears the waiting map"
-  !WaitBusy() & exists i : 0..MAP_BITS-1 do waitMap[i] endexists
+-- One walk serves every gathering entry, so it starts only once the list can drain no further.
+rule "miss unit starts a walk of the waiting list"
+  !listWalk & AnyGathering() & (retryState = R_IDLE | !WALK_WAITS_FOR_RETRY)
+  & !(waitCount > 0 & FreeEntries() > 0 & DrainRoom())
+  & (EveryEntryGathers() | (fillValid & Gathers(fillSeg)) | waitCount = 0)
 ==>
-  for i : 0..MAP_BITS-1 do
-    waitMap[i] := false;
+  listWalk := true;
+  walkPosition := WALK_STARTS_AT_HEAD ? 0 : 1;
+endrule;
+
+-- The design passes a request only while the retry is idle. Passing at any time covers that.
+rule "walk passes a request of another segment"
+  listWalk & walkPosition < waitCount & !Gathers(waitList[walkPosition].seg)
+==>
+  walkPosition := walkPosition + 1;
+endrule;
+
+rule "walk sends a request of a gathering entry again"
+  listWalk & walkPosition < waitCount & Gathers(waitList[walkPosition].seg)
+  & retryState = R_IDLE
+==>
+  retryRequest := waitList[walkPosition];
+  TakeFromWaitingList(walkPosition);
+  retryState := R_HELD;
+  retryWalk := true;
+endrule;
+
+rule "walk ends"
+  listWalk & walkPosition >= waitCount & retryState = R_IDLE
+==>
+  for e : EntryId do
+    if entry[e].state != FREE then
+      entry[e].gathering := false;
+    end;
   end;
+  listWalk := false;
+  undefine walkPosition;
 endrule;
 
 rule "router sends a fill"
@@ -912,11 +1003,11 @@ begin
   undefine fillData;
 endrule;
 
--- The other bank's fill and replays are not seen here, so its entry frees in one step.
-rule "another bank frees its entry"
-  otherEntry
+-- Another bank's fill and replays are not seen here, so its entry frees in one step.
+rule "another bank frees an entry"
+  otherEntries > 0
 ==>
-  otherEntry := false;
+  otherEntries := otherEntries - 1;
 endrule;
 
 ruleset e : EntryId do
@@ -1028,20 +1119,18 @@ endrule;
 
 -- Event dispatch, in bank order
 
--- While requests wait, only the request sent again opens an entry, and a notice of a segment in the map waits too.
+-- While requests wait, only the request sent again opens an entry. An entry that it opens while the list still holds requests gathers.
 rule "miss table takes a miss notice"
   eventCount > 0 & event[0].kind = E_MISS
 ==>
 var r : Request;
 var e : 0..ENTRIES;
 var retry : boolean;
-var filtered : boolean;
 var busy : boolean;
 begin
   r := event[0].request;
   e := EntryOf(r.seg);
   retry := retryState = R_SENT;
-  filtered := NOTICE_FILTERED_BY_MAP & waitMap[MapBit(r.seg)];
   busy := (NOTICE_WAITS_BEHIND_LIST & waitCount > 0)
     | (RETRY_RESERVES_ENTRY & retryState != R_IDLE);
   if retry then
@@ -1050,15 +1139,23 @@ begin
   if e < ENTRIES & entry[e].state = REPLAYING then
     error "order: miss notice for an entry whose list has closed";
   end;
+  if retry & retryWalk & !Gathers(r.seg) then
+    error "gather: miss notice of a request sent by the walk for an entry that does not gather";
+  end;
+  if !retry & Gathers(r.seg) then
+    error "gather: miss notice other than the retry's for a gathering entry";
+  end;
 
-  if e < ENTRIES & (retry | !filtered) then
+  if e < ENTRIES then
     if !retry & foundIssue[r.port] = r.seq then
       cover true "found head issued to a busy bank is parked by its notice";
     end;
+    cover retry & retryWalk "walk extends a gathering entry";
     Append(e, r);
-  elsif e = ENTRIES & (retry | !busy) & FreeEntries() > 0 then
+  elsif (retry | !busy) & FreeEntries() > 0 then
     cover retry "retry opens an entry";
-    OpenEntry(r);
+    cover retry & waitCount > 0 "retry opens a gathering entry";
+    OpenEntry(r, retry & waitCount > 0);
   else
     if retry then
       error "retry: no free entry for the request sent again";
@@ -1073,6 +1170,7 @@ begin
   if retry then
     retryState := R_IDLE;
     undefine retryRequest;
+    retryWalk := false;
   end;
   PopEvent();
 endrule;
@@ -1209,6 +1307,15 @@ invariant "data: the newest copy of an evicted segment was lost"
                                              : memory[s] = committed[s])
   endforall;
 
+-- A later request of a waiting segment must miss and join the list behind the waiting ones.
+invariant "gather: a waiting segment is resident or has an entry that does not gather"
+  forall i : 0..WAIT_LIMIT-1 do
+    i < waitCount -> (!Resident(waitList[i].seg)
+      & (EntryOf(waitList[i].seg) = ENTRIES | Gathers(waitList[i].seg)))
+  endforall
+  & (retryState != R_IDLE -> (!Resident(retryRequest.seg)
+      & (EntryOf(retryRequest.seg) = ENTRIES | Gathers(retryRequest.seg))));
+
 
 -- Reached cases
 
@@ -1217,7 +1324,17 @@ cover "park held back until the bank is quiet"
   & !Quiet() & FreeSlots() > 0;
 
 cover "fill held back until the bank is quiet"
-  fillValid & !Replaying() & commandCount = 0 & !Quiet();
+  FillActive() & !Replaying() & commandCount = 0 & !Quiet();
+
+cover "fill held for a gathering entry"
+  fillValid & !FillActive();
+
+cover "head held by a gathering entry"
+  (hostValid & hostHead.op != FLUSH & HeadHeld(0)) | (relValid & HeadHeld(1));
+
+cover "head held by the waiting limit"
+  relValid & !HeadHeld(1) & BankOpenToHeads() & EntryOf(relHead.seg) = ENTRIES
+  & FreePairs() > InFlight() + (WaitBusy() ? 1 : 0) & WaitPlaces() <= InFlight();
 
 cover "fetch held back by a waiting write-back"
   exists e : EntryId do

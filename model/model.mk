@@ -38,7 +38,7 @@ model-pipeline:
 # Variant runs. Each turns one design rule off and must fail with the expected error, which shows that the model can see that rule break.
 # Entry format: model:variant:settings:expected error pattern, with settings as NAME=VALUE joined by commas and a dot for each space in the pattern.
 # The quiet rule for parks shows only with three miss entries, because with two the room check already holds every park that it guards.
-# The last four messages variants need the sizes given, for the reasons in the section Variant runs of the models' guide.
+# The messages variants after retry-busy-bank run at other sizes, for the reasons in the section Variant runs of the models' guide.
 MODEL_VARIANTS := \
   messages:admit-unit:ADMIT_COUNTS_IN_FLIGHT=false:miss.table \
   messages:park-free-slot:PARK_COUNTS_IN_FLIGHT=false:miss.table \
@@ -47,12 +47,16 @@ MODEL_VARIANTS := \
   messages:fetch-fifo-only:FETCH_CHECKS_WB_PORT=false:stale.segment \
   messages:flush-early:FLUSH_WAITS_FOR_PARKED=false:flush \
   messages:flush-no-drain:FLUSH_COUNTS_WB=false:flush \
-  messages:heads-unheld:HEADS_HELD_BY_MAP=false:order \
   messages:retry-busy-bank:RETRY_WAITS_FOR_QUIET=false:retry \
-  messages:open-while-waiting:NOTICE_WAITS_BEHIND_LIST=false,OTHER_BANK_ENTRY=true,HOST_REQUESTS=3,REL_REQUESTS=1:order \
-  messages:retry-unreserved:RETRY_RESERVES_ENTRY=false,SEGMENTS=4,MAP_BITS=4,HOST_REQUESTS=3,REL_REQUESTS=1:no.free.entry.for.the.request.sent.again \
-  messages:retry-bank-open:RETRY_HOLDS_HEADS=false,SLOTS=8,HOST_REQUESTS=3,REL_REQUESTS=1:another.request.s.answer.taken.as.the.retry \
-  messages:retry-no-pair:RETRY_KEEPS_PAIR=false,SEGMENTS=5,MAP_BITS=5,SLOTS=4,HOST_REQUESTS=2,REL_REQUESTS=2,DISTINCT_SEGMENTS=true:deadlock \
+  messages:open-while-waiting:NOTICE_WAITS_BEHIND_LIST=false,REL_REQUESTS=1:waiting.segment.is.resident \
+  messages:retry-unreserved:RETRY_RESERVES_ENTRY=false,REL_REQUESTS=1:waiting.segment.is.resident \
+  messages:gather-fill:FILL_WAITS_FOR_GATHER=false,REL_REQUESTS=1:waiting.segment.is.resident \
+  messages:walk-skips-head:WALK_STARTS_AT_HEAD=false,REL_REQUESTS=1:waiting.segment.is.resident \
+  messages:retry-bank-open:RETRY_HOLDS_HEADS=false,SLOTS=8,REL_REQUESTS=1:another.request.s.answer.taken.as.the.retry \
+  messages:gather-heads-unheld:GATHER_HOLDS_HEADS=false,SLOTS=8,REL_REQUESTS=1:order \
+  messages:wait-limit:ADMIT_COUNTS_WAIT_PLACES=false,SLOTS=8,REL_REQUESTS=1:over.its.limit \
+  messages:walk-during-retry:WALK_WAITS_FOR_RETRY=false,ENTRIES=2,OTHER_BANK_ENTRIES=2,SLOTS=8,HOST_REQUESTS=2,REL_REQUESTS=1:waiting.segment.is.resident \
+  messages:retry-no-pair:RETRY_KEEPS_PAIR=false,SEGMENTS=5,SLOTS=4,HOST_REQUESTS=2,REL_REQUESTS=2,DISTINCT_SEGMENTS=true:deadlock \
   pipeline:no-hold:HOLD_IN_FOR_WRITE=false:data \
   pipeline:no-oldest:FORWARD_OLDEST=false:data \
   pipeline:fill-any-time:FILL_WAITS_FOR_SET=false:data \
