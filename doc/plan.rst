@@ -1504,22 +1504,22 @@ and before the floorplan's tie cells and any repair cells are added.
      - ``l2p_bank floorplan at 52%``
    * - ``l2p_engine``, own logic at ``MISS_ENTRIES`` 16
      - 15,000
-     - 44,348
-     - ``release 1.3 build``
+     - 43,704
+     - ``release 1.4 build``
    * - Whole design
      - 75,000
-     - 74,064
+     - 73,420
      -
 
 ``MISS_ENTRIES`` is at 16, the smallest allowed. The top's own logic is
 larger than planned because the event and response queues hold most of its
-cells, and release 1.3's waiting list added about 2,100 more. The partition's
-is smaller than planned. Each further entry adds about 359 logic cells and 48
-flops to the top. Sign-off caps the top at 45,000 cells, buffers and ties
-aside (it counts 44,340 at 16 entries), so at most one more entry would pass
-that check. That entry would bring the whole design to about 74,400 cells,
-nearer the planned 75,000, and by the spine's share of 42% add about
-16,000 um² of die, inside the die-area goal of 5,760,000 um² (the outline at
-RTL freeze, which may shrink but not grow). The top's planned 15,000 cells are
-already exceeded threefold, so the entries stay at the smallest count. A
-layout with 17 entries has not been run.
+cells and the waiting list adds about 1,500 more. The partition's is smaller
+than planned. Each further entry adds about 359 logic cells and 48 flops to
+the top. Sign-off caps the top at 45,000 cells, buffers and ties aside (it
+counts 43,702 at 16 entries), so by estimate up to three more entries would
+pass that check and bring the whole design to about 74,500 cells, nearer the
+planned 75,000. Each would add about 16,000 um² of die at the spine's share
+of 42%, and the die-area goal of 5,760,000 um² (the outline at RTL freeze,
+which may shrink but not grow) leaves room for about two. The top's planned
+15,000 cells are already exceeded threefold, so the entries stay at the
+smallest count. No layout with more entries has been run.

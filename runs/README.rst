@@ -330,6 +330,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs); stricter antenna check clean
      - 217,385 (partition), 1,076,932 (top)
+   * - `release 1.4 build <release_1.4.rst>`_
+     - ``make signoff`` of 748b34f, partition stages reused by their hashes, top from synthesis (waiting list without the coarse map); both levels ``SIGNOFF PASS`` with and without the release bars, every own check passes
+     - +0.672 (partition), +0.276 (top), +0.276 flat
+     - 0
+     - +0.309 / +0.088 (partition), +0.105 / +0.081 (top), flat +0.105 / +0.071
+     - 0
+     - clean (both sign-offs); stricter antenna check clean
+     - 217,385 (partition), 1,070,697 (top)
    * - `l2p_engine spine at 42% <l2p_engine_spine42.rst>`_
      - Detailed route (``5_route.odb``), netlist of ddf8170, spine at 42%; die 5,719,736 um²; figures at global route
      - +0.071

@@ -12,8 +12,8 @@ a spine of top-level logic that holds the miss table and its two park SRAMs.
 
 ![Routed l2p_engine](runs/l2p_engine_route.png)
 
-The routed top of the release 1.3 build: the four partitions in two columns,
-western pair mirrored, and between them the 1,306 um spine of top-level logic,
+The routed top of the release 1.4 build: the four partitions in two columns,
+western pair mirrored, and between them the 1,303 um spine of top-level logic,
 with the two park SRAMs (dark) stacked 60 um east of the western partitions.
 The routed partition is in `runs/l2p_bank_route.png`.
 
@@ -26,21 +26,19 @@ of runs and a record of each run that decided something.
 
 ## Targets and measured results
 
-Release 1.3 (tag `release-1.3`) is signed off at both levels. It lays the top out again from
-`rtl/`, which carries release 1.2's STRAY_FILL and two mends of the router:
-hits are admitted while every miss-table entry waits for a fill, and a
-request to a segment with an open entry no longer waits for its bank to be
-quiet (plan, section Router). The partition is unchanged. The spine now fills
-42% of its rows, which keeps the die inside its goal with the waiting list's
-cells.
+Release 1.4 (tag `release-1.4`) is signed off at both levels. It lays the top out again from `rtl/`,
+whose waiting list no longer holds hits: the coarse map of waiting segments
+is gone, an entry opened from the list gathers the later requests to its
+segment before its fill enters the bank, and at most 64 requests wait for an
+entry (plan, section Router; design review, row W4). The partition is
+unchanged. The spine still fills 42% of its rows.
 
-Every figure below comes from the release 1.3 build (record `release 1.3
-build` in `runs/`): `make signoff` of commit 3c87505 from an empty build
-folder on 15 cores, with the top built again from its routed ECO at commit
-586e818, so its inputs are those of 586e818. The record gives its steps, times
-and the two mends made during it. `make signoff` at 586e818 or any later
-commit makes this release. Each level's sign-off is recorded in
-`runs/signoff.csv`.
+Every figure below comes from the release 1.4 build (record `release 1.4
+build` in `runs/`): `make signoff` of commit 748b34f on 15 cores, in a clone
+whose build folder held the earlier build's partition, so the partition's
+stages were reused by their input hashes and the top was built from
+synthesis. `make signoff` at 748b34f or any later commit makes this release.
+Each level's sign-off is recorded in `runs/signoff.csv`.
 
 Both levels end `SIGNOFF PASS`, with the release bars too: the partition with
 29 and 30 checks passed, the top with 30 and 31. The project's own checks pass
@@ -49,8 +47,10 @@ on the final databases of both levels.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, both levels | 8.333 ns | 8.333 ns | every run |
-| Lookups per cycle, both ports loaded | at least 1.6 | 1.716 | bench `workload` |
-| Lookups per cycle with 16, 8, 2 and no entries free | at least 1.6 | 1.727, 1.724, 1.720, 1.716 | bench `open_entries` |
+| Lookups per cycle, both ports loaded | at least 1.6 | 1.723 | bench `workload` |
+| Lookups per cycle with 16, 8, 2 and no entries free | at least 1.6 | 1.737, 1.729, 1.718, 1.717 | bench `open_entries` |
+| Lookups per cycle with every entry waiting and 4 or 40 misses waiting | at least 1.6 | 1.736, 1.734 | bench `open_entries` |
+| Hits on the other port while a miss with the same segment bits 5:0 waits | answered as unloaded | 16 of 16 on each port, within 10 cycles | bench `open_entries` |
 | Unloaded hit latency | at most 10 cycles | 10 cycles | bench `workload` |
 | Partition setup slack, slow corner, routed | at least 0 | +0.672 ns | partition sign-off |
 | Partition hold slack, all corners, routed | at least 0 | +0.088 ns (fast) | partition sign-off |
@@ -59,23 +59,24 @@ on the final databases of both levels.
 | Partition die area | at most 795,000 um² | 789,308 um² | partition sign-off |
 | Partition insertion, published, slow / typical / fast | plan 2.0 ns | 1.494 / 0.961 / 0.658 ns | abstract logs |
 | Partition hold cells | at most 10% of cell area | 5.5% | flow reports |
-| Top setup slack, slow corner, routed | at least 0 | +0.288 ns | top sign-off |
-| Top hold slack, all corners, routed | at least 0 | +0.057 ns (slow), +0.073 ns (fast) | top sign-off |
-| Top static IR drop | at most 2.0% | 0.115% (VDD), 0.114% (VSS) | top sign-off |
+| Top setup slack, slow corner, routed | at least 0 | +0.276 ns | top sign-off |
+| Top hold slack, all corners, routed | at least 0 | +0.105 ns (slow), +0.081 ns (fast) | top sign-off |
+| Top static IR drop | at most 2.0% | 0.124% (VDD), 0.150% (VSS) | top sign-off |
 | Top DRC, LVS, routing, antenna | clean | clean, no net over the antenna ratio | top sign-off |
 | Antenna, stricter deck, partitions included | cumulative ratio at most 200 | met: no gate over 200, top with partitions and partition alone | `make antenna-strict` |
 | Sign-off with the release bars, partition / top | `SIGNOFF PASS` | `SIGNOFF PASS` (30 checks) / `SIGNOFF PASS` (31 checks) | `signoff run --release` |
 | Top slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | met (park SRAM inputs after the routed ECO's buffers) | top sign-off |
-| Top die area | at most 5,760,000 um² | 5,719,736 um² (spine at 42% of its rows) | top sign-off |
-| Top power, sustained workload | | 145.2 mW at the typical corner (estimate: each partition counted at its own run's 14.7 mW) | top sign-off |
-| Setup slack flat over both levels, slow | at least 0 | +0.287 ns | `make engine-flat` |
-| Hold slack flat over both levels, slow / fast | at least 0 | +0.058 / +0.054 ns | same |
-| Partition clock pins, slow | plan: within 0.1 ns of each other | 2.088 to 2.114 ns (0.025 ns) | same |
-| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.383 to 3.745 ns | same |
-| Clock skew over the flops of both levels, slow / fast | at most 0.7 ns | 0.362 / 0.157 ns | same |
+| Top die area | at most 5,760,000 um² | 5,713,074 um² (spine at 42% of its rows) | top sign-off |
+| Top power, sustained workload | | 127.1 mW at the typical corner (estimate: each partition counted at its own run's 11.3 mW) | top sign-off |
+| Setup slack flat over both levels, slow | at least 0 | +0.276 ns | `make engine-flat` |
+| Hold slack flat over both levels, slow / fast | at least 0 | +0.105 / +0.071 ns | same |
+| Partition clock pins, slow | plan: within 0.1 ns of each other | 2.075 to 2.105 ns (0.030 ns) | same |
+| Clock insertion over the flops of both levels, slow | at most 5.1 ns | 3.350 to 3.736 ns | same |
+| Clock skew over the flops of both levels, slow / fast | at most 0.7 ns | 0.386 / 0.166 ns | same |
 | Partition insertion, flat against published, slow / fast | within 0.1 ns | 1.543 to 1.544 against 1.494 / 0.671 against 0.658 ns | same |
 | Hold cells, partition / top | at most 10% of cell area | 5.5% / 0.7% | same |
-| Logic cells, whole design | planned 75,000 | 74,064 (7,429 a partition, 44,348 at the top, `MISS_ENTRIES` 16), spares not counted | synthesis, less its buffers (plan, section Planned sizes) |
+| Logic cells, whole design | planned 75,000 | 73,420 (7,429 a partition, 43,704 at the top, `MISS_ENTRIES` 16), spares not counted | synthesis, less its buffers (plan, section Planned sizes) |
+| Top cells in sign-off's count | at most 45,000 | 43,702 (44,747 at the floorplan less 1,045 tie cells) | top floorplan |
 
 Figures at the top level time the partitions by their abstract views, except
 those of `make engine-flat`, which reads both levels' netlists and extracted
@@ -83,12 +84,16 @@ parasitics.
 
 Scripts and patches of release 1.2's metal-only change (`eco/`, the `eco-`
 targets, `signoff/l2p_engine_eco.toml`, the patch's pictures) stay in the
-tree for the record and run at commit 1100198 (tag `release-1.2`). Release
-1.3's layout does not need them, and neither `make signoff` nor `make ci`
+tree for the record and run at commit 1100198 (tag `release-1.2`). Releases
+1.3 and 1.4 do not need them, and neither `make signoff` nor `make ci`
 calls them.
 
 ## Earlier releases
 
+- Release 1.3, commit cd5c535 (tag `release-1.3`): the top laid out again
+  with hits admitted while every entry waits for a fill and the spine at 42%
+  (record `release 1.3 build`). Its coarse map of waiting segments holds hits
+  under a load of misses beyond the miss table (design review, row W4).
 - Release 1.2, commit 1100198 (tag `release-1.2`): release 1.1's layout with
   STRAY_FILL and ID 0x4C325032 made in metal only at the top, built by
   `make signoff` in one piece in 2 h 10 min (record `release 1.2 build`,
@@ -103,28 +108,26 @@ Each builds with `make signoff` at its commit.
 
 ## What is closed and what is open
 
-Done for release 1.3:
-- Hits go on while every miss-table entry waits for a fill, at 1.716 lookups
-  a cycle with no entry free, and a request to a segment with an open entry
-  is parked behind it while the other port streams into its bank, with the
-  hits behind it answered within 13 cycles of acceptance (bench run
-  `open_entries`, which fails on release 1.2's RTL with 43 errors). The
-  message model checks the new rules, 40 million states with every cover
-  reached.
-- The message model shows four rules of the waiting list failing in variants
-  of their own sizes (an entry held by another bank, four or five segments,
-  four or eight slots).
+Done for release 1.4:
+- Hits to segments that do not wait are never held while misses wait for an
+  entry. With every entry waiting for its fill, a hit on the other port to a
+  segment whose bits 5:0 match a waiting segment's is answered 10 cycles
+  after it is taken, on each port, and both ports carry 1.736 and 1.734
+  lookups a cycle with 4 and 40 misses waiting (bench run `open_entries`,
+  part `waiting_misses`, which fails on release 1.3's RTL with 34 errors and
+  0.000 lookups a cycle). Waiting requests to one LBA keep their order.
+- The message model follows the new waiting list: 32.7 million states with
+  every cover reached, and five new variants (a gathering entry's fill, its
+  heads, a walk that skips the head, a walk during a request sent again, the
+  wait limit) fail as they must.
 - Both levels signed off with and without the release bars, and every own
-  check of both levels passes on the final databases: flat timing 20 of 20,
-  the clock report 4 of 4, the floorplan checks at placement and routed with
-  their bad inputs, the scan shift of both levels, the reset X check, the
-  partition's spare trial, the stricter antenna deck and the views.
-- The spine at 42% of its rows keeps the die at 5,719,736 um², inside its
-  goal, and the four partition clock pins arrive within 0.025 ns of each
-  other at the slow corner.
-- The top's routed ECO buffers each park SRAM input whose extracted slew is
-  near its limit (plan, section SRAM input hold).
-- `make views` builds and collects the views of release 1.3 from `rtl/`.
+  check of both levels passes on the final databases (flat timing, clock
+  report, floorplan checks with their bad inputs, scan shift of both levels,
+  reset X check, spare trial, stricter antenna deck, views).
+- Flat timing over both levels: setup +0.276 ns, hold +0.105 / +0.071 ns,
+  partition clock pins within 0.030 ns of each other at the slow corner. The
+  top's own logic shrank to 43,702 cells in sign-off's count and its die to
+  5,713,074 um².
 
 Closed in earlier releases and kept since:
 - The bench passes all twelve runs with full line and branch coverage, the
@@ -137,26 +140,40 @@ Closed in earlier releases and kept since:
 - Spare cells at both levels with their metal-only trial, the stricter
   antenna deck, the partition's LEF antenna areas and the stand-alone
   hand-off views (release 1.1); STRAY_FILL and the revision in ID
-  (release 1.2).
+  (release 1.2); hits admitted while every entry waits for a fill, a park
+  behind an open entry that does not wait for its bank, the spine at 42% and
+  the routed ECO's buffers at park SRAM inputs (release 1.3).
 
 Open:
-- One rule of the waiting list has no failing variant of the message model:
-  a notice whose segment may be waiting joins the list even when its entry is
-  open. The other rules imply it, so turning it off changes no state at the
-  sizes tried (model notes, section Variant runs). The other four rules of the
-  list each have a variant that fails at a size of its own.
-- A port head whose segment shares a bit of the 64-bit waiting map with a
-  waiting request is held until no request waits, so under a sustained load
-  of misses beyond the miss table some hits wait too. Only one waiting
-  request is sent again at a time, and its bank takes no port head meanwhile.
-- `MISS_ENTRIES` is 16, the smallest allowed. At 17 the whole design would
-  be nearer the planned 75,000 cells (about 74,400) and, by estimate, stay
-  inside both the top's cap of 45,000 cells in sign-off and its die-area
-  goal. That layout has not been run (plan, section Planned sizes).
-- Flat hold is +0.058 ns (slow) and +0.054 ns (fast), 4 to 8 ps above the
-  routed ECO's 0.05 ns margin, at the park SRAM data inputs.
-- Top setup slack is +0.288 ns, against +0.560 ns in the 40% layout, with the
-  spine 58 um narrower.
+- Misses pay for the walk that gathers a segment's waiting requests when
+  many wait. With the bench's back-end, which returns a fill tens of cycles
+  after its fetch, the runs that flood the engine with misses take longer
+  than in release 1.3 (`workload` 19,295 cycles against 10,720, `powerup`
+  44,833 against 19,613). With a flash back-end's fill latency the walk ends
+  long before the fills it holds back arrive (plan, section Latency and
+  throughput), which no run measures.
+- At most 64 requests wait for an entry. With that many waiting and in
+  flight, the request ports take no request, hits included, until the list
+  shortens.
+- Two rules of the waiting list have no failing variant of the message model
+  at the sizes tried: the list drains only on pairs that count the slot the
+  read frees, and a request that the walk sends again needs no free pair
+  (model notes, section Variant runs). The bench's own test of waiting
+  requests to one LBA passes without a walk moving any of them; the walk
+  moves requests in runs `backpressure`, `order`, `random`, `reset_traffic`
+  and `storm` (141 requests, counted with a temporary print in a copy of the
+  RTL, not in the tree).
+- The walk's compare shares the notice search port, so sign-off times a path
+  from the notice segment through that port into the walk's match registers,
+  which load only when the walk compares its own request. It needs no
+  exception to meet timing, and none is set.
+- Only one waiting request is sent again at a time, and its bank takes no
+  port head meanwhile.
+- ID still reads 0x4C325033. Its registers and fields did not change.
+- `MISS_ENTRIES` is 16, the smallest allowed. By estimate, up to two more
+  entries would fit both the top's cap of 45,000 cells in sign-off and its
+  die-area goal and bring the whole design nearer the planned 75,000 cells.
+  No such layout has been run (plan, section Planned sizes).
 - The top's `check_antennas` credits the partition's own input diode on every
   layer, so the top keeps a diode beside every partition input.
 - The tightest register families take a spare-cell fix only from a group
@@ -183,8 +200,8 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps: 23 passed, 0 failed in about 1,700 s on commit 208e885, from a fresh clone with an empty HOME (later commits change documents only). |
-| `make model` | Builds and runs both Murphi models (about six minutes, the message model's 40 million states taking five). `make model-variants` runs the 18 variants, each with one rule turned off, which must fail (23 minutes with two threads). |
+| `make ci` | The test command (run by `.ci/run`). Runs the model tests, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the port-trace checks and their bad input, the bank clock gate check on a gate held open, the bank clock gate proof and its bad input, the reset X check, the STRAY_FILL checks on a plain copy of the sources (the fill-ready bad input, the mutant check of the logic and the proof of the mutants listed as equivalent, each of the last two with its bad input), the partition through its spare stage with its floorplan, spare, scan and early sign-off checks, and the top's synthesis with its early sign-off. Ends with `N passed, N failed` over 23 steps: 23 passed, 0 failed on commit 748b34f, from a fresh clone with an empty HOME, in about 2,400 s beside a layout run (about 1,700 s alone before; later commits change the Murphi model and documents only). |
+| `make model` | Builds and runs both Murphi models (about nine minutes with two threads, the message model's 32.7 million states taking eight). `make model-variants` runs the 22 variants, each with one rule turned off, which must fail (about 17 minutes with two threads). |
 | `make bench-check` | Runs every bench run with a port trace and checks each trace with the reference model. |
 | `make gate-proof` | Proves with SymbiYosys that each bank's gated clock stops within the bench gate check's four quiet edges, and reaches the covers that show the bound is tight (about 10 s). `make gate-proof-bad` shows the proof failing on a bank that holds each command one edge longer. |
 | `make engine-flat` | Flat timing and the flat clock report over both routed levels. |
@@ -200,7 +217,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys
 | `make eco-net-diff` | The nets that the patch added or whose wires changed, from the base's and the patched top's DEF, each marked as joined by the patch, with other connections, or moved only. |
 | `make eco-picture` | The pictures of the patch on the patched top in `runs/` (its nets and used spares over the die and over the patch's region). |
 | `make eco-verify`, `eco-xor`, `eco-flat`, `eco-floorplan`, `eco-scan-shift`, `eco-antenna-strict`, `eco-base-check` | The own checks of the patched top: function against the changed RTL's netlist, layer XOR against the base, flat timing with the patched pins, floorplan with the used spares, scan shift, the stricter antenna deck, and the base against release 1.1's digests. Each `-bad` target shows its check failing. |
-| `make signoff` | Builds release 1.3 from a clean checkout: both levels from `rtl/` by the normal flow, `signoff run --record` and then `--release` for each level (a `--release` run compares with the record that the `--record` run writes, and the partition's power and bench figures follow the top's bench), and the project's own checks on both final databases, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0, 1.1 and 1.2 build with `make signoff` at their commits. |
+| `make signoff` | Builds release 1.4 from a clean checkout: both levels from `rtl/` by the normal flow, `signoff run --record` and then `--release` for each level (a `--release` run compares with the record that the `--record` run writes, and the partition's power and bench figures follow the top's bench), and the project's own checks on both final databases, side by side where their inputs are ready (at most four at once, `RELEASE_JOBS`). It prints one line for each and the total time. Releases 1.0 to 1.3 build with `make signoff` at their commits. |
 
 The `eco-` targets are release 1.2's and run at commit 1100198 (tag
 `release-1.2`), where `rtl/` is still release 1.1's and `build/l2p_engine`
