@@ -162,7 +162,8 @@ Open:
   requests to one LBA passes without a walk moving any of them; the walk
   moves requests in runs `backpressure`, `order`, `random`, `reset_traffic`
   and `storm` (141 requests, counted with a temporary print in a copy of the
-  RTL, not in the tree).
+  RTL of commit 2f73de1, whose walk decided a cycle sooner; not counted on
+  the released RTL).
 - The walk's compare shares the notice search port, so sign-off times a path
   from the notice segment through that port into the walk's match registers,
   which load only when the walk compares its own request. It needs no
