@@ -65,7 +65,6 @@ module l2p_miss_table #(
     output reg  [7:0]              replay_tail,
     input  wire                    release_valid,
 
-    output wire [MISS_ENTRIES-1:0] entries_valid,
     output reg  [7:0]              entries_used,
     output reg  [8:0]              entries_free
 );
@@ -103,7 +102,6 @@ module l2p_miss_table #(
     end
 
     assign entry_available = ~&valid_vec;
-    assign entries_valid   = valid_vec;
     assign allocate_select = free_first & {MISS_ENTRIES{allocate_valid}};
 
     // entry registers

@@ -132,7 +132,6 @@ module l2p_miss_unit #(
     wire [8:0]              slots_used;
     wire [8:0]              slots_free;
     wire [8:0]              entries_left;
-    wire [MISS_ENTRIES-1:0] entries_valid;
     wire                    fill_pending;
     wire                    walk_hold;
 
@@ -305,7 +304,6 @@ module l2p_miss_unit #(
         .replay_head       (replay_head),
         .replay_tail       (replay_tail),
         .release_valid     (entry_release),
-        .entries_valid     (entries_valid),
         .entries_used      (entries_used),
         .entries_free      (entries_left)
     );
@@ -450,14 +448,12 @@ module l2p_miss_unit #(
     // gathering entry's segment again, one at a time, so its miss notice extends
     // the entry in list order. No fill enters a gathering entry before the walk
     // has passed the whole list. One walk serves every entry opened since the
-    // last, so it starts only once the list can drain no further and either every
-    // entry in use is gathering, the fill path holds the fill of a gathering
-    // entry, or the list is empty. Its reads reuse the store's output register,
-    // so it keeps out of the replay engine's way, and appends take the store first.
-    wire walk_full  = ((entries_valid & ~gather) == {MISS_ENTRIES{1'b0}})
-                    | (fill_pending & gather[fill_index]) | (wait_count == 9'd0);
+    // last, and it starts as soon as the list can drain no further, so a port
+    // head held by a gathering entry waits for the walk, never for a fill. Its
+    // reads reuse the store's output register, so it keeps out of the replay
+    // engine's way, and appends take the store first.
     wire walk_start = (walk_state == WALK_IDLE) & (gather != {MISS_ENTRIES{1'b0}}) & (retry_state == RETRY_IDLE)
-                    & ~((wait_count != 9'd0) & (entries_left != 9'd0) & drain_room) & walk_full;
+                    & ~((wait_count != 9'd0) & (entries_left != 9'd0) & drain_room);
     wire walk_end   = (walk_state == WALK_READ) & ~walk_waiting & ~walk_decide & (walk_current == wait_tail)
                     & (retry_state == RETRY_IDLE);
     wire fill_next  = fill_valid | (fill_pending & ~gather[fill_index]);
