@@ -201,8 +201,7 @@ module l2p_miss_table #(
 
     // reduce the fill's search to its fetched entry
     // The fill has a compare of its own rather than a share of the notice's,
-    // because the notice segment arrives late through the event dispatcher and
-    // the fill's registers would otherwise be timed behind it.
+    // so that a fill and a notice are compared in the same cycle.
     wire [MISS_ENTRIES-1:0] lookup_hit = lookup_match & sent_vec;
 
     assign lookup_sent = |lookup_hit;

@@ -136,6 +136,7 @@ module l2p_miss_unit #(
     wire                    walk_hold;
 
     reg                     notice_held;
+    reg                     notice_comparing;
     reg  [108:0]            notice_word;
     reg  [1:0]              notice_source;
     reg  [MISS_ENTRIES-1:0] notice_match;
@@ -185,7 +186,7 @@ module l2p_miss_unit #(
     // decide the append from registered state, a pending replay read comes first
     wire port_open    = ~read_waiting;
     wire notice_fit   = (to_extend | (to_wait & wait_ready)) ? one_free : two_free;
-    wire notice_grant = notice_held & port_open & notice_fit;
+    wire notice_grant = notice_held & ~notice_comparing & port_open & notice_fit;
 
     assign park_ready = port_open & ~notice_held & one_free;
 
@@ -224,37 +225,38 @@ module l2p_miss_unit #(
                              : (drain_read ? wait_head : ((walk_read | walk_chain | walk_unlink) ? walk_slot : read_slot));
 
     // take the next notice while the held one leaves
-    // A notice is compared with the table as it is loaded, so its append reads only
-    // registers. Its request stays unresolved at the router until the append, which
-    // keeps a fill and any park away from that bank while the notice waits here.
+    // A notice is compared with the table in the cycle after it is loaded, from
+    // its own register, because its segment arrives late through the event
+    // dispatcher. No entry is allocated during the compare, since only a held
+    // notice allocates, so the match stays true until the append, which reads
+    // only registers. Its request stays unresolved at the router until the
+    // append, which keeps a fill and any park away from that bank meanwhile.
     wire notice_free = ~notice_held | notice_grant;
     wire walk_compare;
+    wire walk_compare_next;
 
-    assign notice_ready = notice_free & ~walk_compare;
+    assign notice_ready = notice_free & ~walk_compare_next;
 
     wire notice_load = notice_valid & notice_ready;
 
-    wire [29:0] incoming_seg = notice_req[95:66];
-
-    // correct the compare for the entry that the held notice allocates at this edge
-    wire same_segment = (allocate_seg == incoming_seg);
-
-    wire [MISS_ENTRIES-1:0] incoming_match = (search_match & ~allocate_select)
-                                           | ({MISS_ENTRIES{same_segment}} & allocate_select);
-
     always @(posedge clk) begin
-        if (!rst_n)
-            notice_held <= 1'b0;
-        else if (notice_free)
-            notice_held <= notice_load;
+        if (!rst_n) begin
+            notice_held      <= 1'b0;
+            notice_comparing <= 1'b0;
+        end else begin
+            if (notice_free)
+                notice_held <= notice_load;
+            notice_comparing <= notice_load;
+        end
     end
 
     always @(posedge clk) begin
         if (notice_load) begin
             notice_word   <= notice_req;
             notice_source <= notice_bank;
-            notice_match  <= incoming_match;
         end
+        if (notice_comparing)
+            notice_match <= search_match;
     end
 
     l2p_miss_table #(
@@ -275,7 +277,7 @@ module l2p_miss_unit #(
         .rel_found         (rel_found),
         .rel_closed        (rel_closed),
         .rel_tail          (rel_tail),
-        .search_seg        (walk_compare ? read_request[95:66] : incoming_seg),
+        .search_seg        (walk_compare ? read_request[95:66] : notice_word[95:66]),
         .search_match      (search_match),
         .lookup_seg        (lookup_seg),
         .lookup_sent       (lookup_sent),
@@ -462,13 +464,14 @@ module l2p_miss_unit #(
     wire walk_move  = walk_decide & walk_found;
 
     // read the next request once the last one is judged, unless it is sent again
-    // The compare shares the notice search port, whose segment arrives late, so
-    // its result is registered before anything acts on it. Unlinking releases
-    // the request's slot, so it waits for the replay engine, which shares the
-    // release port.
+    // The compare shares the notice search port, so a notice is not loaded in
+    // the cycle before it, and its result is registered before anything acts
+    // on it. Unlinking releases the request's slot, so it waits for the replay
+    // engine, which shares the release port.
     assign walk_hold    = walk_waiting | walk_decide;
     assign walk_read    = (walk_state == WALK_READ) & ~walk_waiting & ~walk_decide & ~walk_end & walk_free;
     assign walk_compare = walk_waiting & walk_stage[2];
+    assign walk_compare_next = walk_waiting & walk_stage[1];
     assign walk_chain   = walk_decide & ~walk_found & (walk_next != wait_tail) & walk_free;
     assign walk_unlink  = (walk_state == WALK_UNLINK) & ~walk_first & ~append_valid & ~replay_busy;
     assign walk_take    = (walk_state == WALK_UNLINK) & (walk_first ? ~replay_busy : walk_unlink);
@@ -601,11 +604,11 @@ module l2p_miss_unit #(
     // The port's reset sample also gates the checks, because the registered
     // reset can start high at power-up before any reset has acted.
     always @(posedge clk) begin
-        if (port_rst_n && rst_n && notice_held)
+        if (port_rst_n && rst_n && notice_held && !notice_comparing)
             assert (!notice_closed);
-        if (port_rst_n && rst_n && notice_held && notice_retry && !notice_found)
+        if (port_rst_n && rst_n && notice_held && !notice_comparing && notice_retry && !notice_found)
             assert (entry_available);
-        if (port_rst_n && rst_n && notice_held && !notice_retry)
+        if (port_rst_n && rst_n && notice_held && !notice_comparing && !notice_retry)
             assert ((notice_match & gather) == {MISS_ENTRIES{1'b0}});
         if (port_rst_n && rst_n && park_take && park_host)
             assert (host_found && !host_closed);
