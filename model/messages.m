@@ -206,17 +206,6 @@ begin
   return false;
 end;
 
--- An entry held by another bank never gathers here.
-function EveryEntryGathers() : boolean;
-begin
-  for e : EntryId do
-    if entry[e].state != FREE & !entry[e].gathering then
-      return false;
-    end;
-  end;
-  return otherEntries = 0;
-end;
-
 -- Each open entry and the waiting list, once started, also hold an empty tail slot.
 function FreeSlots() : 0..SLOTS;
 var n : 0..SLOTS;
@@ -944,11 +933,10 @@ rule "router sends the request again"
   retryState := R_SENT;
 endrule;
 
--- One walk serves every gathering entry, so it starts only once the list can drain no further.
+-- One walk serves every gathering entry, and it starts as soon as the list can drain no further.
 rule "miss unit starts a walk of the waiting list"
   !listWalk & AnyGathering() & (retryState = R_IDLE | !WALK_WAITS_FOR_RETRY)
   & !(waitCount > 0 & FreeEntries() > 0 & DrainRoom())
-  & (EveryEntryGathers() | (fillValid & Gathers(fillSeg)) | waitCount = 0)
 ==>
   listWalk := true;
   walkPosition := WALK_STARTS_AT_HEAD ? 0 : 1;
