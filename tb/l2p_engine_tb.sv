@@ -3821,6 +3821,203 @@ module l2p_engine_tb;
     check_phase(0);
   endtask
 
+  // hits behind a request held by a gathering entry, while every other entry waits for its fill
+  // A hit is timed from the cycle in which the test sent it, not from its acceptance, so that a request port held
+  // not ready counts against it.
+  localparam int GATHER_BOUND = 300;
+
+  task automatic gathering_hold_once(int opener, int count, int pass);
+    bit [29:0] homes[$];
+    bit [29:0] absent[$];
+    bit [29:0] waiting[$];
+    bit [29:0] target;
+    int        entries;
+    int        openers[$];
+    int        misses[$];
+    int        hits[$];
+    longint    sent[$];
+    int        first;
+    int        second;
+    int        first_fetches;
+    int        early;
+    int        worst_sent;
+    int        worst_accepted;
+    longint    start;
+    longint    fetched;
+    longint    filled;
+    string     what;
+
+    entries = dut.MISS_ENTRIES;
+    what = $sformatf("gathering entry, %0d waiting on the %s port", count, port_name(opener));
+
+    // reset, then let the tag-clear walk end
+    pulse_reset(3);
+    wait_ready_after_reset();
+    while (since_reset < 300)
+      @(posedge clk);
+
+    // make 32 segments resident, eight per bank in sets 0 to 63
+    for (int n = 0; n < 8; n++)
+      for (int b = 0; b < 4; b++)
+        homes.push_back(seg_in(b, n, 610 + pass));
+    $display("[cycle %0d] %s: warming %0d segments", cycle, what, homes.size());
+    warm(homes);
+
+    // place the entries, T and the waiting misses in consecutive sets from 64
+    for (int i = 0; i < entries; i++)
+      absent.push_back(seg_at_set(8'(64 + i), 620 + pass));
+    target = seg_at_set(8'(64 + entries), 620 + pass);
+    for (int i = 0; i < count; i++)
+      waiting.push_back(seg_at_set(8'(65 + entries + i), 620 + pass));
+
+    // hold every fill of the pass until it is named
+    foreach (absent[i])
+      backend.hold_fill_of[absent[i]] = 1;
+    backend.hold_fill_of[target] = 1;
+    foreach (waiting[i])
+      backend.hold_fill_of[waiting[i]] = 1;
+
+    // open every entry at cycle 0
+    start = cycle;
+    first_fetches = backend.fetches;
+    foreach (absent[i])
+      openers.push_back(lookup(opener, lba_at(absent[i], i)));
+    wait_fetches(entries, 200, what);
+    while (cycle - start < 200)
+      @(posedge clk);
+    foreach (absent[i])
+      if (fetches_of(absent[i]) != 1)
+        fail($sformatf("%s: segment 0x%08x fetched %0d times by the LOOKUP that opens its entry", what, absent[i],
+                       fetches_of(absent[i])));
+
+    // send T and the misses behind it at cycle 200, none of which finds a free entry
+    first = lookup(opener, lba_at(target, 0));
+    foreach (waiting[i])
+      misses.push_back(lookup(opener, lba_at(waiting[i], i)));
+    while (cycle - start < 500)
+      @(posedge clk);
+    if (!ops[first].accepted)
+      fail($sformatf("%s: LOOKUP of T not accepted within 300 cycles: %s", what, describe(first)));
+    foreach (misses[i])
+      if (!ops[misses[i]].accepted)
+        fail($sformatf("%s: waiting miss not accepted within 300 cycles: %s", what, describe(misses[i])));
+    if (backend.fetches - first_fetches != entries)
+      fail($sformatf("%s: %0d fetches with every entry open, expected %0d", what, backend.fetches - first_fetches,
+                     entries));
+
+    // return the first entry's fill alone at cycle 500, so that T opens the freed entry
+    backend.hold_fill_of.delete(absent[0]);
+    for (int w = 0; w < 300 && fetches_of(target) == 0; w++)
+      @(posedge clk);
+    if (fetches_of(target) == 0) begin
+      fail($sformatf("%s: no fetch of T (segment 0x%08x) within 300 cycles of the first fill", what, target));
+      fetched = cycle;
+    end else begin
+      fetched = backend.fetch_cycle[target];
+      $display("[cycle %0d] %s: T fetched at cycle %0d of the pass", cycle, what, fetched - start);
+    end
+
+    // send {T,1} on the other port about 20 cycles later, then 15 hits one a cycle
+    while (cycle - fetched < 20)
+      @(posedge clk);
+    second = lookup(1 - opener, lba_at(target, 1));
+    @(posedge clk);
+    for (int i = 0; i < 15; i++) begin
+      sent.push_back(cycle);
+      hits.push_back(lookup(1 - opener, lba_at(homes[(5 * i + 1) % homes.size()], i)));
+      @(posedge clk);
+    end
+
+    // hold T's fill for 1000 cycles after the last hit was sent
+    while (cycle - sent[sent.size() - 1] < 1000)
+      @(posedge clk);
+    if (!ops[openers[0]].responded)
+      fail($sformatf("%s: LOOKUP whose fill was returned not answered: %s", what, describe(openers[0])));
+    if (backend.fetches - first_fetches != entries + 1)
+      fail($sformatf("%s: %0d fetches with T's entry open, expected %0d", what, backend.fetches - first_fetches,
+                     entries + 1));
+    for (int i = 1; i < openers.size(); i++)
+      if (ops[openers[i]].responded)
+        fail($sformatf("%s: LOOKUP of a segment whose fill is held answered: %s", what, describe(openers[i])));
+    foreach (misses[i])
+      if (fetches_of(waiting[i]) != 0 || ops[misses[i]].responded)
+        fail($sformatf("%s: miss fetched or answered while every entry waits for its fill: %s", what,
+                       describe(misses[i])));
+    if (ops[first].responded || ops[second].responded)
+      fail($sformatf("%s: request to T answered while its fill is held: %s", what,
+                     describe(ops[first].responded ? first : second)));
+
+    // return T's fill, then every other
+    backend.hold_fill_of.delete(target);
+    for (int w = 0; w < 300 && backend.outstanding.exists(target); w++)
+      @(posedge clk);
+    if (backend.outstanding.exists(target))
+      fail($sformatf("%s: T's fill not taken within 300 cycles of its return", what));
+    filled = backend.fill_taken_cycle;
+    backend.hold_fill_of.delete();
+    wait_idle();
+
+    // check each hit against its send cycle
+    worst_sent = 0;
+    worst_accepted = 0;
+    early = 0;
+    foreach (hits[i]) begin
+      int id;
+      id = hits[i];
+      if (ops[id].response_cycle < filled)
+        early++;
+      if (ops[id].response_cycle - sent[i] > worst_sent)
+        worst_sent = int'(ops[id].response_cycle - sent[i]);
+      if (ops[id].response_cycle - ops[id].accept_cycle > worst_accepted)
+        worst_accepted = int'(ops[id].response_cycle - ops[id].accept_cycle);
+      if (ops[id].response_cycle - sent[i] > GATHER_BOUND)
+        fail($sformatf("%s: hit answered %0d cycles after it was sent (accepted after %0d), over %0d: %s", what,
+                       ops[id].response_cycle - sent[i], ops[id].accept_cycle - sent[i], GATHER_BOUND, describe(id)));
+    end
+    $display("[cycle %0d] %s: worst hit latency %0d cycles from sent, %0d from accepted", cycle, what, worst_sent,
+             worst_accepted);
+    $display("[cycle %0d] %s: T's fill taken at cycle %0d of the pass, %0d of 15 hits answered before it", cycle, what,
+             filled - start, early);
+    $display("FIGURE gathering_%s_%0d_worst_hit_from_sent %0d", port_name(1 - opener), count, worst_sent);
+    $display("FIGURE gathering_%s_%0d_worst_hit_from_accepted %0d", port_name(1 - opener), count, worst_accepted);
+    $display("FIGURE gathering_%s_%0d_fill_cycle %0d", port_name(1 - opener), count, filled - start);
+
+    // check the order of {T,1} and every value
+    if (ops[second].response_cycle <= filled)
+      fail($sformatf("%s: LOOKUP of {T,1} answered at cycle %0d, not after T's fill at %0d: %s", what,
+                     ops[second].response_cycle, filled, describe(second)));
+    foreach (hits[i])
+      expect_value(hits[i], backend.value(ops[hits[i]].lba), $sformatf("%s: hit", what));
+    expect_value(first, backend.value(ops[first].lba), $sformatf("%s: LOOKUP of T", what));
+    expect_value(second, backend.value(ops[second].lba), $sformatf("%s: LOOKUP of {T,1}", what));
+    foreach (openers[i])
+      expect_value(openers[i], backend.value(ops[openers[i]].lba), $sformatf("%s: LOOKUP that opened an entry", what));
+    foreach (misses[i])
+      expect_value(misses[i], backend.value(ops[misses[i]].lba), $sformatf("%s: LOOKUP that waited for an entry", what));
+    if (fetches_of(target) != 1)
+      fail($sformatf("%s: T (segment 0x%08x) fetched %0d times, expected once", what, target, fetches_of(target)));
+    foreach (waiting[i])
+      if (fetches_of(waiting[i]) != 1)
+        fail($sformatf("%s: waiting segment 0x%08x fetched %0d times, expected once", what, waiting[i],
+                       fetches_of(waiting[i])));
+  endtask
+
+  // a request held by a gathering entry must not hold the hits behind it until the entry's fill
+  task automatic test_gathering_hold();
+    int count[2];
+
+    watchdog_cycles = cycle + 40000;
+    quiet_knobs();
+    count = '{3, 39};
+    for (int v = 0; v < 2; v++)
+      foreach (count[r]) begin
+        $display("[cycle %0d] gathering hold: entries opened from the %s port, T and %0d misses waiting", cycle,
+                 port_name(v == 0 ? REL : HOST), count[r]);
+        gathering_hold_once(v == 0 ? REL : HOST, count[r], 2 * v + r);
+      end
+    check_phase(0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3851,10 +4048,12 @@ module l2p_engine_tb;
       "table_full":   test_table_full();
       "park_stream":  test_park_stream();
       "waiting_misses": test_waiting_misses();
+      "gathering_hold": test_gathering_hold();
       "open_entries": begin
         test_table_full();
         test_park_stream();
         test_waiting_misses();
+        test_gathering_hold();
       end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
