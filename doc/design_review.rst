@@ -8,8 +8,9 @@ review of the spare-cell plan, made with the requirements and the plan only.
 Rows E1 to E14 come from one review of release 1.2's change (STRAY_FILL and
 the revision in ID, made in metal only), made with the requirements, the
 interface and the plan only. Rows W1 to W3 are faults of release 1.2's
-router, mended in release 1.3, and row W4 is a fault of release 1.3's, mended
-in release 1.4. Bench runs are selected with
+router, mended in release 1.3, row W4 is a fault of release 1.3's, mended
+in release 1.4, and row W5 is a fault of release 1.4's, mended in release 1.5.
+Bench runs are selected with
 ``+test=NAME``. The models are run by ``make model``.
 
 .. list-table::
@@ -200,7 +201,7 @@ in release 1.4. Bench runs are selected with
      - Release 1.2 admitted a port head only while a free miss-table entry remained for every first-pass request in flight, hits included. With every entry waiting for a fill no request was admitted, and with k entries free at most k were in flight (0.29 lookups a cycle with two free)
      - high
      - Admission counts slot pairs only. A miss that finds no free entry waits in the park store in arrival order and is sent to its bank again when an entry frees (plan, section Router; row W4 for the order of later requests to its segment)
-     - ``open_entries`` (``table_full``: hits answered with every entry waiting, 1.716 lookups a cycle with none free), ``model/messages.m``
+     - ``open_entries`` (``table_full``: hits answered with every entry waiting for its fill), ``model/messages.m``
    * - W2
      - In release 1.2 a head found in an open entry waited for its bank to be quiet, so the other port's steady stream into that bank held it, and its port, for up to a fill latency
      - high
@@ -215,7 +216,12 @@ in release 1.4. Bench runs are selected with
      - In release 1.3 a 64-bit map of waiting segments, indexed by segment bits 5:0 and cleared only once the whole list had drained, held every port head whose bit was set. About W/64 of uniform hits matched W waiting segments, so each port stopped within a few dozen requests and stayed stopped until the fills returned (0.000 lookups a cycle with four misses waiting)
      - high
      - No map. An entry opened from the list while it holds other requests gathers the rest of its segment from the list, in list order, before its fill enters the bank, and only a head found in such an entry is held. A segment with requests in the list is then never resident, so a later request to it misses and joins the list behind them. At most 64 requests wait (plan, section Router)
-     - ``open_entries`` (``waiting_misses``: hits answered 10 cycles after acceptance with a miss waiting whose bits 5:0 match, 1.728 and 1.718 lookups a cycle with 4 and 40 waiting, order of waiting requests to one LBA), ``model/messages.m``
+     - ``open_entries`` (``waiting_misses``: hits answered as when nothing waits, with a miss waiting whose bits 5:0 match and with 4 and 40 waiting, order of waiting requests to one LBA), ``model/messages.m``
+   * - W5
+     - In release 1.4 the walk of the waiting list started only once every entry in use was gathering, the fill path held a gathering entry's fill or the list was empty. With other entries still waiting for their fills, a head found in a gathering entry, and every request behind it on its port, waited for that entry's own fill
+     - high
+     - The walk starts as soon as the list can drain no further and no request sent again is out, so a held head waits for the walk alone
+     - ``open_entries`` (``gathering_hold``: on each port, with 3 and 39 requests waiting behind the one that opened the entry and its fill held back, every hit behind a held head is answered within 300 cycles of being sent), ``model/messages.m`` for the order kept by the earlier start
    * - P1
      - A spare that takes a role changes the function, so the equivalence and structure checks of section Metal-only changes, which compare the synthesized netlist with the final one, fail on the first fix. The section does not say where the fix's RTL and testbench change are kept, which sign-off configuration takes the changed database or how ``make signoff`` rebuilds it. The specification asks every ECO for a patch in eco/ that make applies to a copy, a script on the frozen database, and its own sign-off configuration with the same limits, a [frozen] table and its own targets
      - high

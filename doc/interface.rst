@@ -311,9 +311,10 @@ hits. A miss that finds no free entry waits in the park store, in arrival
 order, and is sent to its bank again once an entry is free. When such a
 request opens an entry while others still wait, the engine moves the later
 requests to its segment from the waiting list into the entry before the
-segment's fill enters the bank, and a request to that segment that reaches
-the head of its port meanwhile waits there. No other request is held because
-misses wait. At most 64 requests wait for an entry, and each request in
+segment's fill enters the bank. The move starts as soon as no more waiting
+requests can be sent again, and it never waits for a fill. A request to that
+segment that reaches the head of its port meanwhile waits there until the move
+ends. No other request is held because misses wait. At most 64 requests wait for an entry, and each request in
 flight keeps a place among them, so the request ports take nothing more while
 the waiting requests and those in flight make 64.
 
@@ -365,7 +366,7 @@ Each row gives the outcome where requests meet on one address or resource.
      - Wait in arrival order, at most 64, and are sent to their bank again as
        entries free. Hits go on. A request to a segment whose entry is taking
        in that segment's waiting requests waits at the head of its port until
-       they are all in the entry
+       they are all in the entry, which never waits for a fill
    * - Requests to one segment after its fill was sent to the bank
      - Held at the router until the last replay has issued, then served in the
        bank as hits, after the replays

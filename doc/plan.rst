@@ -180,7 +180,7 @@ Top
    * - Router
      - One command a cycle for each bank, with the admission and parking rules below
    * - Miss table
-     - ``MISS_ENTRIES`` entries (16, see "Estimates and what replaces them"), each one missing segment with its state, list ends and count. Each request is compared with every entry at its port, each miss notice as it enters the notice register, and each fill in the cycle after it is taken
+     - ``MISS_ENTRIES`` entries (16, see "Estimates and what replaces them"), each one missing segment with its state, list ends and count. Each request is compared with every entry at its port, each miss notice in the cycle after it enters the notice register, and each fill in the cycle after it is taken
    * - Park store
      - 256 slots of 128 bits in the two 256x64 SRAMs, holding a 109-bit request word and an 8-bit link
    * - Fetch and fill
@@ -256,15 +256,16 @@ table's notice search port, and unlinks every request of their segments in
 list order, gives its slot back and sends it again like the head of the list,
 so its notice extends the entry behind the earlier ones. At the end of the
 list every mark is cleared. The drain pauses during a walk, and one walk serves
-every entry opened since the last: it starts once the list can drain no
-further and either every entry in use is gathering, the fill path holds the
-fill of a gathering entry, or the list is empty. So a segment with requests in
-the list has no entry other than a gathering one and is never resident, and a
-later request to it misses and joins the list behind them. No request to any
-other segment is held because of the list. A request that the walk sends
-again has given back its slot, which covers its notice, so it needs no free
-pair. The walk reads a request every five cycles and keeps out of the replay
-engine's way, because both use the store's output register.
+every entry opened since the last. It starts as soon as the list can drain no
+further and no request sent again is out, whatever the fills, so a head held
+by a gathering entry waits for the walk and never for a fill. So a segment with
+requests in the list has no entry other than a gathering one and is never
+resident, and a later request to it misses and joins the list behind them. No
+request to any other segment is held because of the list. A request that the
+walk sends again has given back its slot, which covers its notice, so it needs
+no free pair. The walk passes a request of another segment in four cycles
+and keeps out of the replay engine's way, because both use the store's output
+register.
 
 A FILL_LOW is taken only when its bank is quiet and two command credits are
 free, so that FILL_HIGH follows it in the next cycle. While a fill waits, the
@@ -295,9 +296,13 @@ then compared with the segment of every entry as it moves to the head, and the
 match bits and its bank number are registered with the head word. While the word waits, an entry allocated at an edge is
 compared with it again, so the bits stay exact, and found, closed and the list
 tail are reductions of registers in the router's cycle. A miss notice moves
-from its event queue into a one-place notice register, where it is compared
-in the same way, and the append (new entry or extension, slot take, tail and
-store address) is decided in a later cycle from registers only. Its event
+from its event queue into a one-place notice register and is compared from
+there in the next cycle, so the compare starts at a register and not behind
+the dispatcher's arbiter. No entry is allocated in that cycle, because only
+the held notice allocates, and the append (new entry or extension, slot take,
+tail and store address) is decided in a later cycle from registers only. A
+notice is not taken in the cycle before a walk compare, which shares the
+search port. Its event
 credit returns when it enters the register, but its request stays unresolved
 until the append, so the bank stays non-quiet while the notice waits.
 
@@ -328,8 +333,8 @@ compare. In the cycle after a fill is taken, its segment is compared with
 every entry by a compare of its own, and the fill path registers whether a
 fetched entry matched and that entry's number. In the next cycle the fill is
 dropped or matched from these registers alone, so ``be_fill_ready`` and the
-fill's state never wait on the table. Miss notices have the other compare to
-themselves and are taken in any cycle.
+fill's state never wait on the table. Miss notices share the other compare with
+the walk of the waiting list only.
 
 The registered result cannot go stale in the cycle between search and
 decision. A fetched entry leaves that state only through this fill path's own
@@ -351,8 +356,7 @@ touch. With the calibrated wire load, global route had missed by 1.703 ns on
 11 endpoints, seven fill path registers and four notice match bits (run
 "l2p_engine port buffers and calibrated wire load"). The fill's own compare
 takes its registers off the dispatcher's path, and the register stage takes
-the compare out of ``be_fill_ready``'s cycle. The notice match bits (worst
--0.431 ns) keep their path from the dispatcher, without the mux. Every fill now takes one cycle more,
+the compare out of ``be_fill_ready``'s cycle. Every fill now takes one cycle more,
 which only misses see, and a dropped fill holds ``be_fill_ready`` low for two
 cycles instead of one. The unloaded hit latency stays at 10 cycles.
 
@@ -451,7 +455,7 @@ The design keeps the following rules, which the message model checks.
    or its notice is taken. An entry that such a request opens while the list
    holds others gathers the rest of its segment from the list, in list order,
    before its fill enters the bank, and a port head found in it is held until
-   then. So a segment with requests in the list is never resident, and a
+   the walk has passed the list. So a segment with requests in the list is never resident, and a
    later request to it misses and joins the list behind them.
 3. An entry's list closes when its FILL_LOW is sent. The replays go to the bank
    in arrival order, ahead of any new request to that bank, because the router
@@ -521,24 +525,23 @@ lookups a cycle, and the response loop through the top's queue takes about
 eight cycles, so one port and bank pair carries at most 0.5. The uniform load
 is 0.44 a bank and 0.22 a pair on average, but short runs of heads to one bank
 are cut by these caps, so the measured figure will lie below 1.75 (estimate).
-The workload run decides it (run ``workload`` of the bench). Admission no longer depends on free miss-table
-entries, so the figure holds with entries waiting for fills: the
-``table_full`` part of run ``open_entries`` measures 1.726, 1.720, 1.720 and
-1.719 lookups a cycle with 16, 8, 2 and no entries free. Waiting misses hold
-no hit either: with every entry waiting for its fill and 4 or 40 misses
-waiting for an entry, the ``waiting_misses`` part measures 1.728 and 1.718
-lookups a cycle, and a hit on the other port to a segment whose bits 5:0
-match a waiting segment's is answered 10 cycles after it is taken. The run
-``workload`` measures 1.722 lookups a cycle.
+The workload run decides it (run ``workload`` of the bench). Admission does
+not depend on free miss-table entries, so the figure holds with entries
+waiting for fills (part ``table_full`` of run ``open_entries``), and misses
+that wait for an entry hold no hit (parts ``waiting_misses`` and
+``gathering_hold``). The measured figures are in the README's table of
+targets.
 
-Misses pay for the walk when many wait. Each walk reads the whole list, four
-cycles a request, and serves every entry opened since the last walk.
-With the bench's back-end, which returns a fill some tens of cycles after its
-fetch, the runs that flood the engine with misses take longer than with the
-coarse map of release 1.3: ``workload`` 17,472 cycles against 10,720 and
-``powerup`` 39,937 against 19,613. A flash back-end takes far longer than a
-walk of 64 requests to return a fill, so there the walk ends before the
-fills it holds back arrive.
+Misses pay for the walk when many wait. A walk passes the whole list and
+serves every entry opened since the last one. A gathering entry's fill
+waits for the walk, and so does a port head found in that entry, about four
+cycles for each request in the list (about 256 cycles with 64) and a trip
+through the bank for each request that the walk sends again. The walk starts
+as soon as the list can drain no further, so neither waits for the fill of
+another entry. With the bench's back-end, which returns a fill some tens of
+cycles after its fetch, the runs that flood the engine with misses take
+longer than in release 1.3 (README, section What is closed and what is
+open).
 
 Floorplan
 ---------
