@@ -3826,6 +3826,9 @@ module l2p_engine_tb;
   // not ready counts against it.
   localparam int GATHER_BOUND = 300;
 
+  // The bench may not read the design's parameters, so it takes the entry count of the delivered build.
+  localparam int TABLE_ENTRIES = 16;
+
   task automatic gathering_hold_once(int opener, int count, int pass);
     bit [29:0] homes[$];
     bit [29:0] absent[$];
@@ -3847,7 +3850,7 @@ module l2p_engine_tb;
     longint    filled;
     string     what;
 
-    entries = dut.MISS_ENTRIES;
+    entries = TABLE_ENTRIES;
     what = $sformatf("gathering entry, %0d waiting on the %s port", count, port_name(opener));
 
     // reset, then let the tag-clear walk end
