@@ -39,6 +39,19 @@ foreach pin [get_pins -of_objects [get_cells [lmap inst [instances_of $park_sram
         lappend slow_sram_pins [get_full_name $pin]
     }
 }
+
+# Find drivers whose routed load is over their capacitance limit
+# repair_design judges capacitance by its own wire estimate too, which left a
+# router command register whose routed net to its partition pin came to
+# 0.32 pF for the flop's 0.3 pF. Each such driver takes the next size of its cell.
+tee -quiet -variable capacitance_report {report_check_types -max_capacitance -violators}
+set heavy_drivers {}
+foreach line [split $capacitance_report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        puts "eco: $pin_name over its capacitance limit"
+        lappend heavy_drivers $pin_name
+    }
+}
 incr misses [sta::max_capacitance_violation_count]
 incr misses [check_antennas]
 
@@ -96,6 +109,37 @@ foreach name $slow_sram_pins {
     incr sram_buffer
 }
 
+# Give each heavy driver the next size of its cell, or a strong buffer beside it
+set resized {}
+set cap_buffer 0
+foreach name $heavy_drivers {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        foreach lib_cell [get_lib_cells */${family}_*] {
+            set cell_name [get_name $lib_cell]
+            if {[regexp "^${family}_(\[0-9\]+)\$" $cell_name -> other] && $other > $size && $cell_name ni $dont_use_cells} {
+                lappend larger [list $other $cell_name]
+            }
+        }
+    }
+    if {[llength $larger]} {
+        set next [lindex [lsort -integer -index 0 $larger] 0 1]
+        replace_cell $cell $next
+        dict set resized [$inst getName] $next
+        puts "eco: resized [$inst getName] from $master to $next"
+    } else {
+        set location [lmap coordinate [$inst getLocation] { expr {$coordinate / double([$block getDbUnitsPerMicron])} }]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
+            -buffer_name eco_cap_${cap_buffer}_ -net_name eco_cap_net_${cap_buffer}_
+        puts "eco: buffered the net of $name beside its driver"
+        incr cap_buffer
+    }
+}
+
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
@@ -115,7 +159,7 @@ detailed_placement
 # Route the nets of new and moved cells again
 # Diodes get a margin of 30% on the ratio, because with 10% each reroute left one or two nets over the limit.
 set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-reroute_touched $before eco $build_dir/reports/eco_congestion.rpt $route_args
+reroute_touched $before eco $build_dir/reports/eco_congestion.rpt $route_args $resized
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     puts "eco: antenna repair round $round"
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
