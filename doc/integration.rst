@@ -8,15 +8,15 @@ it, four instances of the hardened partition ``l2p_bank`` sit in two columns
 either side of a spine of top-level logic. This note gives what you need to
 connect, constrain and verify the block at the chip level.
 
-The views come from the release 1.4 build, in which both levels are laid out
+The views come from the release 1.5 build, in which both levels are laid out
 from ``rtl/`` by the normal flow and signed off. ``make signoff`` makes that
 build in a fresh clone and collects the views, and ``make views`` builds and
-collects them alone. The figures in this note are from the release 1.4 build
-(record `release 1.4 build`) unless they name another run. In that build the
+collects them alone. The figures in this note are from the release 1.5 build
+(record `release 1.5 build`) unless they name another run. In that build the
 partition and the top sign-offs both end SIGNOFF PASS, with and without the
 release bars. Flat timing of both levels from their final netlists and
-extracted parasitics meets setup by 0.276 ns and hold by 0.105 ns at the slow
-corner and 0.071 ns at the fast corner. The README lists whatever is still
+extracted parasitics meets setup by 0.335 ns and hold by 0.062 ns at the slow
+corner and 0.052 ns at the fast corner. The README lists whatever is still
 open.
 
 Views
@@ -174,35 +174,37 @@ the three SRAMs.
      - Slow
      - Fast
    * - End of the trunk, at the branch point
-     - 1.437
-     - 0.629
+     - 1.415
+     - 0.620
    * - Partition clock pins, ``u_bank0`` to ``u_bank3``
-     - 2.080, 2.105, 2.075, 2.088
-     - 0.884, 0.892, 0.883, 0.887
+     - 2.247, 2.057, 2.122, 2.081
+     - 0.970, 0.876, 0.901, 0.887
    * - Skew between the four partition clock pins
-     - 0.030
-     - 0.009
-   * - Spine flops, 8,040 (skew)
-     - 3.350 to 3.625 (0.276)
-     - 1.455 to 1.595 (0.140)
+     - 0.190
+     - 0.094
+   * - Spine flops, 8,041 (skew)
+     - 3.333 to 3.545 (0.212)
+     - 1.451 to 1.576 (0.125)
    * - Park SRAM clock pins
-     - 3.284, 3.284
-     - 1.379, 1.379
-   * - Every flop of both levels, 15,364
-     - 3.350 to 3.736, mean 3.562
-     - 1.455 to 1.620, mean 1.540
+     - 3.313, 3.315
+     - 1.393, 1.394
+   * - Every flop of both levels, 15,365
+     - 3.333 to 3.881, mean 3.573
+     - 1.451 to 1.700, mean 1.551
    * - Skew over every flop of both levels (limit 0.7 at the slow corner)
-     - 0.386
-     - 0.166
+     - 0.548
+     - 0.250
    * - Every SRAM clock pin of both levels, 14
-     - 3.284 to 3.547
-     - 1.379 to 1.524
+     - 3.313 to 3.693
+     - 1.393 to 1.603
 
 These are flat figures with the extracted parasitics of both levels, from
 ``scripts/flat_timing`` on the final netlists of both levels. The insertion
 limit is 5.1 ns at the slow corner. The four partition clock pins arrive
-within 0.030 ns of each other at the slow corner, so most of the skew over all
-flops is the spread of the flops inside each partition, 0.253 ns.
+0.190 ns apart at the slow corner, ``u_bank0`` last, because the router took
+one net of its branch round the southern park SRAM (README, open items). The
+skew over all flops is that spread and the spread of the flops inside each
+partition, 0.253 ns.
 
 The partition publishes one insertion delay, from its ``clk`` pin to the mean
 of its 1,831 flops, the same for all four instances because the mirrored
@@ -373,7 +375,7 @@ above its published insertion, which is taken from the pin without a driver.
      - 0.681 / 0.753 ns
      - inputs ``-max`` 4.753, outputs ``-max`` 3.247 ns
 
-These figures are from ``make views`` in the release 1.4 build. Each file
+These figures are from ``make views`` in the release 1.5 build. Each file
 then goes through a second session that times it against the committed
 constraints, and ``make views`` stops if the worst setup or hold slack of any
 mode and corner, or the slack at any endpoint of a port path, differs by more
@@ -382,9 +384,9 @@ port paths in each mode and corner and no difference above 0.05 ps
 (``l2p_bank/views_sdc.log``). For the top, all 18 checks passed too, with
 1,333 endpoints of port paths in each and no difference above 0.05 ps
 (``l2p_engine/views_sdc.log``). There the function mode's budgets count from
-a register that the clock reaches at 3.325 / 3.675 ns (early / late) at the
-slow corner and 1.448 / 1.601 ns at the fast corner, so a ``host_`` input's
-4.2 ns budget becomes an input delay of 7.875 ns at the slow corner.
+a register that the clock reaches at 3.309 / 3.658 ns (early / late) at the
+slow corner and 1.448 / 1.600 ns at the fast corner, so a ``host_`` input's
+4.2 ns budget becomes an input delay of 7.858 ns at the slow corner.
 
 To time a level alone, read its netlist, the SPEF and the resolved SDC of one
 corner, and propagate the clock. To budget your side of a port, read the

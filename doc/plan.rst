@@ -1507,11 +1507,11 @@ and before the floorplan's tie cells and any repair cells are added.
      - ``l2p_bank floorplan at 52%``
    * - ``l2p_engine``, own logic at ``MISS_ENTRIES`` 16
      - 15,000
-     - 43,704
-     - ``release 1.4 build``
+     - 44,462
+     - ``release 1.5 build``
    * - Whole design
      - 75,000
-     - 73,420
+     - 74,178
      -
 
 ``MISS_ENTRIES`` is at 16, the smallest allowed. The top's own logic is
@@ -1519,10 +1519,10 @@ larger than planned because the event and response queues hold most of its
 cells and the waiting list adds about 1,500 more. The partition's is smaller
 than planned. Each further entry adds about 359 logic cells and 48 flops to
 the top. Sign-off caps the top at 45,000 cells, buffers and ties aside (it
-counts 43,702 at 16 entries), so by estimate up to three more entries would
-pass that check and bring the whole design to about 74,500 cells, nearer the
-planned 75,000. Each would add about 16,000 um² of die at the spine's share
-of 42%, and the die-area goal of 5,760,000 um² (the outline at RTL freeze,
-which may shrink but not grow) leaves room for about two. The top's planned
+counts 44,460 at 16 entries), so by estimate one more entry would pass that
+check and bring the whole design to about 74,540 cells, nearer the planned
+75,000. Each would add about 16,000 um² of die at the spine's share of 42%,
+and the die-area goal of 5,760,000 um² (the outline at RTL freeze, which may
+shrink but not grow) leaves room for about two. The top's planned
 15,000 cells are already exceeded threefold, so the entries stay at the
 smallest count. No layout with more entries has been run.

@@ -330,6 +330,14 @@ left to the clock tree and its repair.
      - 0
      - clean (both sign-offs); stricter antenna check clean
      - 217,385 (partition), 1,076,932 (top)
+   * - `release 1.5 build <release_1.5.rst>`_
+     - ``make signoff`` of 0eb9bb6, partition and top to detailed routing reused by their hashes, top from its routed ECO (walk without waiting for fills, notice compared from its register); both levels ``SIGNOFF PASS`` with and without the release bars, every own check passes
+     - +0.672 (partition), +0.336 (top), +0.335 flat
+     - 0
+     - +0.309 / +0.088 (partition), +0.062 / +0.073 (top), flat +0.062 / +0.052
+     - 0
+     - clean (both sign-offs); stricter antenna check clean
+     - 217,385 (partition), 1,079,580 (top)
    * - `release 1.4 build <release_1.4.rst>`_
      - ``make signoff`` of 748b34f, partition stages reused by their hashes, top from synthesis (waiting list without the coarse map); both levels ``SIGNOFF PASS`` with and without the release bars, every own check passes
      - +0.672 (partition), +0.276 (top), +0.276 flat
